@@ -1,0 +1,158 @@
+====================
+Design review result
+====================
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it and recomputing its budgets. Every finding below has
+a failing case, and the plan and the interface were changed to fix it. DR-1 to
+DR-11 come from the review of the first plan, and DR-12 to DR-16 from the
+review of the changed plan. The last column names the testbench run (by its
+``+test`` name) or the flow run in ``runs/`` that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A lane disabled at full load freezes ``dm_valid`` high, so the
+       demodulator takes one sample many times. The frozen samples leave late
+       after reopening and block legal samples as collisions. A lane gated
+       through reset is never swept.
+     - high
+     - ``dm*_valid`` and every strobe that ungated logic reads run on the
+       ungated clock. A disabled lane drops new samples, drains, then closes
+       its gate, and reopens empty. The gate is held open in reset and the
+       sweep.
+     - ``lane_enable``, ``resets``
+   * - DR-2
+     - A core reset during a ``cfg`` write lets the write happen after the
+       sweep, twice or not at all. A ring reset clears the held address and
+       data after the core has sampled the request, so carrier 0 is
+       overwritten with zero.
+     - high
+     - Address, data and read-data registers have no reset and stay stable
+       through the handshake. The core side takes a request only at its rising
+       edge. Each reset lasts at least 200 ns. An access in flight is done once
+       with its own data or not at all.
+     - ``resets``, ``reset_lengths``
+   * - DR-3
+     - Reads of two addresses in alternation discard each other's word and get
+       RETRY forever. A polled counter returns one stale word. A read after a
+       write returns the old word. During a core reset every access gets RETRY
+       with no end.
+     - high
+     - One held word per station, tagged with its address, answers exactly one
+       read. A read of another address gets RETRY without a fetch. An accepted
+       write and a 1,024-cycle time-out drop the word. Accesses in core reset
+       get ERROR.
+     - ``ring_access``, ``resets``
+   * - DR-4
+     - An 18-bit CORDIC iteration takes about 3.4 ns at ss, so three a stage
+       miss the 10.1 ns of logic. Two a stage with the phase error taken from
+       the derotated sample make the loop 20 cycles at N = 14 and 22 at 16.
+     - high
+     - The phase error comes from a vectoring CORDIC on the raw sample beside
+       the derotator, less the stored phase. Two iterations a stage give a
+       spacing of 17 cycles at N = 14.
+     - ``loop_latency``, and the first synthesis and placed-timing runs at ss
+       in ``runs/``
+   * - DR-5
+     - met4 straps over the band and channels only leave the ring-station
+       corner, the gaps and the east strip (about 0.78 mm2 of rows) without a
+       path from met1 to met5.
+     - high
+     - met4 straps cover every region that has rows.
+     - Floorplan and grid runs in ``runs/``
+   * - DR-6
+     - At full load every state SRAM reads and writes every cycle, so a ring
+       read of a carrier's state never finds a free port and the lane's
+       crossing stays busy.
+     - medium
+     - ``lane_monitor`` copies the write-back of one selected carrier into
+       registers that the ring reads.
+     - ``monitor``
+   * - DR-7
+     - The SRAM model drives its read port unknown after a cycle without a
+       read, so ``dm*_lock`` is unknown after reset.
+     - medium
+     - The read registers load only after a read and reset to zero. The
+       ``dm`` data outputs are zero while ``dm*_valid`` is low.
+     - ``resets``, and the four-state reset simulation
+   * - DR-8
+     - Restarting or unlocking the beacon steps its frequency, which reads as
+       a rate many times a real one and drives every aided carrier.
+     - medium
+     - The estimator takes only locked, non-restart updates of the selected
+       carrier, holds R otherwise and restarts its differencing.
+     - ``beacon``
+   * - DR-9
+     - Two restarts of a one-slot carrier within its 3.2 us period toggle a
+       one-bit epoch back, and the carrier never restarts.
+     - medium
+     - A 4-bit epoch, incremented by the ``cfg`` controller in a
+       read-modify-write.
+     - ``cfg_bypass_restart``
+   * - DR-10
+     - The far clock route (about 3.2 mm) with one gate at the lane centroid
+       and 500 um segments comes to about 3.4 ns against the 3.5 ns cap.
+     - medium
+     - The lane gate is cloned into the leaf clusters, and trunks are
+       ``clkbuf_16`` about 1 mm apart on double-width met3 and met4. The plan
+       is at most 3.0 ns.
+     - Clock tree run in ``runs/`` (insertion and skew at ss, SRAM clock pins
+       included)
+   * - DR-11
+     - A ``buf_16`` with 10 um of wire gives 0.048 ns at an SRAM address pin
+       against its 0.04 ns limit, so about 200 pins fail.
+     - medium
+     - An ``inv_16`` or ``clkinv_16`` is placed within 30 um of each address
+       pin. Only pins measured to miss are listed, with their reason.
+     - Electrical check of the first full run in ``runs/``
+   * - DR-12
+     - A reset of one domain asynchronously clears the handshake flops of the
+       other domain while its clock runs, so the release there is not
+       synchronous and a half-taken request can be lost or taken twice.
+     - high
+     - Each handshake flop is reset only by its own domain's reset, and each
+       side sees the other domain only through synchronizers
+       (``core_running``, ``core_ready``, ``req`` and ``ack``).
+     - ``resets``, ``reset_lengths``
+   * - DR-13
+     - The beacon rate had no time unit. A Doppler rate of 1 kHz/s on an
+       eight-slot carrier (2.5 Msps) changes its frequency by 1.6e-10 cycle
+       per sample at each sample, less than the frequency LSB of 2^-32 cycle
+       per sample, so the aid rounds away.
+     - high
+     - R is in 2^-40 cycle per sample per beacon sample. A scale of mantissa
+       and exponent covers 1/64 to 64, into which software folds the squared
+       slot ratio. The frequency word has 4 bits below the phase LSB.
+     - ``beacon``
+   * - DR-14
+     - An ordinary ``cfg`` write carried the epoch in its data, so it could
+       cancel a pending restart or cause one.
+     - high
+     - A ring write keeps the stored epoch (read-modify-write). Only a
+       restart and the sweep change it, and the bypass carries the merged
+       word.
+     - ``cfg_bypass_restart``
+   * - DR-15
+     - After a new monitor selection, a read returned the previous carrier's
+       state.
+     - medium
+     - ``MON_STATUS`` has a valid flag, cleared by the selection and set at the
+       selected carrier's first write-back, and the carrier number.
+     - ``monitor``
+   * - DR-16
+     - A word fetched before a core reset was returned after it.
+     - medium
+     - Every station drops its held word and any pending fetch when it sees
+       the core reset through its synchronizer.
+     - ``ring_access``, ``resets``
+
+A testbench run is selected by its ``+test`` name. Each flow run named here
+has its record in ``runs/``.

@@ -1,0 +1,639 @@
+===========================
+Doppler tracker interface
+===========================
+
+Ports
+=====
+
+All ports are on ``doppler_tracker``. Lane 0 is ``ch0`` in and ``dm0`` out,
+lane 1 is ``ch1`` in and ``dm1`` out. Sample data is two's complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 9 11 8 34
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - Core clock, 80 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - south
+     - Core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - south
+     - Ring clock, 20 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     -
+     - south
+     - Ring reset, active low
+   * - ``ch0_valid``, ``ch1_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - A sample is present
+   * - ``ch0_id``, ``ch1_id``
+     - in
+     - 8
+     - ``clk``
+     - west
+     - Carrier ID of the sample
+   * - ``ch0_i``, ``ch0_q``, ``ch1_i``, ``ch1_q``
+     - in
+     - 12
+     - ``clk``
+     - west
+     - Sample, signed
+   * - ``dm0_valid``, ``dm1_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - A derotated sample is present
+   * - ``dm0_id``, ``dm1_id``
+     - out
+     - 8
+     - ``clk``
+     - east
+     - Carrier ID of the output sample
+   * - ``dm0_i``, ``dm0_q``, ``dm1_i``, ``dm1_q``
+     - out
+     - 14
+     - ``clk``
+     - east
+     - Derotated sample, signed
+   * - ``dm0_lock``, ``dm1_lock``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - Lock flag of the carrier
+   * - ``ring_in_valid``, ``ring_in_sop``
+     - in
+     - 1
+     - ``ring_clk``
+     - south
+     - A ring byte is present, and it is byte 0 of a packet
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - south
+     - Ring byte
+   * - ``ring_out_valid``, ``ring_out_sop``
+     - out
+     - 1
+     - ``ring_clk``
+     - south
+     - As ``ring_in_valid`` and ``ring_in_sop``
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - south
+     - Ring byte
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - Scan shift enable, 0 in ``func``
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - south
+     - Test mode, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 8
+     - shift clocks
+     - south
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - shift clocks
+     - south
+     - Scan chain outputs, tied low in the RTL
+
+Every input is registered beside its pin, and every output comes straight from
+a register beside its pin. The ring outputs come from the registers of the last
+ring station. Port timing is given in the plan's Clocking section.
+
+Sample stream
+=============
+
+At each rising edge of ``clk`` at which ``chK_valid`` is 1, lane K takes
+``chK_id``, ``chK_i`` and ``chK_q`` as one sample of carrier ``chK_id``. When
+``chK_valid`` is 0 the other inputs are ignored. A lane takes a sample every
+cycle and has no back-pressure, so a sample that cannot be processed is
+dropped. The order of carriers in the stream is free. A carrier of k slots
+normally appears k times in every 256 cycles.
+
+A sample is accepted unless one of the following rows applies. The first row
+that applies decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Condition
+     - Result
+     - ``COLLISIONS``
+   * - The core is in reset or in the sweep
+     - Dropped
+     - Unchanged
+   * - The lane is disabled
+     - Dropped
+     - Unchanged
+   * - The carrier is idle (``slots`` = 0 in the ``cfg`` word that the sample
+       uses)
+     - Dropped
+     - Unchanged
+   * - An accepted sample of the same carrier was registered 1 to S + 9 edges
+       earlier (16 at N = 14)
+     - Dropped as a collision
+     - Increments, saturating at 0xFFFF
+
+A dropped sample gives no output and no state update, and it does not count as
+in flight for later samples. The edge numbers and S are those of the plan's
+Pipeline section.
+
+Output stream
+=============
+
+An accepted sample registered at edge 0 appears on the ``dm`` ports after edge
+S + 4 (11 at N = 14), with ``dmK_valid`` at 1. Output order equals input order
+within a lane, and the two lanes are independent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Output
+     - Content
+   * - ``dmK_valid``
+     - 1 for exactly one cycle per accepted sample, 0 otherwise
+   * - ``dmK_id``
+     - The sample's carrier ID
+   * - ``dmK_i``, ``dmK_q``
+     - The sample derotated by the carrier's NCO phase, with the CORDIC gain
+       of about 1.647 (plan, Derotator)
+   * - ``dmK_lock``
+     - The carrier's lock state before this sample's update, and 0 on a
+       restart sample. 1 means that the lock accumulator reached 3072 and has
+       not fallen below 1024 since.
+
+Whenever ``dmK_valid`` is 0, ``dmK_id``, ``dmK_i``, ``dmK_q`` and ``dmK_lock``
+are all 0. No output is unknown after a reset.
+
+Carriers
+========
+
+Every carrier of a lane has a ``cfg`` word (register ``CFG[c]``) and four
+state words (plan, State words). After a core reset every carrier is idle with
+its state at zero. You start a carrier by writing its ``cfg`` word with a
+nonzero ``slots`` field. You restart a carrier from the initial state with a
+restart access to ``CFG[c]``, which increments its epoch. The next sample of
+the carrier that uses the new epoch is a restart sample. A restart while the
+carrier is idle takes effect at its first sample after you activate it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [3:0]
+     - ``slots``
+     - 0 idle. 1 to 8 are the carrier's slot count, and 9 to 15 count as
+       active.
+   * - [7:4]
+     - ``kp``
+     - Proportional shift of the phase error
+   * - [11:8]
+     - ``ki``
+     - Integral shift of the phase error
+   * - [15:12]
+     - ``kf``
+     - Shift of the FLL assist
+   * - [23:16]
+     - ``m``
+     - Beacon scale mantissa, value m/128
+   * - [27:24]
+     - ``e``
+     - Beacon scale exponent, scale (m/128) * 2^(6-e)
+   * - [31:28]
+     - ``epoch``
+     - Restart epoch. Ring writes keep it, and only a restart or the sweep
+       changes it.
+
+A ring write of ``CFG[c]`` stores ``{epoch, data[27:0]}``, with the stored
+epoch read back by the lane's ``cfg`` controller (a read-modify-write). A
+restart stores ``{(epoch + 1) mod 16, word[27:0]}`` of the stored word, and
+its data bytes are ignored. Two restarts therefore never cancel, and an
+ordinary write never causes or cancels a restart. The 4-bit epoch cancels only
+after 16 restarts between two write-backs of the carrier, which the ring cannot
+deliver within the 3.2 us period of a one-slot carrier. An idle carrier has no
+write-backs, so keep to fewer than 16 restarts while it is idle.
+
+Lane enable
+===========
+
+``CTRL.lane0_enable`` and ``CTRL.lane1_enable`` are 1 after a core reset. A
+sample registered at edge t is dropped when the enable is 0 after edge t. When
+the enable falls, the samples already accepted complete with their outputs and
+write-backs, and the lane closes its clock gate S + 11 cycles (18) later. When
+the enable rises at edge e, the gate opens, a sample registered at edge e + 1
+may be accepted or dropped, and samples from edge e + 2 on are accepted. No
+sample accepted before the disable counts as in flight after the enable, so
+re-enabling causes no false collision. You can read and write the lane's
+registers and ``cfg`` words while it is disabled. ``STATUS`` shows whether
+each gate is open.
+
+Register ring
+=============
+
+Byte stream
+-----------
+
+The ring carries bytes on ``ring_clk``. A byte is present at a rising edge at
+which ``ring_in_valid`` is 1, and ``ring_in_sop`` marks byte 0 of a packet.
+Bytes of one packet can have cycles without a byte between them. The three
+stations are chained as ``ring_in``, station 0 (global), station 1 (lane 0),
+station 2 (lane 1), ``ring_out``. Each station registers every byte and passes
+it on, so every byte, its valid and its sop leave on ``ring_out`` 3
+``ring_clk`` cycles after they arrive. A station replaces bytes only in packets
+addressed to it.
+
+Packet
+------
+
+A packet is 8 bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Byte
+     - Content
+   * - 0
+     - [7:6] station (0 global, 1 lane 0, 2 lane 1, 3 none), [5:4] op (0 read,
+       1 write, 2 restart, 3 reserved), [3:0] 0
+   * - 1
+     - Register address [15:8]
+   * - 2
+     - Register address [7:0]
+   * - 3 to 6
+     - Data [31:24] to [7:0]. Write data, or 0 from the sender of a read. An OK
+       answer to a read carries the word here.
+   * - 7
+     - Status. The sender sends 0x00 and the addressed station writes 0x01 OK,
+       0x02 RETRY or 0x03 ERROR.
+
+The addressed station decides its answer when byte 3 arrives and commits the
+action (the start of a write, a restart or a fetch, and the drop of a held word)
+when byte 7 passes. It replaces byte 7 with the status, and bytes 3 to 6 with
+the word for an OK read. Every other byte passes unchanged. A packet for
+station 3 passes with status 0x00.
+
+A packet cut short by a new sop passes on unanswered and nothing is done, and
+the new sop starts a new packet. Bytes after byte 7 and before the next sop
+pass unchanged and are ignored.
+
+Answers
+-------
+
+The first row that applies gives the answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Access
+     - Answer
+   * - Reserved op, nonzero byte 0 bits [3:0], unknown address, write or
+       restart of a read-only register, or restart of anything but a lane
+       station's ``CFG[c]``
+     - ERROR
+   * - Any access while the station sees the core in reset
+     - ERROR
+   * - Any access while the station sees the sweep running
+     - RETRY
+   * - Read of the address of the held word
+     - OK with the word, and the held word is dropped
+   * - Write or restart while the crossing is busy
+     - RETRY
+   * - Write or restart, crossing idle
+     - OK. The access is done later, and the held word is dropped.
+   * - Read while a word of another address is held
+     - RETRY, with no fetch
+   * - Read with no word held, crossing idle
+     - RETRY, and a fetch of the address starts
+   * - Read with no word held, crossing busy
+     - RETRY
+
+A station holds at most one fetched word, tagged with its 16-bit address. You
+read a register by repeating the read until it answers OK. Reads of two
+addresses in alternation are served one after the other, so neither shuts the
+other out.
+
+The held word is dropped, and a pending fetch is abandoned with its answer
+discarded, in these cases:
+
+* an OK read of it (byte 7 passes),
+* a write or restart that the station accepts (byte 7 passes),
+* 1,024 ``ring_clk`` cycles after the word arrived (a held word only),
+* the station sees the core in reset or in the sweep,
+* a ring reset.
+
+A read is therefore never answered with a word fetched before a later write,
+before a core reset, or more than 1,024 cycles earlier. The word arrives a few
+``ring_clk`` cycles after byte 7 of the fetching read, and the crossing's
+latency is not fixed.
+
+Register map
+============
+
+Global station (station 0)
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 58
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0000
+     - ``CTRL``
+     - RW
+     - [0] ``lane0_enable``, [1] ``lane1_enable``, [2] ``beacon_enable``.
+       Reset 0x3.
+   * - 0x0001
+     - ``BEACON_SELECT``
+     - RW
+     - [8] lane, [7:0] carrier of the beacon. Reset 0. A write restarts the
+       estimator's differencing.
+   * - 0x0002
+     - ``BEACON_RATE``
+     - RO
+     - R, the beacon rate, sign-extended to 32 bits. Reset 0.
+   * - 0x0003
+     - ``STATUS``
+     - RO
+     - [0] sweep done, [1] lane 0 gate open, [2] lane 1 gate open
+
+Lane stations (station 1 for lane 0, station 2 for lane 1)
+----------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 50
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0000 to 0x00FF
+     - ``CFG[c]``
+     - RW, restart
+     - ``cfg`` word of carrier c (Carriers). Reset 0.
+   * - 0x0100
+     - ``COLLISIONS``
+     - RO, a write clears
+     - [15:0] collision count, saturating. Reset 0.
+   * - 0x0101
+     - ``MON_SELECT``
+     - RW
+     - [7:0] carrier whose write-backs the monitor copies. Reset 0.
+   * - 0x0102
+     - ``MON_STATUS``
+     - RO
+     - [8] valid, [7:0] the selected carrier
+   * - 0x0103
+     - ``MON_PHASE``
+     - RO
+     - P' of the last copied write-back
+   * - 0x0104
+     - ``MON_FREQ``
+     - RO
+     - F' of the last copied write-back
+   * - 0x0105
+     - ``MON_INTEG``
+     - RO
+     - ``integ`` word of the last copied write-back
+   * - 0x0106
+     - ``MON_PREV``
+     - RO
+     - ``prev`` word of the last copied write-back
+
+A write to ``COLLISIONS`` is accepted, whatever its data, and clears the
+count. Every other address of a station is unknown and gets ERROR. Register
+bits that the tables do not name read as 0, and writes to them are ignored.
+Note that every access gets RETRY during the sweep, so a ``STATUS`` read that
+answers OK shows bit 0 set.
+
+Monitor
+-------
+
+``lane_monitor`` copies, at each write-back of the selected carrier (plan,
+Pipeline, edge S + 10), the new phase, frequency, ``integ`` and ``prev`` words,
+and sets ``MON_STATUS.valid``. Restart samples are write-backs too. A write to
+``MON_SELECT`` clears ``valid``, and a core reset clears it. From the edge at
+which ``MON_SELECT`` is written, ``valid`` is 1 only after a copy of a
+write-back of the newly selected carrier, so a set ``valid`` flag guarantees
+that the ``MON`` words belong to the carrier in ``MON_STATUS[7:0]``.
+
+Each ``MON`` word is fetched by its own read, and the carrier can write back
+between two reads, so the words of a set can come from different write-backs
+of the same carrier. The monitor holds its last copy while the lane is disabled
+or the carrier is idle.
+
+Crossing
+========
+
+Each station has its own crossing between ``ring_clk`` and ``clk``. It is a
+four-phase request and acknowledge through ``sync_2ff`` synchronizers.
+
+#. At byte 7 of an accepted write, restart or fetch, the ring side loads the
+   op, address and data into registers without reset and raises ``req``.
+#. The core side sees ``req`` through its synchronizer and takes the access
+   only at a rising edge of the synchronized ``req``. It captures op, address
+   and data then.
+#. The core side carries the access out and raises ``ack``, with any read data
+   in a register without reset that is stable while ``ack`` is high.
+#. The ring side sees ``ack`` through its synchronizer. For a fetch it stores
+   the read data as the held word with its address. It lowers ``req``.
+#. The core side sees ``req`` low and lowers ``ack``.
+#. The ring side sees ``ack`` low, and the crossing is idle again.
+
+The crossing is busy from step 1 to step 6. The ring side keeps the op,
+address and data stable while ``req`` is high, and the core side keeps the read
+data stable while ``ack`` is high.
+
+Each handshake flop is reset asynchronously by its own domain's reset only,
+and each side sees the other domain only through synchronizers. The core side
+passes two states to the ring side: ``core_running`` (0 in core reset) and
+``core_ready`` (the sweep is done). The core side's flop that holds the
+previous ``req`` resets to 1, so a request that is high through a core reset is
+never taken. The ring side's ``ack`` synchronizer resets to 1, so after a ring
+reset the station waits until it sees ``ack`` low before it raises a new
+request.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - A sample of a carrier still in flight
+     - Dropped as a collision (Sample stream). This also covers a read and a
+       write-back of one address at the same edge, which the collision window
+       excludes.
+   * - A sample of an idle carrier
+     - Dropped without counting
+   * - ``cfg`` port 0 writes carrier c at the edge at which port 1 captures
+       the read address of a sample of c (edge 1)
+     - The sample uses the newly written word (the bypass). For a ring write
+       or restart this is the merged word with its kept or incremented epoch.
+   * - ``cfg`` port 0 writes carrier c after edge 1 of a sample of c
+     - The word takes effect from the carrier's next sample. Seen from the
+       ports, a sample uses either the whole old word or the whole new word.
+   * - Sweep, ring write, ring read and restart on one ``cfg`` port 0
+     - Served one at a time by the ``cfg`` controller, the sweep first. A
+       station has at most one access in flight, and accesses get RETRY during
+       the sweep.
+   * - A ring read of a carrier's state at full load
+     - Served from ``lane_monitor``, never from a state SRAM port
+   * - ``MON_SELECT`` written at the edge of a write-back of the newly selected
+       carrier
+     - The order is free. The write-back may or may not be copied, and
+       ``valid`` follows.
+   * - ``COLLISIONS`` cleared at the edge of a collision
+     - The order is free. The counter reads 0 or 1 afterwards.
+   * - The beacon carrier is reselected, restarted or unlocked
+     - The estimator takes only locked updates of the selected carrier that
+       are not restarts. Otherwise R holds and the differencing starts again.
+   * - ``BEACON_SELECT`` written, or ``beacon_enable`` cleared, at the edge of
+       a write-back of the selected carrier
+     - ``diff_valid`` is 0 after the edge. The order is free for R, which
+       either holds or takes that write-back's update.
+   * - R changes during a sample of an aided carrier
+     - The sample uses the value of R after its edge 3.
+   * - Two stations accessed in turn
+     - Independent, because each station has its own crossing and registers
+   * - Two reads of different addresses at one station
+     - One held word. The second read gets RETRY without a fetch until the
+       first has been answered or its word is dropped.
+   * - A write after a read, at one station
+     - The write gets RETRY while the crossing is busy. When accepted it drops
+       the held word, so a later read fetches the new value.
+   * - A lane is disabled
+     - New samples are dropped at once, accepted ones complete, then the gate
+       closes (Lane enable).
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through a
+``reset_sync`` of two flops in their own domain. Both clocks must run during
+either reset. ``test_mode`` must be 0 in ``func``, because it bypasses both
+reset synchronizers.
+
+Core reset alone
+----------------
+
+``rst_n`` clears the ``clk`` domain at once. The pipelines empty, every
+``dm`` output goes to 0, the SRAM read registers clear, and ``CTRL``,
+``BEACON_SELECT``, R, ``COLLISIONS`` and ``MON_SELECT`` take their reset
+values with the monitor invalid. Both lanes' clock gates are held open.
+
+After release each lane writes 0 to every address of its five SRAMs, one
+address per cycle for 256 cycles (the sweep), so every carrier is idle with its
+state at zero. Count ``clk`` rising edges from the first one at which
+``rst_n`` is sampled high. Samples registered up to edge 258 are ignored, and
+samples registered from edge 262 on are handled as in Sample stream. The
+edges between are free. ``dm*_valid`` stays 0 through the reset and the sweep.
+
+The ring keeps running. Each station sees the core reset through its
+synchronizer within three ``ring_clk`` cycles. It then answers ERROR, drops its
+held word and any pending fetch, and lowers ``req``. Once the core leaves
+reset it answers RETRY until it sees the sweep done. An access that the
+station accepted before it saw the reset is carried out before the reset or not
+at all, and never after the sweep.
+
+Ring reset alone
+----------------
+
+``ring_rst_n`` clears the ``ring_clk`` domain at once. The stations empty,
+bytes in them are lost, ``ring_out_valid``, ``ring_out_sop`` and
+``ring_out_data`` go to 0, and every held word and pending fetch is dropped.
+The core keeps running with its configuration and state. An access that the
+core side had already taken completes once with its own data, and its answer
+is discarded. An access that it had not taken is carried out once or not at
+all.
+
+Count ``ring_clk`` rising edges from the first one at which ``ring_rst_n`` is
+sampled high. Bytes at edges 1 and 2 are ignored, a byte at edge 3 may be
+ignored, and bytes from edge 4 on are taken. A packet whose byte 0 is ignored
+passes on unanswered. After the release a station gives RETRY to writes,
+restarts and fetches until it has seen ``ack`` low.
+
+Both resets
+-----------
+
+When both resets are asserted together, each domain behaves as above, in
+either order of release. After the sweep every ``cfg`` word is 0 whatever
+access was in flight.
+
+No transfer in reset
+--------------------
+
+No port accepts a transfer while the logic behind it is in reset. The ``ch``
+ports are ignored in core reset and in the sweep, ``ring_in`` is ignored in
+ring reset, and a ring access to a core in reset gets ERROR. The exception is
+the station's view through its synchronizer. In the three ``ring_clk`` cycles
+before a station sees the core reset it can still answer OK, and such an
+access is never carried out after the reset.
+
+Minimum lengths
+---------------
+
+Each reset must stay asserted for at least four ``ring_clk`` periods (200 ns).
+For ``rst_n`` this follows from the stations' view of the core. The first
+``ring_clk`` edge after the assertion comes within one period, the
+``core_running`` synchronizer adds two, and the station needs one more to drop
+its held word and lower ``req``. The station has therefore lowered any request
+before the core leaves reset. A shorter core reset can go unseen by a station
+that raised a request during it. The core side, whose previous-``req`` flop
+was reset to 1, then never takes that request, and the crossing stays busy
+until a ring reset.
+
+For ``ring_rst_n`` the need is smaller. The core side sees ``req`` fall within
+three ``clk`` periods (37.5 ns), and the ring side waits for ``ack`` to fall
+after the release. The same 200 ns serves both resets, alone and together.
+The sweep adds 256 ``clk`` cycles (3.2 us) after ``rst_n`` is released, and
+the block accepts samples and register accesses only after it.
