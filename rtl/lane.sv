@@ -100,6 +100,7 @@ module lane #(
     logic [31:0] phase_next;
     logic [31:0] freq_next;
     logic [26:0] integ_next;
+    logic [31:0] total_next;
     logic [11:0] accumulator_next;
     logic        lock_next;
 
@@ -376,7 +377,8 @@ module lane #(
         .proportional       (proportional),
         .phase_step         (phase_step),
         .freq_next          (freq_next),
-        .integ_next         (integ_next)
+        .integ_next         (integ_next),
+        .total_next         (total_next)
     );
 
     // Carry the derotated sample to the write-back
@@ -428,13 +430,13 @@ module lane #(
             write_integ <= {tag[RESULT_EDGE][13:10], lock_next, integ_next};
             write_prev <= {accumulator_next, current[RESULT_EDGE]};
         end
+        wb_freq <= total_next;
         wb_lock_read <= tag[RESULT_EDGE][8];
         wb_lock_new <= lock_next;
         wb_restart <= tag[RESULT_EDGE][9];
     end
 
     assign wb_id = write_address;
-    assign wb_freq = write_freq;
 
     // Serve the lane registers
     lane_monitor monitor (

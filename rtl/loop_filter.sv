@@ -19,7 +19,8 @@ module loop_filter #(
     output logic [31:0] proportional,
     output logic [27:0] phase_step,
     output logic [31:0] freq_next,
-    output logic [26:0] integ_next
+    output logic [26:0] integ_next,
+    output logic [31:0] total_next
 );
 
     localparam int STAGES = (CORDIC_ITERATIONS + 1) / 2;
@@ -50,6 +51,7 @@ module loop_filter #(
     logic signed [26:0] integ_pipe_next [SATURATE_EDGE:NEXT_EDGE];
     logic signed [31:0] fll_term;
     logic signed [31:0] freq_pipe_next [FREQ_EDGE:NEXT_EDGE-1];
+    logic signed [31:0] freq_total;
 
     // Sample the beacon rate
     always_ff @(posedge clk) begin
@@ -125,11 +127,14 @@ module loop_filter #(
         freq_pipe_next[STEP_EDGE] <= freq_pipe_next[FREQ_EDGE];
     end
 
-    // Sum the frequency and integrator, keeping bits 31:4
+    // Sum the frequency and integrator
     always_ff @(posedge clk) begin
-        phase_step <= 28'((freq_pipe_next[FREQ_EDGE] + 32'(integ_pipe_next[FREQ_EDGE])) >>> 4);
+        freq_total <= freq_pipe_next[FREQ_EDGE] + 32'(integ_pipe_next[FREQ_EDGE]);
         freq_next <= freq_pipe_next[STEP_EDGE];
+        total_next <= freq_total;
     end
+
+    assign phase_step = freq_total[31:4];
 
     assign integ_next = integ_pipe_next[NEXT_EDGE];
 
