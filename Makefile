@@ -1,0 +1,111 @@
+# Doppler tracker build
+
+DESIGN := doppler_tracker
+PYTHON ?= python3
+THREADS ?= 8
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+CELLS_DIR ?= build/cells
+SYNTH_DIR ?= build/synth
+PNR_DIR ?= build/pnr
+SIGNOFF_DIR ?= build/signoff
+NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+AREA_JSON ?= $(SYNTH_DIR)/area.json
+FUNC_SDC ?= constraints/func.sdc
+PLACED_NETLIST ?= $(PNR_DIR)/3_detail_place.v
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+.DEFAULT_GOAL := all
+
+include flow/config.mk
+include tools/tools.mk
+include tools/pnr.mk
+include tools/checks.mk
+
+# Views for the layout scripts
+SRAM_LEF := $(CELLS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+LIB_FILES := $(CELLS_DIR)/sky130_fd_sc_hd__ss_100C_1v60.approved.lib $(CELLS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+export DESIGN THREADS NETLIST FUNC_SDC FLOW_HOME SRAM_LEF LIB_FILES
+export TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+export CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+export DONT_USE_FILE := $(CELLS_DIR)/dont_use.txt
+export PLAN_TCL := $(PNR_DIR)/floorplan_plan.tcl
+
+# Content stamps
+# A stage runs again when the content of its inputs or a setting changes,
+# never because a file was only touched or rewritten unchanged.
+SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/config.mk)
+define content_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); printf '%s\n' $(foreach name,$(SETTINGS),$(name)=$($(name))); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# Run a stage script, keeping its log
+define run_stage
+	@mkdir -p $(PNR_DIR)
+	STAGE_IN=$(2) STAGE_OUT=$(PNR_DIR)/$(1) $(PNR) flow/$(3) 2>&1 | tee $(PNR_DIR)/$(1).log
+	@grep -E $(PNR_EXCERPT) $(PNR_DIR)/$(1).log > $(PNR_DIR)/$(1).excerpt || true
+endef
+
+FLOW_SCRIPTS := flow/load.tcl flow/timing.tcl flow/report.tcl tools/pnr.mk
+
+.PHONY: all cells floorplan place picture check-floorplan early ci clean-pnr FORCE
+all: place picture
+
+# Approved cell views
+cells: $(CELLS_DIR)/approved.txt
+$(sort $(CELL_VIEWS) $(SRAM_LEF) $(LIB_FILES)) &: flow/approved_cells.py
+	$(PYTHON) flow/approved_cells.py --out $(CELLS_DIR)
+
+# Floorplan, taps, scan flops, SRAM drivers, grid and pins
+floorplan: $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/1_floorplan.stamp: $(NETLIST) $(AREA_JSON) $(FUNC_SDC) $(SRAM_LEF) $(LIB_FILES) $(DONT_USE_FILE) \
+		flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/sram_drivers.tcl flow/pdn.tcl $(FLOW_SCRIPTS) FORCE
+	$(content_stamp)
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.stamp
+	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --area $(AREA_JSON) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+		--json $(PNR_DIR)/floorplan.json --tcl $(PLAN_TCL)
+	$(call run_stage,1_floorplan,,floorplan.tcl)
+
+# Global placement and scan stitching
+$(PNR_DIR)/2_place.stamp: $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS) FORCE
+	$(content_stamp)
+$(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.stamp
+	$(call run_stage,2_place,$(PNR_DIR)/1_floorplan.odb,global_place.tcl)
+
+# Repair and detailed placement
+place: $(PNR_DIR)/3_detail_place.odb
+$(PNR_DIR)/3_detail_place.stamp: $(PNR_DIR)/2_place.odb $(FUNC_SDC) flow/detail_place.tcl $(FLOW_SCRIPTS) FORCE
+	$(content_stamp)
+$(PNR_DIR)/3_detail_place.odb: $(PNR_DIR)/3_detail_place.stamp
+	$(call run_stage,3_detail_place,$(PNR_DIR)/2_place.odb,detail_place.tcl)
+
+# Layout picture, drawn by the open OpenROAD from the DEF
+picture: $(PNR_DIR)/3_detail_place.png
+$(PNR_DIR)/3_detail_place.png: $(PNR_DIR)/3_detail_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/3_detail_place.def PICTURE=$@ \
+		openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tail -3
+
+# Floorplan and scan targets
+check-floorplan: $(PNR_DIR)/3_detail_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/3_detail_place.def --plan $(PNR_DIR)/floorplan.json \
+		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF)
+
+# Early sign-off on the placed layout
+early: $(PNR_DIR)/3_detail_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/3_detail_place.def --out $(SIGNOFF_DIR)/early
+
+# Equivalence of the placed netlist
+equivalence-placed: $(PNR_DIR)/3_detail_place.odb
+
+# Continuous integration
+CI_TARGETS := cells synth place check-floorplan early equivalence-placed
+ci: $(CI_TARGETS)
+
+clean-pnr:
+	rm -rf $(PNR_DIR)

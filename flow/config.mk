@@ -1,0 +1,32 @@
+# Flow settings
+
+# Floorplan
+export CORE_UTILIZATION ?= 45
+export CORE_ASPECT_RATIO ?= 0.5
+export CORE_MARGIN ?= 10
+export MACRO_ROW_START ?= 560
+export MACRO_GAP ?= 60
+export MACRO_CHANNEL ?= 50
+export MACRO_HALO ?= 2
+export MACRO_TOP_PITCH ?= 6.9
+export MACRO_TOP_OFFSET ?= 0.8
+export GAP_MOUTH ?= 20
+export MIN_ROUTING_LAYER ?= met1
+export MAX_ROUTING_LAYER ?= met4
+export TAP_CELL_NAME ?= sky130_fd_sc_hd__tapvpwrvgnd_1
+export TAP_DISTANCE ?= 14
+export SRAM_DRIVER ?= sky130_fd_sc_hd__clkinv_16
+export SRAM_PREDRIVER ?= sky130_fd_sc_hd__inv_16
+export SRAM_BUFFER ?= sky130_fd_sc_hd__buf_4
+export SRAM_DRIVER_REACH ?= 30
+
+# Power grid
+export PDN_STRAP_WIDTH ?= 1.6
+export PDN_MET4_PITCH ?= 27.6
+export PDN_MET5_PITCH ?= 27.2
+
+# Placement
+export PLACE_DENSITY ?= 0.60
+export SCAN_CHAINS ?= 8
+export SCAN_ENABLE_FANOUT ?= 32
+export SCAN_ENABLE_BUFFER ?= sky130_fd_sc_hd__buf_8

@@ -1,0 +1,518 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check"""
+
+import argparse
+import bisect
+import json
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+# Targets of the floorplan and scan plan
+TARGETS = {
+    "utilization_pct": 45.0,
+    "aspect": 2.0,
+    "signal_layers": ("met1", "met2", "met3", "met4"),
+    "supply_layer": "met5",
+    "core_chains": 7,
+    "ring_chains": 1,
+    "tap_reach_um": 15.0,
+}
+SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
+ROLES = ["cfg", "phase", "freq", "prev", "integ"]
+STRONG_INVERTERS = ("sky130_fd_sc_hd__inv_16", "sky130_fd_sc_hd__clkinv_16")
+PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__e?df")
+SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df")
+CLOCK_PASS = re.compile(r"__(clkbuf|clkinv|clkinvlp|buf|inv|sdlclkp|dlclkp)_")
+TAP = re.compile(r"__tap")
+
+failures = []
+
+
+def report(name, passed, detail):
+    print(f"check_floorplan: {name}: {'pass' if passed else 'FAIL'}: {detail}")
+    if not passed:
+        failures.append(name)
+
+
+def read_settings(config):
+    settings = {}
+    for line in Path(config).read_text().splitlines():
+        match = re.match(r"^export\s+([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = os.environ.get(match.group(1), match.group(2))
+    return settings
+
+
+def read_lef(paths):
+    """Sizes, pin directions and pin centres of every macro in the LEF files."""
+    masters = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+            body = match.group(2)
+            size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", body)
+            kind = re.search(r"CLASS\s+(\w+)", body)
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", pin.group(2))
+                centre = None
+                if rect:
+                    x1, y1, x2, y2 = map(float, rect.groups())
+                    centre = ((x1 + x2) / 2, (y1 + y2) / 2)
+                pins[pin.group(1)] = (direction.group(1) if direction else "INOUT", centre)
+            masters[match.group(1)] = {
+                "size": tuple(map(float, size.groups())) if size else (0.0, 0.0),
+                "class": kind.group(1) if kind else "CORE",
+                "pins": pins,
+            }
+    return masters
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.S | re.M)
+    if not match:
+        raise ValueError(f"DEF has no {name} section")
+    return [statement.strip() for statement in re.split(r";\s*\n", match.group(1)) if statement.strip().startswith("-")]
+
+
+def read_def(path):
+    text = Path(path).read_text().replace("\\", "")
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(\S+)\s+(\S+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\S+)", text, re.M):
+        x, y, count, step = float(match.group(1)), float(match.group(2)), int(match.group(3)), float(match.group(4))
+        rows.append((x / units, y / units, (x + count * step) / units))
+    components = {}
+    for statement in section(text, "COMPONENTS"):
+        match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", statement, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            components[name] = {"master": master, "x": float(x) / units, "y": float(y) / units, "orient": orient, "status": status}
+        else:
+            name, master = statement.split()[1:3]
+            components[name] = {"master": master, "x": None, "y": None, "orient": None, "status": "UNPLACED"}
+    pins = {}
+    for statement in section(text, "PINS"):
+        name = statement.split()[1]
+        use = re.search(r"\+\s+USE\s+(\w+)", statement)
+        layers = re.findall(r"\+\s+LAYER\s+(\S+)", statement)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(\S+)\s+(\S+)\s*\)", statement)
+        net = re.search(r"\+\s+NET\s+(\S+)", statement)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", statement)
+        pins[name] = {
+            "use": use.group(1) if use else "SIGNAL", "layers": layers, "net": net.group(1) if net else None,
+            "direction": direction.group(1) if direction else None,
+            "x": float(place.group(1)) / units if place else None, "y": float(place.group(2)) / units if place else None,
+        }
+    blockages = []
+    try:
+        for statement in section(text, "BLOCKAGES"):
+            if "PLACEMENT" in statement:
+                soft = "SOFT" in statement
+                for rect in re.findall(r"RECT\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", statement):
+                    blockages.append(([float(value) / units for value in rect], soft))
+    except ValueError:
+        pass
+    straps = []
+    for statement in section(text, "SPECIALNETS"):
+        net = statement.split()[1]
+        for layer, width, x1, y1, x2, y2 in re.findall(
+                r"(met\d)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", statement):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            straps.append((net, layer, *(float(value) / units for value in (x1, y1, x2, y2))))
+    nets = {}
+    for statement in section(text, "NETS"):
+        name = statement.split()[1]
+        head = statement.split("+", 1)[0]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "blockages": blockages,
+            "straps": straps, "nets": nets, "units": units}
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--config", default="flow/config.mk")
+    args = parser.parse_args()
+
+    # Read the layout, the views and the settings
+    print(f"check_floorplan: reading {args.def_file}")
+    try:
+        settings = read_settings(args.config)
+        masters = read_lef(args.lef)
+        layout = read_def(args.def_file)
+        plan = json.loads(Path(args.plan).read_text())
+    except (OSError, ValueError, AttributeError, KeyError) as error:
+        print(f"check_floorplan: FAIL: cannot read the inputs: {error}")
+        return 1
+    components = layout["components"]
+    pins = layout["pins"]
+    nets = layout["nets"]
+    unknown = sorted({component["master"] for component in components.values()} - set(masters))
+    if unknown:
+        print(f"check_floorplan: FAIL: no LEF for {', '.join(unknown[:5])}")
+        return 1
+
+    def setting(name):
+        if name not in settings:
+            raise KeyError(f"setting {name} missing from {args.config}")
+        return settings[name]
+
+    # Every instance placed
+    unplaced = sorted(name for name, item in components.items() if item["x"] is None)
+    report("placed", not unplaced, f"{len(components) - len(unplaced)} of {len(components)} instances placed")
+
+    # Settings against the targets
+    layers = (setting("MIN_ROUTING_LAYER"), setting("MAX_ROUTING_LAYER"))
+    report("routing layers", layers == (TARGETS["signal_layers"][0], TARGETS["signal_layers"][-1]),
+           f"signals on {layers[0]} to {layers[1]}")
+    report("utilization setting", float(setting("CORE_UTILIZATION")) == TARGETS["utilization_pct"],
+           f"CORE_UTILIZATION {setting('CORE_UTILIZATION')}")
+    report("aspect setting", math.isclose(1 / float(setting("CORE_ASPECT_RATIO")), TARGETS["aspect"]),
+           f"CORE_ASPECT_RATIO {setting('CORE_ASPECT_RATIO')}")
+
+    # Outline and utilization
+    die = layout["die"]
+    core = [min(row[0] for row in layout["rows"]), min(row[1] for row in layout["rows"]),
+            max(row[2] for row in layout["rows"]), max(row[1] for row in layout["rows"]) + 2.72]
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    report("outline", abs(core_width / core_height - TARGETS["aspect"]) < 0.01,
+           f"core {core_width:.2f} x {core_height:.2f} um, ratio {core_width / core_height:.3f}")
+    start = 100 * (plan["macro_area_um2"] + plan["cell_area_um2"] + plan["scan_swap_um2"]) / (core_width * core_height)
+    report("starting utilization", abs(start - TARGETS["utilization_pct"]) <= 0.5,
+           f"{start:.2f}% of macros, synthesized cells and scan swap over the core")
+    cell_area = sum(masters[item["master"]]["size"][0] * masters[item["master"]]["size"][1]
+                    for item in components.values() if not TAP.search(item["master"]))
+    placed = 100 * cell_area / (core_width * core_height)
+    report("placed utilization", placed <= 60.0, f"{placed:.2f}% without taps (limit 60%)")
+
+    # SRAM rows
+    srams = {name: item for name, item in components.items() if item["master"] == SRAM}
+    width, height = masters[SRAM]["size"]
+    rows_by_lane = defaultdict(list)
+    named = True
+    for name, item in srams.items():
+        lane = re.search(r"lane_?([01])", name)
+        role = re.search(r"(cfg|phase|freq|prev|integ)", name)
+        if not lane or not role:
+            named = False
+            continue
+        item["box"] = [item["x"], item["y"], item["x"] + width, item["y"] + height]
+        rows_by_lane[int(lane.group(1))].append((item["x"], role.group(1), name, item))
+    report("SRAM count", len(srams) == 10 and named, f"{len(srams)} SRAMs found by master, each naming a lane and role")
+    expected = {0: "N", 1: "FS"}
+    for lane, members in sorted(rows_by_lane.items()):
+        members.sort()
+        order = [role for _, role, _, _ in members]
+        orients = {item["orient"] for _, _, _, item in members}
+        report(f"lane {lane} SRAM order", order == ROLES, " ".join(order))
+        report(f"lane {lane} SRAM orientation", orients == {expected[lane]}, f"{' '.join(sorted(orients))}, want {expected[lane]}")
+        ys = {round(item["y"], 3) for _, _, _, item in members}
+        report(f"lane {lane} SRAM row", len(ys) == 1, f"y {' '.join(f'{y:.2f}' for y in sorted(ys))}")
+        first = members[0][3]
+        report(f"lane {lane} row start", abs(first["x"] - core[0] - float(setting("MACRO_ROW_START"))) < 1.0,
+               f"{first['x'] - core[0]:.2f} um from the core's west edge")
+        gaps = [right[3]["x"] - (left[3]["x"] + width) for left, right in zip(members, members[1:])]
+        report(f"lane {lane} gaps", all(abs(gap - float(setting("MACRO_GAP"))) < 1.0 for gap in gaps),
+               " ".join(f"{gap:.2f}" for gap in gaps))
+        top = first["y"] + height
+        remainder = (top - float(setting("MACRO_TOP_OFFSET"))) / float(setting("MACRO_TOP_PITCH"))
+        report(f"lane {lane} top edge", abs(remainder - round(remainder)) * float(setting("MACRO_TOP_PITCH")) < 0.01,
+               f"top edge at y {top:.2f}")
+        channel = core[3] - top if lane == 0 else first["y"] - core[1]
+        report(f"lane {lane} channel", channel >= max(14.0, float(setting("MACRO_CHANNEL"))),
+               f"{channel:.2f} um to the core edge (rows under 14 um get no taps)")
+    if len(rows_by_lane) == 2 and rows_by_lane[0] and rows_by_lane[1]:
+        report("lane rows", rows_by_lane[0][0][3]["y"] > rows_by_lane[1][0][3]["y"], "lane 0 north of lane 1")
+
+    # Keep-outs in the gaps
+    halo = float(setting("MACRO_HALO"))
+    gaps = []
+    for lane, members in rows_by_lane.items():
+        for left, right in zip(members, members[1:]):
+            box = left[3]["box"]
+            gaps.append((lane, [box[2], box[1], right[3]["box"][0], box[3]]))
+    covered = 0
+    for lane, gap in gaps:
+        mouth = [gap[0], gap[1] - 1, gap[2], gap[3] + 1]
+        if any(soft and blockage[0] <= gap[0] + 0.01 and blockage[2] >= gap[2] - 0.01
+               and blockage[1] <= mouth[1] and blockage[3] >= mouth[3] for blockage, soft in layout["blockages"]):
+            covered += 1
+    report("gap blockages", covered == len(gaps) == 8, f"{covered} of {len(gaps)} gaps and mouths under a soft blockage")
+    in_gaps = []
+    under_macros = []
+    for name, item in components.items():
+        master = masters[item["master"]]
+        if master["class"] == "BLOCK" or item["x"] is None:
+            continue
+        box = [item["x"], item["y"], item["x"] + master["size"][0], item["y"] + master["size"][1]]
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        if any(overlap(box, [sram["box"][0] - halo, sram["box"][1] - halo, sram["box"][2] + halo, sram["box"][3] + halo])
+               for sram in srams.values() if "box" in sram):
+            under_macros.append(name)
+        if not TAP.search(item["master"]) and not name.startswith("sram_") and any(
+                gap[0] <= centre[0] <= gap[2] and gap[1] <= centre[1] <= gap[3] for _, gap in gaps):
+            in_gaps.append(master["size"][0] * master["size"][1])
+    report("macro halo", not under_macros, f"{len(under_macros)} cells within {halo} um of an SRAM {' '.join(under_macros[:3])}")
+    gap_area = sum((gap[2] - gap[0]) * (gap[3] - gap[1]) for _, gap in gaps)
+    gap_density = 100 * sum(in_gaps) / gap_area if gap_area else 100.0
+    report("gap cells", gap_density <= 5.0,
+           f"{len(in_gaps)} cells other than SRAM drivers and taps fill {gap_density:.2f}% of the gaps (limit 5%)")
+
+    # Address and mask drivers
+    reach = float(setting("SRAM_DRIVER_REACH"))
+    pin_nets = {}
+    for net, terminals in nets.items():
+        for instance, pin in terminals:
+            pin_nets[(instance, pin)] = net
+    driven = constant = 0
+    misses = []
+    for name, item in srams.items():
+        for pin, (direction, centre) in masters[SRAM]["pins"].items():
+            if not re.match(r"(addr0|addr1|wmask0)\[", pin):
+                continue
+            net = pin_nets.get((name, pin))
+            if net is None:
+                continue
+            terminals = nets[net]
+            drivers = [(instance, term) for instance, term in terminals
+                       if instance in components and masters[components[instance]["master"]]["pins"].get(term, ("",))[0] == "OUTPUT"]
+            if drivers and "conb" in components[drivers[0][0]]["master"]:
+                constant += 1
+                continue
+            x = item["x"] + centre[0]
+            y = item["y"] + (height - centre[1] if item["orient"] == "FS" else centre[1])
+            if len(drivers) != 1 or components[drivers[0][0]]["master"] not in STRONG_INVERTERS or len(terminals) != 2:
+                misses.append(f"{name}/{pin} not driven by a strong inverter alone")
+                continue
+            driver = components[drivers[0][0]]
+            size = masters[driver["master"]]["size"]
+            distance = math.hypot(driver["x"] + size[0] / 2 - x, driver["y"] + size[1] / 2 - y)
+            if distance > reach:
+                misses.append(f"{name}/{pin} driver {distance:.1f} um away")
+            else:
+                driven += 1
+    report("SRAM pin drivers", not misses and driven > 0,
+           f"{driven} pins with a strong inverter within {reach:.0f} um, {constant} constant; {'; '.join(misses[:3])}")
+
+    # Pin edges and layers
+    row_west = min((item["x"] for item in srams.values()), default=0.0)
+    centre_x = (die[0] + die[2]) / 2
+    south_gaps = [gap for lane, gap in gaps if lane == 1]
+    clock_gap = min(south_gaps, key=lambda gap: abs((gap[0] + gap[2]) / 2 - centre_x)) if south_gaps else None
+    wrong = []
+    for name, pin in pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            if set(pin["layers"]) != {TARGETS["supply_layer"]}:
+                wrong.append(f"{name} on {' '.join(sorted(set(pin['layers'])))}")
+            continue
+        if not pin["layers"] or pin["layers"][0] not in TARGETS["signal_layers"] or pin["x"] is None:
+            wrong.append(f"{name} on {pin['layers']}")
+            continue
+        base = re.sub(r"\[\d+\]$", "", name)
+        if base.startswith(("ch0_", "ch1_")):
+            good = abs(pin["x"] - die[0]) < 1.0
+        elif base.startswith(("dm0_", "dm1_")):
+            good = abs(pin["x"] - die[2]) < 1.0
+        elif base == "clk":
+            good = abs(pin["y"] - die[1]) < 1.0 and clock_gap is not None and clock_gap[0] <= pin["x"] <= clock_gap[2]
+        else:
+            good = abs(pin["y"] - die[1]) < 1.0 and pin["x"] < row_west
+        if not good:
+            wrong.append(f"{name} at {pin['x']:.1f} {pin['y']:.1f}")
+    report("pin sides", not wrong, f"{len(pins)} pins; {'; '.join(wrong[:4])}")
+
+    # Straps over every region with rows
+    regions = {"west strip": [core[0], core[1], row_west - halo, core[3]],
+               "east strip": [max(item["box"][2] for item in srams.values() if "box" in item) + halo, core[1], core[2], core[3]]}
+    if len(rows_by_lane) == 2:
+        north = rows_by_lane[0][0][3]["box"]
+        south = rows_by_lane[1][0][3]["box"]
+        regions["band"] = [row_west, south[3] + halo, regions["east strip"][0], north[1] - halo]
+        regions["north channel"] = [row_west, north[3] + halo, regions["east strip"][0], core[3]]
+        regions["south channel"] = [row_west, core[1], regions["east strip"][0], south[1] - halo]
+    for lane, gap in gaps:
+        regions[f"gap {lane}.{int(gap[0])}"] = [gap[0] + halo, gap[1], gap[2] - halo, gap[3]]
+    bare = []
+    for region, box in regions.items():
+        for net in ("VDD", "VSS"):
+            if not any(strap[0] == net and strap[1] == "met4" and box[0] <= strap[2] <= box[2]
+                       and min(strap[3], strap[5]) < box[3] and max(strap[3], strap[5]) > box[1]
+                       for strap in layout["straps"]):
+                bare.append(f"{region} has no {net}")
+    report("met4 straps", not bare, f"{len(regions)} regions with rows; {'; '.join(bare[:4])}")
+    met5 = [strap for strap in layout["straps"] if strap[1] == "met5"]
+    spanning = {net for net, _, x1, _, x2, _ in met5 if min(x1, x2) <= core[0] + 1 and max(x1, x2) >= core[2] - 1}
+    crossed = all(any(strap[0] == net and sram["box"][1] < strap[3] < sram["box"][3] for strap in met5)
+                  for sram in srams.values() if "box" in sram for net in ("VDD", "VSS"))
+    report("met5 straps", spanning == {"VDD", "VSS"} and crossed, "both nets span the block and cross every SRAM")
+
+    # Taps within reach
+    taps = defaultdict(list)
+    for item in components.values():
+        if TAP.search(item["master"]) and item["y"] is not None:
+            taps[round(item["y"], 2)].append(item["x"] + masters[item["master"]]["size"][0] / 2)
+    for row in taps.values():
+        row.sort()
+    far = 0
+    checked = 0
+    for item in components.values():
+        master = masters[item["master"]]
+        if master["class"] == "BLOCK" or TAP.search(item["master"]) or item["y"] is None:
+            continue
+        checked += 1
+        centre = item["x"] + master["size"][0] / 2
+        nearest = float("inf")
+        for row_y in (item["y"] - 2.72, item["y"], item["y"] + 2.72):
+            row = taps.get(round(row_y, 2), [])
+            index = bisect.bisect_left(row, centre)
+            nearest = min([nearest] + [abs(row[i] - centre) for i in (index - 1, index) if 0 <= i < len(row)])
+        far += nearest > TARGETS["tap_reach_um"]
+    report("taps", far == 0, f"{far} of {checked} cells farther than {TARGETS['tap_reach_um']:.0f} um from a tap in their row or the rows beside it")
+
+    # Scan flops
+    plain = [name for name, item in components.items() if PLAIN_FLOP.match(item["master"])]
+    flops = {name for name, item in components.items() if SCAN_FLOP.match(item["master"])}
+    report("flops swapped", not plain and flops, f"{len(flops)} scan flops, {len(plain)} plain flops {' '.join(plain[:3])}")
+
+    # Trace clocks back to ports
+    drivers = {}
+    loads = defaultdict(list)
+    for net, terminals in nets.items():
+        for instance, pin in terminals:
+            if instance == "PIN":
+                if pins.get(pin, {}).get("direction") == "INPUT":
+                    drivers[net] = ("PIN", pin)
+                else:
+                    loads[net].append(("PIN", pin))
+            elif instance in components:
+                direction = masters[components[instance]["master"]]["pins"].get(pin, ("INOUT",))[0]
+                if direction == "OUTPUT":
+                    drivers[net] = (instance, pin)
+                else:
+                    loads[net].append((instance, pin))
+
+    def follow(net):
+        """Loads of a net, through buffers and inverters, with the number of inversions on the way."""
+        found = []
+        fanouts = []
+        frontier = [(net, 0)]
+        while frontier:
+            current, parity = frontier.pop()
+            if current is None:
+                continue
+            sinks = loads.get(current, [])
+            fanouts.append(len(sinks))
+            for instance, pin in sinks:
+                if instance != "PIN" and pin == "A":
+                    master = components[instance]["master"]
+                    if re.search(r"__(buf|clkbuf|bufbuf)_", master):
+                        frontier.append((pin_nets.get((instance, "X")), parity))
+                        continue
+                    if re.search(r"__(inv|clkinv)_", master):
+                        frontier.append((pin_nets.get((instance, "Y")), parity + 1))
+                        continue
+                found.append((instance, pin, parity % 2))
+        return found, fanouts
+
+    def source(net, depth=0):
+        driver = drivers.get(net)
+        if driver is None or depth > 64:
+            return None
+        if driver[0] == "PIN":
+            return driver[1]
+        master = components[driver[0]]["master"]
+        match = CLOCK_PASS.search(master)
+        if not match:
+            return None
+        upstream = pin_nets.get((driver[0], "CLK" if "lclkp" in match.group(1) else "A"))
+        return source(upstream, depth + 1) if upstream else None
+
+    domain = {}
+    for name in flops:
+        net = pin_nets.get((name, "CLK"))
+        domain[name] = source(net) if net else None
+    stray = sorted(name for name, clock in domain.items() if clock not in ("clk", "ring_clk"))
+    report("flop clocks", not stray, f"{len(stray)} scan flops not on a rising edge of clk or ring_clk {' '.join(stray[:3])}")
+
+    def first_stage(name):
+        net = pin_nets.get((name, "D"))
+        driver = drivers.get(net) if net else None
+        if driver is None or driver[0] == "PIN":
+            return True
+        if "conb" in components[driver[0]]["master"]:
+            return True
+        return driver[0] in domain and domain[driver[0]] != domain[name]
+
+    # Trace the chains
+    chains = {}
+    broken = []
+    seen = set()
+    for index in range(TARGETS["core_chains"] + TARGETS["ring_chains"]):
+        net = pins.get(f"scan_in[{index}]", {}).get("net")
+        members = []
+        ends_at_port = False
+        while net is not None:
+            sinks, _ = follow(net)
+            nexts = [(instance, parity) for instance, pin, parity in sinks if pin == "SCD" and instance in flops]
+            if ("PIN", f"scan_out[{index}]", 0) in sinks:
+                ends_at_port = True
+                break
+            if len(nexts) != 1 or nexts[0][1]:
+                broken.append(f"chain {index} has {len(nexts)} successors after {len(members)} flops")
+                break
+            flop = nexts[0][0]
+            if flop in seen:
+                broken.append(f"chain {index} loops at {flop}")
+                break
+            seen.add(flop)
+            members.append(flop)
+            net = pin_nets.get((flop, "Q"))
+        if not members or not ends_at_port:
+            broken.append(f"chain {index} does not reach scan_out[{index}] ({len(members)} flops)")
+        chains[index] = members
+    report("chains stitched", not broken and len(seen) == len(flops),
+           f"{len(chains)} chains hold {len(seen)} of {len(flops)} scan flops; {'; '.join(broken[:3])}")
+    mixed = []
+    for index, members in chains.items():
+        clocks = {domain.get(flop) for flop in members}
+        want = "ring_clk" if index >= TARGETS["core_chains"] else "clk"
+        if clocks != {want}:
+            mixed.append(f"chain {index} on {' '.join(sorted(str(clock) for clock in clocks))}")
+        if members and first_stage(members[-1]):
+            mixed.append(f"chain {index} ends on synchronizer first stage {members[-1]}")
+    report("chain domains", not mixed,
+           f"chains 0 to {TARGETS['core_chains'] - 1} on clk, the rest on ring_clk; {'; '.join(mixed[:3])}")
+    lengths = [len(chains[index]) for index in range(TARGETS["core_chains"])]
+    report("chain balance", lengths and max(lengths) - min(lengths) <= max(1, 0.01 * max(lengths)),
+           f"clk chain lengths {' '.join(map(str, lengths))}")
+
+    # Scan enable tree
+    sinks, fanouts = follow(pins.get("scan_en", {}).get("net"))
+    reached = {instance for instance, pin, parity in sinks if pin == "SCE" and parity == 0}
+    inverted = {instance for instance, pin, parity in sinks if pin == "SCE" and parity == 1}
+    limit = 2 * int(setting("SCAN_ENABLE_FANOUT"))
+    report("scan enable tree", reached == flops and not inverted and max(fanouts, default=0) <= limit,
+           f"{len(reached)} of {len(flops)} SCE pins through {len(fanouts)} nets ({len(inverted)} inverted), "
+           f"largest fanout {max(fanouts, default=0)} (limit {limit})")
+
+    print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} failed: {', '.join(failures)})"
+          if failures else "check_floorplan: PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
