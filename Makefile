@@ -25,6 +25,8 @@ include flow/config.mk
 include tools/tools.mk
 include tools/pnr.mk
 include tools/checks.mk
+include flow/late.mk
+include tools/pnr_late.mk
 
 # Views for the layout scripts
 SRAM_LEF := $(CELLS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
