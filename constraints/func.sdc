@@ -47,11 +47,14 @@ set_output_delay {*}$core_clock -max 6.25 $demodulator_outputs
 set_output_delay {*}$core_clock -min 0.0 $demodulator_outputs
 
 # clk: scan chains 0 to 6
+# The chains carry no data in this mode, but the ports keep the channelizer and
+# demodulator budgets so that every path stays bounded. The 20 ns shift budget
+# is longer than the core period and belongs to the shift mode alone.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_clock -max 20.0 $core_scan_inputs
+set_input_delay {*}$core_clock -max 5.6 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_clock -max 20.0 $core_scan_outputs
+set_output_delay {*}$core_clock -max 6.25 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
 
 # ring_clk: register ring

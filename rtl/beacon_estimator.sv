@@ -39,6 +39,9 @@ module beacon_estimator (
     logic        usable;
     logic        difference_valid;
     logic [31:0] freq_last;
+    logic        update_selected;
+    logic        update_usable;
+    logic [31:0] update_freq;
     logic [31:0] difference;
     logic        difference_fits;
     logic [23:0] difference_scaled;
@@ -58,8 +61,24 @@ module beacon_estimator (
 
     assign usable = wb_lock_read && wb_lock_new && !wb_restart;
 
+    // Register the selected write-back and its step
+    // The lanes announce a write-back one edge before the SRAM write, so the
+    // rate still updates at the write edge with two stages of logic.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_selected <= 1'b0;
+        end else begin
+            update_selected <= selected && !beacon_select_written;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        update_usable <= usable;
+        update_freq <= wb_freq;
+        difference <= wb_freq - freq_last;
+    end
+
     // Scale the frequency step with saturation
-    assign difference = wb_freq - freq_last;
 
     assign difference_fits = (difference[31:19] == {13{1'b0}}) || (difference[31:19] == {13{1'b1}});
 
@@ -89,8 +108,8 @@ module beacon_estimator (
             beacon_rate <= 24'd0;
         end else if (beacon_select_written || !beacon_enable) begin
             difference_valid <= 1'b0;
-        end else if (selected) begin
-            if (!usable) begin
+        end else if (update_selected) begin
+            if (!update_usable) begin
                 difference_valid <= 1'b0;
             end else if (!difference_valid) begin
                 difference_valid <= 1'b1;
@@ -101,8 +120,8 @@ module beacon_estimator (
     end
 
     always_ff @(posedge clk) begin
-        if (selected && usable && !beacon_select_written) begin
-            freq_last <= wb_freq;
+        if (update_selected && update_usable && !beacon_select_written && beacon_enable) begin
+            freq_last <= update_freq;
         end
     end
 

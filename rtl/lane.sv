@@ -105,6 +105,7 @@ module lane #(
     logic        lock_next;
 
     logic        write_select;
+    logic        write_valid;
     logic [7:0]  write_address;
     logic [31:0] write_phase;
     logic [31:0] write_freq;
@@ -409,10 +410,10 @@ module lane #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_select <= 1'b0;
-            wb_valid <= 1'b0;
+            write_valid <= 1'b0;
         end else begin
             write_select <= valid[RESULT_EDGE] || sweep_active;
-            wb_valid <= valid[RESULT_EDGE];
+            write_valid <= valid[RESULT_EDGE];
         end
     end
 
@@ -430,13 +431,15 @@ module lane #(
             write_integ <= {tag[RESULT_EDGE][13:10], lock_next, integ_next};
             write_prev <= {accumulator_next, current[RESULT_EDGE]};
         end
-        wb_freq <= total_next;
-        wb_lock_read <= tag[RESULT_EDGE][8];
-        wb_lock_new <= lock_next;
-        wb_restart <= tag[RESULT_EDGE][9];
     end
 
-    assign wb_id = write_address;
+    // Announce the write-back one edge ahead for the beacon estimator
+    assign wb_valid = valid[RESULT_EDGE];
+    assign wb_id = tag[RESULT_EDGE][7:0];
+    assign wb_freq = total_next;
+    assign wb_lock_read = tag[RESULT_EDGE][8];
+    assign wb_lock_new = lock_next;
+    assign wb_restart = tag[RESULT_EDGE][9];
 
     // Serve the lane registers
     lane_monitor monitor (
@@ -444,7 +447,7 @@ module lane #(
         .rst_n        (rst_n),
         .select_write (select_write),
         .select_data  (reg_wdata[7:0]),
-        .wb_valid     (wb_valid),
+        .wb_valid     (write_valid),
         .wb_id        (write_address),
         .wb_phase     (write_phase),
         .wb_freq      (write_freq),
