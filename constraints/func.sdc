@@ -66,9 +66,9 @@ set_output_delay {*}$ring_clock -max 20.0 $ring_outputs
 set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
 
 # ring_clk: scan chain 7
-set_input_delay {*}$ring_clock -max 20.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_clock -max 5.6 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$ring_clock -max 20.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_clock -max 6.25 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # Asynchronous resets

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/doppler_tracker.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "build/pnr/7_final.def"
+gds = "build/pnr/7_final.gds"
 
 # Modes
 [[mode]]
@@ -14,6 +14,15 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Scan ports in functional mode
+# The specification gives them no role in this mode; they keep the channelizer
+# and demodulator budgets so that every path stays bounded.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 6.25]
 
 # State SRAM, with antenna gate area on its inputs
 [[macro]]

@@ -1,0 +1,119 @@
+# Stages after placement
+
+# Corners
+# The SRAM has a typical view only, so both corners read it.
+export CORNERS := slow fast
+export SLOW_LIB_FILES := $(CELLS_DIR)/sky130_fd_sc_hd__ss_100C_1v60.approved.lib $(CELLS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+export FAST_LIB_FILES := $(CELLS_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.approved.lib $(CELLS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+export SLOW_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export FAST_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# Clock tree
+export CLOCK_PORT ?= clk
+export OTHER_CLOCK_PORTS ?= ring_clk
+export CLOCK_GATE_CELL ?= sky130_fd_sc_hd__sdlclkp_4
+export CLOCK_TREE_INVERTER ?= sky130_fd_sc_hd__clkinv_16
+export CLOCK_TREE_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
+export CLOCK_LEAF_BUFFER ?= sky130_fd_sc_hd__clkbuf_4
+export CLOCK_BUFFERS ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TRUNK_SPACING ?= 1000
+export CLOCK_TRUNK_LAYERS ?= met3-met4
+export CLOCK_LEAF_SINKS ?= 10
+export CLOCK_LEAF_SPAN ?= 120
+export CLOCK_TREE_FANOUTS ?= 2 2 4 4
+export CLOCK_GATE_SIZES ?= sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
+export CLOCK_LEAF_SIZES ?= sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+export CLOCK_LEAF_SLEW ?= 0.2
+export CTS_OPTIONS ?= -apply_ndr none
+export SETUP_MARGIN ?= 0.0
+export HOLD_MARGIN ?= 0.1
+
+# Routing
+export SIGNAL_LAYERS := $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export LAYER_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.1 met4 0.1
+export ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
+export ANTENNA_ITERATIONS ?= 5
+export ANTENNA_MARGIN ?= 30
+
+# Finish and views
+export FILL_CELLS ?= sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+export SLOW_PVT := ss_100C_1v60
+export FAST_PVT := ff_n40C_1v95
+export VIEWS_DIR := $(PNR_DIR)/views
+PYTHON_EXE ?= /opt/eda/bin/python
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+SRAM_NAME := sky130_sram_1kbyte_1rw1r_32x256_8
+
+# Content stamps of the late stages
+# These also record the settings of this file and the router's options.
+LATE_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/late.mk tools/pnr_late.mk)
+define late_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); printf '%s\n' $(foreach name,$(SETTINGS) $(LATE_SETTINGS),$(name)=$($(name))); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+LATE_SCRIPTS := flow/corners.tcl flow/stage_report.tcl scripts/clock_report.tcl flow/late.mk tools/pnr_late.mk \
+	$(FLOW_SCRIPTS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(FUNC_SDC) $(DONT_USE_FILE)
+
+.PHONY: cts route detail-route finish views check-cells-final
+
+# Clock tree and repair
+cts: $(PNR_DIR)/4_cts.odb
+$(PNR_DIR)/4_cts.stamp: $(PNR_DIR)/3_detail_place.odb flow/cts.tcl $(LATE_SCRIPTS) FORCE
+	$(late_stamp)
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.stamp
+	$(call run_stage,4_cts,$(PNR_DIR)/3_detail_place.odb,cts.tcl)
+
+# Global route and antennas
+route: $(PNR_DIR)/5_global_route.odb
+$(PNR_DIR)/5_global_route.stamp: $(PNR_DIR)/4_cts.odb flow/route.tcl $(LATE_SCRIPTS) FORCE
+	$(late_stamp)
+$(PNR_DIR)/5_global_route.odb: $(PNR_DIR)/5_global_route.stamp
+	$(call run_stage,5_global_route,$(PNR_DIR)/4_cts.odb,route.tcl)
+
+# Detailed route
+detail-route: $(PNR_DIR)/6_detail_route.odb
+$(PNR_DIR)/6_detail_route.stamp: $(PNR_DIR)/5_global_route.odb flow/detail_route.tcl $(LATE_SCRIPTS) FORCE
+	$(late_stamp)
+$(PNR_DIR)/6_detail_route.odb: $(PNR_DIR)/6_detail_route.stamp
+	$(call run_stage,6_detail_route,$(PNR_DIR)/5_global_route.odb,detail_route.tcl)
+
+# Fill, netlists, GDS and picture
+finish: $(PNR_DIR)/7_final.odb check-cells-final
+$(PNR_DIR)/7_final.stamp: $(PNR_DIR)/6_detail_route.odb flow/finish.tcl flow/gds_merge.py flow/picture.tcl \
+		$(LATE_SCRIPTS) FORCE
+	$(late_stamp)
+$(PNR_DIR)/7_final.odb: $(PNR_DIR)/7_final.stamp
+	$(call run_stage,7_final,$(PNR_DIR)/6_detail_route.odb,finish.tcl)
+	$(PYTHON_EXE) flow/gds_merge.py --def $(PNR_DIR)/7_final.def --tech $(KLAYOUT_TECH) \
+		--lef $(abspath $(TECH_LEF)) --lef $(abspath $(CELL_LEF)) --lef $(abspath $(SRAM_LEF)) \
+		--gds $(CELL_GDS) --gds $(SRAM_GDS) --out $(PNR_DIR)/7_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/7_final.def PICTURE=$(PNR_DIR)/7_final.png \
+		openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tail -3
+
+# Routed netlist against the approved cells
+check-cells-final: $(PNR_DIR)/7_final.odb
+	$(PYTHON) scripts/check_cells.py --macro $(SRAM_NAME) $(PNR_DIR)/7_final.v
+
+# Views for the chip top
+# Each corner's Liberty comes from a session of its own, because with both
+# corners loaded the fast view takes the slow clock-to-output. The model's
+# SDC leaves out the driving cells, which write_timing_model would count into
+# every arc.
+views: $(VIEWS_DIR)/$(DESIGN).lef
+$(PNR_DIR)/8_views.stamp: $(PNR_DIR)/7_final.odb flow/views.tcl $(LATE_SCRIPTS) FORCE
+	$(late_stamp)
+$(VIEWS_DIR)/$(DESIGN).lef: $(PNR_DIR)/8_views.stamp
+	@mkdir -p $(VIEWS_DIR)
+	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_DIR)/model.sdc
+	for corner in $(CORNERS); do \
+		CORNERS=$$corner FUNC_SDC=$(VIEWS_DIR)/model.sdc STAGE_IN=$(PNR_DIR)/7_final.odb \
+			$(PNR) flow/views.tcl 2>&1 | tee $(PNR_DIR)/8_views_$$corner.log || exit 1; \
+	done
+	cp $(PNR_DIR)/7_final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(PNR_DIR)/7_final.sdc $(VIEWS_DIR)/$(DESIGN).sdc
+	cp $(PNR_DIR)/7_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+
