@@ -8,6 +8,7 @@ LOOP_CYCLES = 17
 OUTPUT_LATENCY = 11
 WRITEBACK_LATENCY = 17
 AID_SAMPLE_EDGE = 3
+RATE_RECORD_LANE = 2
 
 
 def wrap(value, bits):
@@ -144,8 +145,8 @@ def step_carrier(cfg_word, state, restart, sample_i, sample_q, aid, iterations):
     freq_new = wrap(freq + aid + fll, 32)
     integrator_new = saturate(integrator + ((phase_error << 8) >> cfg["ki"]), 27)
     proportional = wrap(phase_error << 12, 32) >> cfg["kp"]
-    phase_new = unsigned(phase + (wrap(freq_new + integrator_new, 32) >> 4)
-                         + proportional, 32)
+    total_new = wrap(freq_new + integrator_new, 32)
+    phase_new = unsigned(phase + (total_new >> 4) + proportional, 32)
 
     integ_new = (cfg["epoch"] << 28 | lock_new << 27
                  | unsigned(integrator_new, 27))
@@ -157,6 +158,7 @@ def step_carrier(cfg_word, state, restart, sample_i, sample_q, aid, iterations):
         "lock": lock,
         "lock_new": lock_new,
         "freq_new": freq_new,
+        "total_new": total_new,
         "state": (phase_new, unsigned(freq_new, 32), integ_new, prev_new),
     }
 
@@ -185,6 +187,7 @@ class Tracker:
         self.iterations = iterations
         self.lanes = [Lane(0, iterations), Lane(1, iterations)]
         self.time = 0
+        self.track_rate = False
         self.core_reset()
 
     def core_reset(self):
@@ -194,7 +197,7 @@ class Tracker:
         self.beacon_lane = 0
         self.beacon_carrier = 0
         self.rate = 0
-        self.freq_last = 0
+        self.total_last = 0
         self.diff_valid = False
         self.pending = []
         self.records = []
@@ -206,7 +209,11 @@ class Tracker:
         while self.pending and self.pending[0][0] <= edge:
             edge_of_event, kind, payload = self.pending.pop(0)
             if kind == "beacon":
+                rate = self.rate
                 self.beacon_update(*payload)
+                if self.track_rate and self.rate != rate:
+                    self.records.append((edge_of_event, RATE_RECORD_LANE, 0,
+                                         (unsigned(self.rate, 32), 0, 0, 0)))
             else:
                 lane, carrier, state = payload
                 if carrier == lane.monitor_select:
@@ -214,19 +221,19 @@ class Tracker:
                     lane.monitor_valid = True
                     self.records.append((edge_of_event, lane.number, carrier, state))
 
-    def beacon_update(self, lock_read, lock_new, restart, freq_new):
+    def beacon_update(self, lock_read, lock_new, restart, total_new):
         if not self.beacon_enable:
             return
         if not (lock_read and lock_new and not restart):
             self.diff_valid = False
         elif not self.diff_valid:
-            self.freq_last = freq_new
+            self.total_last = total_new
             self.diff_valid = True
         else:
-            difference = wrap(freq_new - self.freq_last, 32)
+            difference = wrap(total_new - self.total_last, 32)
             step = saturate(difference << 4, 24)
             self.rate = self.rate + ((step - self.rate) >> 4)
-            self.freq_last = freq_new
+            self.total_last = total_new
 
     def aid(self, cfg_word):
         if not self.beacon_enable:
@@ -318,7 +325,7 @@ class Tracker:
         if (lane_number, carrier) == (self.beacon_lane, self.beacon_carrier):
             self.pending.append((writeback, "beacon",
                                  (result["lock"], result["lock_new"], restart,
-                                  result["freq_new"])))
+                                  result["total_new"])))
         self.pending.append((writeback, "monitor", (lane, carrier, result["state"])))
         output = (carrier, unsigned(result["out_i"], 14),
                   unsigned(result["out_q"], 14), result["lock"])

@@ -71,3 +71,14 @@ reason = "acknowledge and core state, each taken by a sync_2ff in ring_crossing_
 scheme = "qualified"
 from = ["u_crossing_*.read_data"]
 reason = "held without reset while the acknowledge is high, and taken by the station once the synchronized acknowledge is seen"
+
+# Unreachable register decode
+[[coverage.exclude]]
+module = "global_registers"
+text = ["default: read_value = 32'd0;"]
+reason = "the global station answers ERROR for every address above 0x0003 and never passes it to the core side"
+
+[[coverage.exclude]]
+module = "lane_registers"
+text = ["default: local_rdata <= 32'd0;"]
+reason = "a lane station passes on only 0x0000 to 0x0106, so the local registers see 0x0100 to 0x0106 alone, and every one has its own case item"

@@ -6,7 +6,7 @@ module doppler_tracker_tb;
     localparam int MAX_SCRIPT = 4096;
     localparam int MAX_LINES = 16384;
     localparam int MAX_ALT = 8192;
-    localparam int MAX_RECORDS = 1024;
+    localparam int MAX_RECORDS = 2048;
     localparam int MAX_TRIALS = 32;
     localparam int TRIAL_SAMPLES = 20;
 
@@ -17,7 +17,8 @@ module doppler_tracker_tb;
     localparam int OP_LOOP_PAIR = 12, OP_MSPS = 13, OP_ALT_DONE = 14, OP_STEP = 15;
     localparam int OP_RESET_ASSERT = 16, OP_RESET_WAIT = 17, OP_RING_WAIT = 18;
     localparam int OP_READ_EITHER = 19, OP_TRANSFER_RESET = 20, OP_READ_PAIR = 21;
-    localparam int OP_NOISE = 22, OP_CUT = 23, OP_BACK_TO_BACK = 24;
+    localparam int OP_NOISE = 22, OP_CUT = 23, OP_BACK_TO_BACK = 24, OP_RATE_READ = 25, OP_TEST_MODE = 26;
+    localparam int RATE_RECORD_LANE = 2;
 
     localparam int ST_OK = 1, ST_RETRY = 2, ST_ERROR = 3, ST_LOST = 4;
 
@@ -280,13 +281,7 @@ module doppler_tracker_tb;
             if (count == 8) break;
         end
         if (count != 8) return;
-        for (int index = 0; index < 3; index++)
-            if (reply[index] !== bytes[index])
-                note_error($sformatf("ring byte %0d changed: sent %h, returned %h", index, bytes[index], reply[index]));
-        if (bytes[0][5:4] != 0 && reply[7] != 8'h03)
-            for (int index = 3; index < 7; index++)
-                if (reply[index] !== bytes[index])
-                    note_error($sformatf("ring data byte %0d of a write changed: %h to %h", index, bytes[index], reply[index]));
+        check_reply(bytes, reply);
         if (reply[7] === 8'h00 && bytes[7] == 8'h00)
             status = 0;
         else if (reply[7] === 8'h01 || reply[7] === 8'h02 || reply[7] === 8'h03)
@@ -296,9 +291,21 @@ module doppler_tracker_tb;
         data = {reply[3], reply[4], reply[5], reply[6]};
     endtask
 
+    // Only an OK read may change bytes 3 to 6
+    function automatic void check_reply(input logic [7:0] bytes [8], input logic [7:0] reply [8]);
+        for (int index = 0; index < 3; index++)
+            if (reply[index] !== bytes[index])
+                note_error($sformatf("ring byte %0d changed: sent %h, returned %h", index, bytes[index], reply[index]));
+        if (bytes[0][5:4] != 0 || reply[7] !== 8'h01)
+            for (int index = 3; index < 7; index++)
+                if (reply[index] !== bytes[index])
+                    note_error($sformatf("ring data byte %0d changed without an OK read: %h to %h, status %h",
+                                         index, bytes[index], reply[index], reply[7]));
+    endfunction
+
     // second packet follows the first at once, and pauses after byte 3
     task automatic back_to_back(input logic [7:0] first [8], input logic [7:0] second [8], input int gap,
-                                output int first_status, output int second_status);
+                                output int first_status, output int second_status, output logic [31:0] second_data);
         logic [7:0] replies [2][8];
         int count = -1;
         int packet_number = -1;
@@ -332,6 +339,13 @@ module doppler_tracker_tb;
         end
         first_status = packet_number >= 0 ? int'(replies[0][7]) : ST_LOST;
         second_status = packet_number >= 1 && count == 8 ? int'(replies[1][7]) : ST_LOST;
+        second_data = '0;
+        if (first_status != ST_LOST)
+            check_reply(first, replies[0]);
+        if (second_status != ST_LOST) begin
+            check_reply(second, replies[1]);
+            second_data = {replies[1][3], replies[1][4], replies[1][5], replies[1][6]};
+        end
     endtask
 
     function automatic void make_packet(output logic [7:0] bytes [8], input int station, input int op,
@@ -530,15 +544,22 @@ module doppler_tracker_tb;
                     logic [7:0] second [8];
                     logic [159:0] next_word = script[position];
                     int first_status, second_status;
+                    logic [31:0] second_data;
                     position++;
                     for (int index = 0; index < 4; index++) first[index] = data[31 - 8 * index -: 8];
                     for (int index = 0; index < 4; index++) first[4 + index] = mask[31 - 8 * index -: 8];
                     for (int index = 0; index < 4; index++) second[index] = next_word[127 - 8 * index -: 8];
                     for (int index = 0; index < 4; index++) second[4 + index] = next_word[95 - 8 * index -: 8];
-                    back_to_back(first, second, int'(next_word[63:32]), first_status, second_status);
+                    back_to_back(first, second, int'(next_word[63:32]), first_status, second_status, second_data);
                     if (!address[first_status] || !next_word[128 + second_status])
                         note_error($sformatf("back-to-back packets on station %0d: answers %0d and %0d", station,
                                              first_status, second_status));
+                    else if (second[0][5:4] == 0 && second_status == ST_OK && second_data !== next_word[31:0])
+                        note_error($sformatf("paused read on station %0d: %h, expected %h", station, second_data,
+                                             next_word[31:0]));
+                    else if (!failed && second[0][5:4] == 0)
+                        $display("[%0t] %s: paused read on station %0d answered %0d", $time, test_name, station,
+                                 second_status);
                 end
 
                 OP_SEGMENT: begin
@@ -575,6 +596,8 @@ module doppler_tracker_tb;
 
                 OP_NOISE: noise = data[0];
 
+                OP_TEST_MODE: test_mode = data[0];
+
                 OP_READ_COLLISIONS: begin
                     int lane = station - 1;
                     int low = collisions_seen[lane] - 3;
@@ -593,6 +616,15 @@ module doppler_tracker_tb;
                                         current_line(), MAX_RECORDS))
                         note_error($sformatf("lane %0d monitor register %h: %h is no write-back of carrier %0d in lines %0d..%0d",
                                              station - 1, address, value, mask, first_line, current_line()));
+                end
+
+                OP_RATE_READ: begin
+                    int first_line = current_line();
+                    read_register(0, 'h2, value);
+                    if (!record_matches(RATE_RECORD_LANE, 0, 0, value, first_line, current_line(), MAX_RECORDS))
+                        note_error($sformatf("BEACON_RATE %h is no rate of lines %0d..%0d", value, first_line, current_line()));
+                    else if (!failed)
+                        $display("[%0t] %s: BEACON_RATE %0d", $time, test_name, $signed(value));
                 end
 
                 OP_LOOP_PAIR: begin
