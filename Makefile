@@ -25,6 +25,7 @@ include flow/config.mk
 include tools/tools.mk
 include tools/pnr.mk
 include tools/checks.mk
+include tools/bench.mk
 include flow/late.mk
 include tools/pnr_late.mk
 
@@ -56,7 +57,7 @@ endef
 
 FLOW_SCRIPTS := flow/load.tcl flow/timing.tcl flow/report.tcl tools/pnr.mk
 
-.PHONY: all cells floorplan place picture check-floorplan early ci clean-pnr FORCE
+.PHONY: all cells floorplan place picture check-floorplan place-checks place-checks-fault check-cells-fault bench mutants early ci clean-pnr FORCE
 all: place picture
 
 # Approved cell views
@@ -105,8 +106,39 @@ early: $(PNR_DIR)/3_detail_place.odb
 # Equivalence of the placed netlist
 equivalence-placed: $(PNR_DIR)/3_detail_place.odb
 
+# Placed design checks, one session per mode
+place-checks: $(PNR_DIR)/3_detail_place.odb
+	for sdc in constraints/func.sdc constraints/shift.sdc; do \
+		STAGE_IN=$(PNR_DIR)/3_detail_place.odb MODE_SDC=$$sdc $(PNR) flow/place_checks.tcl 2>&1 \
+			| tee $(PNR_DIR)/place_checks.log | grep 'place_checks' || exit 1; \
+	done
+
+# Show that the placed design checks fail on bad inputs
+place-checks-fault: $(PNR_DIR)/3_detail_place.odb
+	STAGE_IN=$(PNR_DIR)/3_detail_place.odb STAGE_OUT=$(PNR_DIR)/bad_layout.odb $(PNR) tests/cases/place_checks_bad_layout.tcl > $(PNR_DIR)/bad_layout.log 2>&1
+	for case in $(PNR_DIR)/bad_layout.odb:constraints/func.sdc \
+			$(PNR_DIR)/3_detail_place.odb:tests/cases/func_unconstrained_outputs.sdc \
+			$(PNR_DIR)/3_detail_place.odb:tests/cases/func_unmatched_port.sdc; do \
+		if STAGE_IN=$${case%%:*} MODE_SDC=$${case#*:} $(PNR) flow/place_checks.tcl > $(PNR_DIR)/place_checks_fault.log 2>&1; then \
+			echo "place-checks-fault: $$case passed, but it must fail"; exit 1; \
+		fi; \
+		grep 'place_checks: FAIL' $(PNR_DIR)/place_checks_fault.log; \
+	done
+	@echo "place-checks-fault: every bad input failed"
+
+# Show that the cell check fails on an unapproved cell
+check-cells-fault: cells
+	! $(PYTHON) scripts/check_cells.py --approved $(CELLS_DIR)/approved.txt tests/cases/check_cells_unapproved.v
+	@echo "check-cells-fault: the unapproved cell was found"
+
+# Sign-off of the sources: lock, design, bench and mutants
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+mutants:
+	signoff run signoff/$(DESIGN).toml --only mutants --out $(SIGNOFF_DIR)/mutants
+
 # Continuous integration
-CI_TARGETS := cells synth place check-floorplan early equivalence-placed
+CI_TARGETS := bench mutants cells synth place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault
 ci: $(CI_TARGETS)
 
 clean-pnr:

@@ -11,4 +11,5 @@ foreach control {Layers/met1 Layers/met4 Layers/met5 Nets/Power Nets/Ground
                  Instances/Physical/Welltap Misc/Instances/Names} {
   lappend hidden -display_option [list $control false]
 }
-save_image -width 1600 {*}$hidden $::env(PICTURE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width {*}$hidden $::env(PICTURE)
