@@ -6,8 +6,10 @@ The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it and recomputing its budgets. Every finding below has
 a failing case, and the plan and the interface were changed to fix it. DR-1 to
 DR-11 come from the review of the first plan, and DR-12 to DR-16 from the
-review of the changed plan. The last column names the testbench run (by its
-``+test`` name) or the flow run in ``runs/`` that covers each finding.
+review of the changed plan. The last column names what covers each finding:
+a testbench run by its ``+test`` name, with the step of the run where it
+matters, or a flow run whose record is in ``runs/``. The column says what
+exercises the case, not that it passes.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,8 @@ review of the changed plan. The last column names the testbench run (by its
        ungated clock. A disabled lane drops new samples, drains, then closes
        its gate, and reopens empty. The gate is held open in reset and the
        sweep.
-     - ``lane_enable``, ``resets``
+     - ``gate`` (disable lane 0 at full load, reset with lane 1 off, test
+       mode), ``reset_core`` (reset in traffic)
    * - DR-2
      - A core reset during a ``cfg`` write lets the write happen after the
        sweep, twice or not at all. A ring reset clears the held address and
@@ -39,7 +42,8 @@ review of the changed plan. The last column names the testbench run (by its
        through the handshake. The core side takes a request only at its rising
        edge. Each reset lasts at least 200 ns. An access in flight is done once
        with its own data or not at all.
-     - ``resets``, ``reset_lengths``
+     - ``reset_transfer`` (resets at each of 56 offsets of a ``CFG`` write,
+       and ring resets during a restart), ``reset_ring``
    * - DR-3
      - Reads of two addresses in alternation discard each other's word and get
        RETRY forever. A polled counter returns one stale word. A read after a
@@ -50,7 +54,8 @@ review of the changed plan. The last column names the testbench run (by its
        read. A read of another address gets RETRY without a fetch. An accepted
        write and a 1,024-cycle time-out drop the word. Accesses in core reset
        get ERROR.
-     - ``ring_access``, ``resets``
+     - ``ring`` and ring with gaps (read after write, interleaved reads,
+       time-out, counter polls), ``reset_core`` (errors in reset)
    * - DR-4
      - An 18-bit CORDIC iteration takes about 3.4 ns at ss, so three a stage
        miss the 10.1 ns of logic. Two a stage with the phase error taken from
@@ -59,15 +64,16 @@ review of the changed plan. The last column names the testbench run (by its
      - The phase error comes from a vectoring CORDIC on the raw sample beside
        the derotator, less the stored phase. Two iterations a stage give a
        spacing of 17 cycles at N = 14.
-     - ``loop_latency``, and the first synthesis and placed-timing runs at ss
-       in ``runs/``
+     - ``loop`` (spacings 1 to 24, ``FIGURE loop_cycles``), and setup at ss
+       in the first synthesis run and the first placement run
    * - DR-5
      - met4 straps over the band and channels only leave the ring-station
        corner, the gaps and the east strip (about 0.78 mm2 of rows) without a
        path from met1 to met5.
      - high
      - met4 straps cover every region that has rows.
-     - Floorplan and grid runs in ``runs/``
+     - The grid of the first placement run, and the static IR drop check of
+       the first routed run
    * - DR-6
      - At full load every state SRAM reads and writes every cycle, so a ring
        read of a carrier's state never finds a free port and the lane's
@@ -75,28 +81,29 @@ review of the changed plan. The last column names the testbench run (by its
      - medium
      - ``lane_monitor`` copies the write-back of one selected carrier into
        registers that the ring reads.
-     - ``monitor``
+     - ``monitor`` (monitor reads at full load)
    * - DR-7
      - The SRAM model drives its read port unknown after a cycle without a
        read, so ``dm*_lock`` is unknown after reset.
      - medium
      - The read registers load only after a read and reset to zero. The
        ``dm`` data outputs are zero while ``dm*_valid`` is low.
-     - ``resets``, and the four-state reset simulation
+     - ``reset_core``, ``gate`` (swept state), and the four-state reset
+       simulation
    * - DR-8
      - Restarting or unlocking the beacon steps its frequency, which reads as
        a rate many times a real one and drives every aided carrier.
      - medium
      - The estimator takes only locked, non-restart updates of the selected
        carrier, holds R otherwise and restarts its differencing.
-     - ``beacon``
+     - ``beacon`` (unlock, restart, reselect)
    * - DR-9
      - Two restarts of a one-slot carrier within its 3.2 us period toggle a
        one-bit epoch back, and the carrier never restarts.
      - medium
      - A 4-bit epoch, incremented by the ``cfg`` controller in a
        read-modify-write.
-     - ``cfg_bypass_restart``
+     - ``collide`` (restarts), ``ring`` (restart)
    * - DR-10
      - The far clock route (about 3.2 mm) with one gate at the lane centroid
        and 500 um segments comes to about 3.4 ns against the 3.5 ns cap.
@@ -104,15 +111,20 @@ review of the changed plan. The last column names the testbench run (by its
      - The lane gate is cloned into the leaf clusters, and trunks are
        ``clkbuf_16`` about 1 mm apart on double-width met3 and met4. The plan
        is at most 3.0 ns.
-     - Clock tree run in ``runs/`` (insertion and skew at ss, SRAM clock pins
-       included)
+     - The clock report of the first routed run (insertion and skew at ss,
+       SRAM clock pins included)
    * - DR-11
      - A ``buf_16`` with 10 um of wire gives 0.048 ns at an SRAM address pin
-       against its 0.04 ns limit, so about 200 pins fail.
+       against its 0.04 ns limit. The macro's view measures the limit from 10%
+       to 90% and the cells' tables from 20% to 80%, so even an ``inv_16``
+       alone gives 0.042 ns to 0.065 ns.
      - medium
-     - An ``inv_16`` or ``clkinv_16`` is placed within 30 um of each address
-       pin. Only pins measured to miss are listed, with their reason.
-     - Electrical check of the first full run in ``runs/``
+     - A chain of ``buf_4``, ``inv_16`` and ``clkinv_16`` is placed within
+       30 um of each address pin, 160 pins in all. The 40 ``wmask0`` pins are
+       tied high in the wrapper and need no driver. A pin measured to miss is
+       listed with its reason.
+     - The SRAM pin slew of the first placement run, and the slew check of the
+       first routed run
    * - DR-12
      - A reset of one domain asynchronously clears the handshake flops of the
        other domain while its clock runs, so the release there is not
@@ -121,7 +133,7 @@ review of the changed plan. The last column names the testbench run (by its
      - Each handshake flop is reset only by its own domain's reset, and each
        side sees the other domain only through synchronizers
        (``core_running``, ``core_ready``, ``req`` and ``ack``).
-     - ``resets``, ``reset_lengths``
+     - ``reset_transfer``, ``reset_ring``, ``reset_core`` (reset in traffic)
    * - DR-13
      - The beacon rate had no time unit. A Doppler rate of 1 kHz/s on an
        eight-slot carrier (2.5 Msps) changes its frequency by 1.6e-10 cycle
@@ -131,7 +143,7 @@ review of the changed plan. The last column names the testbench run (by its
      - R is in 2^-40 cycle per sample per beacon sample. A scale of mantissa
        and exponent covers 1/64 to 64, into which software folds the squared
        slot ratio. The frequency word has 4 bits below the phase LSB.
-     - ``beacon``
+     - ``beacon`` (acquire, aiding off and on)
    * - DR-14
      - An ordinary ``cfg`` write carried the epoch in its data, so it could
        cancel a pending restart or cause one.
@@ -139,20 +151,23 @@ review of the changed plan. The last column names the testbench run (by its
      - A ring write keeps the stored epoch (read-modify-write). Only a
        restart and the sweep change it, and the bypass carries the merged
        word.
-     - ``cfg_bypass_restart``
+     - ``collide`` (cfg bypass, restarts)
    * - DR-15
      - After a new monitor selection, a read returned the previous carrier's
        state.
      - medium
      - ``MON_STATUS`` has a valid flag, cleared by the selection and set at the
        selected carrier's first write-back, and the carrier number.
-     - ``monitor``
+     - ``monitor`` (new selection)
    * - DR-16
      - A word fetched before a core reset was returned after it.
      - medium
      - Every station drops its held word and any pending fetch when it sees
        the core reset through its synchronizer.
-     - ``ring_access``, ``resets``
+     - ``reset_core`` (held word)
 
-A testbench run is selected by its ``+test`` name. Each flow run named here
-has its record in ``runs/``.
+A testbench run is selected by its ``+test`` name. Ring with gaps is the
+``ring`` run with ``+ring_ns=47.3 +ring_gaps=1``, a ring clock off the
+nominal period and cycles without a byte inside packets. The ``workload`` run
+covers no finding of its own. It gives the throughput (``FIGURE msps``) and
+the activity for power.

@@ -5,9 +5,10 @@ Doppler tracker integration
 ``doppler_tracker`` is one hard block for the gateway chip top. It takes the
 channelizer's two lanes on its west edge, drives the symbol demodulators from
 its east edge, and has its register ring, clocks, resets and test ports on its
-south edge. Its outline, pin placement and grid are fixed at RTL freeze. The
-outline is derived in the plan (Floorplan) from an area estimate that the first
-synthesis replaces.
+south edge. The outline of the first placement run is 3,262.32 um by
+1,642.88 um, derived in the plan (Floorplan) from the first synthesis run. The
+outline, pin placement and grid are fixed at RTL freeze, which has not been
+declared yet, so you should treat them as provisional until then.
 
 Ports and pin edges
 ===================
@@ -67,9 +68,9 @@ Clocks and insertion delay
 The channelizer and the demodulators share ``clk`` with the block and time
 their ports against it. The block's port budgets are counted from the mean
 arrival of the clock at its sinks, so you balance the chip's tree to deliver
-the clock at the block's ``clk`` pin earlier than to the channelizer's and demodulators'
-registers, by the block's mean insertion delay. The Liberty model gives that
-delay for each corner.
+the clock at the block's ``clk`` pin earlier than to the channelizer's and
+demodulators' registers, by the block's mean insertion delay. The Liberty model
+gives that delay for each corner.
 
 .. list-table::
    :header-rows: 1
@@ -93,9 +94,23 @@ delay for each corner.
      - 20 ns of 50 ns
      - The same, against the shift clocks
 
+In ``func`` the scan ports carry no data, but they keep the same budgets as
+the channelizer and demodulator ports (``scan_in`` 5.6 ns, ``scan_out``
+6.25 ns), against ``clk`` for chains 0 to 6 and ``ring_clk`` for chain 7.
 Minimum external delays are 0 ns, so input data may change no earlier than
 the mean clock arrival, and output data may change at the pins from the mean
 clock arrival on. The uncertainty is 0.4 ns for setup and 50 ps for hold.
+
+Frequency range
+===============
+
+A carrier's NCO frequency word covers +-1/32 cycle per sample, that is
++-9.77 kHz for a one-slot carrier (312.5 ksps) and +-78.1 kHz for an
+eight-slot carrier (2.5 Msps). The word wraps beyond that range, so the loop
+cannot hold a larger offset. A larger Doppler offset must therefore be removed
+ahead of the block by the gateway's ephemeris pre-compensation, so that every
+carrier reaches the channelizer within that range. The block then tracks the
+residual offset and its rate.
 
 Resets
 ======
@@ -114,7 +129,7 @@ Supply pins and IR drop
 
 The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its
 horizontal met5 straps across the whole outline, 1.6 um wide with each net
-every 40 um, which are shared with the chip's grid. You continue the chip's
+every 27.2 um, which are shared with the chip's grid. You continue the chip's
 met5 grid on the same straps and feed them at their west and east ends, which
 is how the block's static drop was analysed.
 
@@ -160,8 +175,10 @@ Scan ports and test mode
 
 Every flop is a scan flop on one of eight chains. Chains 0 to 6 are clocked by
 ``clk`` and chain 7 by ``ring_clk``, and chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. The netlist gives their lengths. Shift runs at 20 MHz on both
-clocks with ``scan_en`` and ``test_mode`` at 1.
+``scan_out[k]``. In the first placement run chains 0 to 6 hold 1,218 flops
+each and chain 7 holds 462, and the netlist of each run gives its own lengths.
+Shift runs at 20 MHz on both clocks with
+``scan_en`` and ``test_mode`` at 1.
 
 ``test_mode`` bypasses both reset synchronizers and holds every clock gate
 open. ``scan_en`` holds every SRAM's chip selects inactive, so shift neither

@@ -259,12 +259,13 @@ Lane enable
 ===========
 
 ``CTRL.lane0_enable`` and ``CTRL.lane1_enable`` are 1 after a core reset. A
-sample registered at edge t is dropped when the enable is 0 after edge t. When
-the enable falls, the samples already accepted complete with their outputs and
-write-backs, and the lane closes its clock gate S + 11 cycles (18) later. When
-the enable rises at edge e, the gate opens, a sample registered at edge e + 1
-may be accepted or dropped, and samples from edge e + 2 on are accepted. No
-sample accepted before the disable counts as in flight after the enable, so
+sample registered at edge t is accepted only if the enable was 1 after edges
+t, t - 1 and t - 2. When the enable falls at edge f, samples from edge f on are
+dropped, the samples already accepted complete with their outputs and
+write-backs, and the gate closes at edge f + S + 11 (f + 18). When the enable
+rises at edge e, the gate opens at edge e + 1, samples registered at edges e
+and e + 1 are dropped, and samples from edge e + 2 on are accepted. No sample
+accepted before the disable counts as in flight after the enable, so
 re-enabling causes no false collision. You can read and write the lane's
 registers and ``cfg`` words while it is disabled. ``STATUS`` shows whether
 each gate is open.
@@ -313,7 +314,9 @@ The addressed station decides its answer when byte 3 arrives and commits the
 action (the start of a write, a restart or a fetch, and the drop of a held word)
 when byte 7 passes. It replaces byte 7 with the status, and bytes 3 to 6 with
 the word for an OK read. Every other byte passes unchanged. A packet for
-station 3 passes with status 0x00.
+station 3 passes with status 0x00. A write, restart or fetch starts at byte 7
+only if the station still sees the core running and the sweep done. Otherwise
+it is dropped, even after an OK answer.
 
 A packet cut short by a new sop passes on unanswered and nothing is done, and
 the new sop starts a new packet. Bytes after byte 7 and before the next sop
@@ -359,10 +362,12 @@ other out.
 The held word is dropped, and a pending fetch is abandoned with its answer
 discarded, in these cases:
 
-* an OK read of it (byte 7 passes),
+* an OK read of it, when byte 7 passes (an OK read cut short keeps the
+  word),
 * a write or restart that the station accepts (byte 7 passes),
 * 1,024 ``ring_clk`` cycles after the word arrived (a held word only),
-* the station sees the core in reset or in the sweep,
+* the station sees the core in reset or in the sweep (``core_running`` or
+  ``core_ready`` low),
 * a ring reset.
 
 A read is therefore never answered with a word fetched before a later write,
@@ -429,7 +434,7 @@ Lane stations (station 1 for lane 0, station 2 for lane 1)
    * - 0x0102
      - ``MON_STATUS``
      - RO
-     - [8] valid, [7:0] the selected carrier
+     - [8] valid, [7:0] ``MON_SELECT``
    * - 0x0103
      - ``MON_PHASE``
      - RO
@@ -448,8 +453,9 @@ Lane stations (station 1 for lane 0, station 2 for lane 1)
      - ``prev`` word of the last copied write-back
 
 A write to ``COLLISIONS`` is accepted, whatever its data, and clears the
-count. Every other address of a station is unknown and gets ERROR. Register
-bits that the tables do not name read as 0, and writes to them are ignored.
+count. A restart of it gets ERROR. Every other address of a station is unknown
+and gets ERROR. Register bits that the tables do not name read as 0, and
+writes to them are ignored.
 Note that every access gets RETRY during the sweep, so a ``STATUS`` read that
 answers OK shows bit 0 set.
 
@@ -457,8 +463,9 @@ Monitor
 -------
 
 ``lane_monitor`` copies, at each write-back of the selected carrier (plan,
-Pipeline, edge S + 10), the new phase, frequency, ``integ`` and ``prev`` words,
-and sets ``MON_STATUS.valid``. Restart samples are write-backs too. A write to
+Pipeline, edge S + 10), the new phase, the new frequency F', and the
+``integ`` and ``prev`` words, and sets ``MON_STATUS.valid``. Restart samples
+are write-backs too. A write to
 ``MON_SELECT`` clears ``valid``, and a core reset clears it. From the edge at
 which ``MON_SELECT`` is written, ``valid`` is 1 only after a copy of a
 write-back of the newly selected carrier, so a set ``valid`` flag guarantees
@@ -494,9 +501,12 @@ data stable while ``ack`` is high.
 Each handshake flop is reset asynchronously by its own domain's reset only,
 and each side sees the other domain only through synchronizers. The core side
 passes two states to the ring side: ``core_running`` (0 in core reset) and
-``core_ready`` (the sweep is done). The core side's flop that holds the
-previous ``req`` resets to 1, so a request that is high through a core reset is
-never taken. The ring side's ``ack`` synchronizer resets to 1, so after a ring
+``core_ready`` (the sweep is done). A lane station takes ``core_ready`` from
+its own lane's sweep, and the global station and ``STATUS[0]`` from both
+lanes' sweeps. The core side's ``req`` synchronizer and its flop that holds
+the previous ``req`` both reset to 1, so a request that is still high after a
+core reset shows no rising edge and is never taken. The ring side's ``ack``
+synchronizer resets to 1, so after a ring
 reset the station waits until it sees ``ack`` low before it raises a new
 request.
 
@@ -530,17 +540,25 @@ Requests that meet
      - Served from ``lane_monitor``, never from a state SRAM port
    * - ``MON_SELECT`` written at the edge of a write-back of the newly selected
        carrier
-     - The order is free. The write-back may or may not be copied, and
-       ``valid`` follows.
+     - The selection wins. The write-back is not copied, and ``valid`` is 0
+       after the edge.
    * - ``COLLISIONS`` cleared at the edge of a collision
-     - The order is free. The counter reads 0 or 1 afterwards.
+     - The clear wins. The counter reads 0 afterwards.
    * - The beacon carrier is reselected, restarted or unlocked
      - The estimator takes only locked updates of the selected carrier that
        are not restarts. Otherwise R holds and the differencing starts again.
-   * - ``BEACON_SELECT`` written, or ``beacon_enable`` cleared, at the edge of
-       a write-back of the selected carrier
-     - ``diff_valid`` is 0 after the edge. The order is free for R, which
-       either holds or takes that write-back's update.
+   * - ``BEACON_SELECT`` written at edge S + 9 or S + 10 of a sample of the
+       selected carrier (edges as in the plan's Pipeline)
+     - The estimator ignores that sample's write-back. R holds and
+       ``diff_valid`` is 0 after the edge.
+   * - ``beacon_enable`` cleared at edge S + 9 of a sample of the selected
+       carrier, or earlier
+     - The estimator ignores that sample's write-back. R holds and
+       ``diff_valid`` is 0.
+   * - ``beacon_enable`` cleared at edge S + 10 of a sample of the selected
+       carrier
+     - The estimator takes that sample's write-back, and ``diff_valid`` is 0
+       after the next edge.
    * - R changes during a sample of an aided carrier
      - The sample uses the value of R after its edge 3.
    * - Two stations accessed in turn
@@ -574,9 +592,11 @@ values with the monitor invalid. Both lanes' clock gates are held open.
 After release each lane writes 0 to every address of its five SRAMs, one
 address per cycle for 256 cycles (the sweep), so every carrier is idle with its
 state at zero. Count ``clk`` rising edges from the first one at which
-``rst_n`` is sampled high. Samples registered up to edge 258 are ignored, and
-samples registered from edge 262 on are handled as in Sample stream. The
-edges between are free. ``dm*_valid`` stays 0 through the reset and the sweep.
+``rst_n`` is sampled high. The synchronized reset ends at edge 2, the sweep
+runs for the 256 edges 3 to 258, and the sweep is done from edge 259. Samples
+registered up to edge 258 are ignored, and samples registered from edge 259 on
+are handled as in Sample stream. ``dm*_valid`` stays 0 through the reset and
+the sweep.
 
 The ring keeps running. Each station sees the core reset through its
 synchronizer within three ``ring_clk`` cycles. It then answers ERROR, drops its
@@ -597,8 +617,8 @@ is discarded. An access that it had not taken is carried out once or not at
 all.
 
 Count ``ring_clk`` rising edges from the first one at which ``ring_rst_n`` is
-sampled high. Bytes at edges 1 and 2 are ignored, a byte at edge 3 may be
-ignored, and bytes from edge 4 on are taken. A packet whose byte 0 is ignored
+sampled high. Bytes at edges 1 and 2 are ignored, and bytes from edge 3 on
+are taken. A packet whose byte 0 is ignored
 passes on unanswered. After the release a station gives RETRY to writes,
 restarts and fetches until it has seen ``ack`` low.
 

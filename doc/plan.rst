@@ -15,9 +15,9 @@ and a carrier holds 1 to 8 of them, so a lane carries up to 256 carriers.
 Each lane time-shares one second-order tracking loop over its carriers. For
 every sample the lane reads the carrier's state, derotates the sample by the
 carrier's NCO phase, measures phase and frequency error, runs the loop filter
-and writes the state back. The derotated sample leaves on the east edge with its
-carrier ID and the carrier's lock flag. Throughput is one sample per lane per
-cycle, 160 Msps for the block.
+and writes the state back. The derotated sample leaves on the east edge with
+its carrier ID and the carrier's lock flag. Throughput is one sample per lane
+per cycle, 160 Msps for the block.
 
 The loop filter is a PLL with FLL assist while the carrier is unlocked, and
 beacon aiding. One designated beacon carrier gives a shared Doppler rate, and
@@ -97,9 +97,18 @@ station. Every SRAM, clock gate and synchronizer stands behind a wrapper
 (``state_ram``, ``clock_gate``, ``sync_2ff``, ``reset_sync``), one module per
 file.
 
-``CORDIC_ITERATIONS`` (N) is 14. Any value from 12 to 16 is legal, and the
-first synthesis fixes it from the area. Each CORDIC has S = ceil(N/2) stages,
-7 at the planned N.
+The core side of each crossing hands one register access at a time to its
+lane or to ``global_registers``, which answers within 50 ``clk`` cycles. A
+``CFG`` write or restart reaches the ``cfg`` SRAM 6 edges after the lane takes
+the request, and the lane answers one edge earlier. A request that arrives
+during the sweep waits for its end. Every other lane register answers one edge
+after the request.
+
+``CORDIC_ITERATIONS`` (N) is 14, and any value from 12 to 16 is legal. Each
+CORDIC has S = ceil(N/2) stages, 7 at N = 14. Trial synthesis at N = 12, 14
+and 16 gave 29,443, 31,710 and 33,734 cells, about 1,070 cells an iteration
+over the four CORDICs. That is below the 1,300 to 2,200 that the plan allowed,
+and the placed design meets the cell target at N = 14, so N stays 14.
 
 Pipeline
 --------
@@ -137,12 +146,17 @@ derotator's output on moves by S - 7.
      - Cross and dot products.
    * - 12 to 15
      - Loop filter and lock detector.
+   * - 15
+     - The lane announces the write-back to the beacon estimator (``wb_*``)
+       in the cycle after this edge.
    * - 16
-     - Write data is registered beside the SRAMs.
+     - Write data is registered beside the SRAMs. The beacon estimator
+       registers whether the write-back is the selected one, and the
+       frequency step.
    * - 17
      - Port 0 of the ``phase``, ``freq``, ``integ`` and ``prev`` SRAMs
-       captures the write. The beacon estimator and ``lane_monitor`` update at
-       the same edge.
+       captures the write. The beacon estimator updates R, and
+       ``lane_monitor`` copies the write-back.
 
 A sample therefore appears on the output ports 11 cycles (S + 4) after it was
 registered.
@@ -361,26 +375,39 @@ Beacon estimator
 ----------------
 
 The beacon estimator runs on the ungated clock. It holds R (24-bit signed, in
-2^-40 cycle per sample per beacon sample), F_last (32 bits) and
-``diff_valid``. At each write-back of the selected carrier on the selected lane
-while ``beacon_enable`` is 1 it does the following, where ``lock_read`` is the
-lock state as read and ``restart`` marks a restart sample::
+2^-40 cycle per sample per beacon sample), G_last (32 bits) and
+``diff_valid``. It differences the total applied frequency of the beacon::
+
+   G' = F' + sext32(I')                                      32-bit wrap
+
+This is the sum whose top 28 bits advance the phase. F' alone must not be
+used, because while the beacon is locked F' moves only by the aid, and R would
+stay at zero.
+
+At each write-back of the selected carrier on the selected lane while
+``beacon_enable`` is 1 the estimator does the following, where ``lock_read``
+is the lock state as read and ``restart`` marks a restart sample::
 
    if not (lock_read and lock' and not restart):
        diff_valid = 0                                  R holds
    elif not diff_valid:
-       F_last = F';  diff_valid = 1
+       G_last = G';  diff_valid = 1
    else:
-       d = saturate24((F' - F_last) <<< 4)
+       d = saturate24((G' - G_last) <<< 4)
        R = R + ((d - R) >>> 4)
-       F_last = F'
+       G_last = G'
 
-``F' - F_last`` is a 32-bit wrapped signed difference, which is shifted exactly
+``G' - G_last`` is a 32-bit wrapped signed difference, which is shifted exactly
 and then limited to [-2^23, 2^23 - 1]. ``d - R`` is formed in 25 bits and the
-result fits 24 bits. A write to ``BEACON_SELECT`` or a clear of
-``beacon_enable`` clears ``diff_valid`` and R holds. A core reset clears R. The
-estimator therefore never passes a frequency step from a restart, an unlocked
-beacon or a change of beacon to the aided carriers.
+result fits 24 bits. The lanes announce each write-back in the cycle after
+edge S + 8. The estimator registers the selection and the step at edge S + 9
+and updates R and G_last at edge S + 10, the edge of the SRAM write.
+
+A write to ``BEACON_SELECT`` or a clear of ``beacon_enable`` clears
+``diff_valid`` and R holds. The interface document (Requests that meet) gives
+the outcome when either meets a write-back of the beacon. A core reset clears
+R. The estimator therefore never passes a frequency step from a restart, an
+unlocked beacon or a change of beacon to the aided carriers.
 
 Beacon aiding
 -------------
@@ -420,9 +447,10 @@ The word widths give the following ranges.
      - +-1/4 cycle
      - 2^-20 cycle
 
-F wraps at its range. For a one-slot carrier (312.5 ksps) the range is
-+-9.77 kHz, and for an eight-slot carrier (2.5 Msps) +-78.1 kHz. A larger
-offset must be removed ahead of the block.
+F wraps at its range of +-1/32 cycle per sample. For a one-slot carrier
+(312.5 ksps) that is +-9.77 kHz, and for an eight-slot carrier (2.5 Msps)
++-78.1 kHz. A larger Doppler offset must be removed ahead of the block by the
+gateway's ephemeris pre-compensation (integration notes, Frequency range).
 
 Loop budget
 ===========
@@ -525,36 +553,66 @@ edge in the north channel. Its route from the pin is:
 
    * - Segment
      - Length
-   * - Pin up through gap 2 to the middle of the band (y = 835 um)
-     - 835 um
-   * - East along the band to gap 4 (x = 1,610 um to 2,689 um)
-     - 1,079 um
-   * - North through gap 4 to the north channel (y = 1,635 um)
-     - 800 um
-   * - East along the channel to ``clk1`` (x = 3,169 um)
-     - 480 um
+   * - Pin up through gap 2 to the middle of the band (y = 823 um)
+     - 823 um
+   * - East along the band to gap 4 (x = 1,619 um to 2,699 um)
+     - 1,080 um
+   * - North through gap 4 to the north channel (y = 1,606 um)
+     - 783 um
+   * - East along the channel to ``clk1`` (x = 3,180 um)
+     - 481 um
    * - Total
-     - 3,194 um
+     - 3,167 um
 
-A stage costs about 0.43 ns at ss with 5% derate and its wire (an estimate
-from the cells' ss views). With a single
-gate at the lane centroid and 500 um segments the route takes eight stages,
-about 3.4 ns, which leaves no room under the 3.5 ns cap. With cloned gates and
-1 mm segments it takes five stages (root buffer, three trunk repeaters and
-the gate clone), about 2.2 ns. The plan is at most 3.0 ns of insertion at ss
-for every ``clk`` sink, and skew within 0.6 ns over every sink, SRAM clock pins
-included. These figures are estimates, because the SRAMs' clock pin loads come
-from their typical-only view, and the first clock tree replaces them. The
-project's own script measures insertion and skew at ss.
+A stage costs about 0.43 ns at ss with 5% derate and its wire (an estimate from
+the cells' ss views). With a single gate at the lane centroid and 500 um
+segments the route takes eight stages, about 3.4 ns, which leaves no room under
+the 3.5 ns cap. With cloned gates and 1 mm segments it takes five stages (root
+buffer, three trunk repeaters and the gate clone), about 2.2 ns. The plan is at
+most 3.0 ns of insertion at ss for every ``clk`` sink, and skew within 0.6 ns
+over every sink, SRAM clock pins included. These figures are estimates, because
+the SRAMs' clock pin loads come from their typical-only view, and the first
+clock tree replaces them. The project's own script measures insertion and skew
+at ss.
 
 ``ring_clk`` enters on the south edge in the south-west corner beside the ring
 stations, and its tree stays in that corner. It has the same 3.5 ns cap.
 
-Port timing is counted from the mean clock arrival at the sinks. The inputs
-``ch*`` have 5.6 ns of external delay and the outputs ``dm*`` 6.25 ns, the ring
-ports 20 ns of the 50 ns ring period, and every port 20 ns in ``shift``.
-Minimum external delays are 0 ns. Input ports go straight into registers beside
-the pins, and output ports come straight from registers beside the pins.
+Port timing is counted from the mean clock arrival at the sinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``ch*`` inputs
+     - ``clk``
+     - 5.6 ns
+     - 20 ns
+   * - ``dm*`` outputs
+     - ``clk``
+     - 6.25 ns
+     - 20 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 20 ns
+     - 20 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 5.6 ns in, 6.25 ns out
+     - 20 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 5.6 ns in, 6.25 ns out
+     - 20 ns
+
+The scan ports carry no data in ``func``, but they keep the channelizer and
+demodulator budgets there so that every path stays bounded. Minimum external
+delays are 0 ns. Input ports go straight into registers beside the pins, and
+output ports come straight from registers beside the pins.
 
 Modes
 =====
@@ -579,23 +637,26 @@ Power
 Cells take ``VDD`` and ``VSS`` on met1 rails. Vertical met4 straps cover every
 region that has rows, because met1 reaches met5 only through met4. These
 regions are the logic band, both channels, the eight gaps, and the strips west
-and east of the SRAM rows. Horizontal met5 straps cover the whole block, the
-SRAMs included, and join the SRAMs' met4 supply rings by via4. The met5 straps
-are the block's supply pins and are shared with the chip's grid.
+and east of the SRAM rows. The met4 straps are 1.6 um wide with each net every
+27.6 um, under half the 60 um gap, so every gap holds straps of both nets.
+Horizontal met5 straps, 1.6 um wide with each net every 27.2 um, cover the
+whole block, the SRAMs included, and join the SRAMs' met4 supply rings by via4.
+The met5 straps are the block's supply pins and are shared with the chip's
+grid.
 
 Static drop must stay within 3% per rail, with the straps fed only at their
 west and east ends and each SRAM drawing 4 mW. The block draws about 70 mW,
 44 mA at 1.60 V, of which the ten SRAMs take 40 mW. The logic's 30 mW is an
-estimate until the workload run gives its activity. A met5 strap of width w fed at both ends over the die width L
-drops I * rho * L / (8 * n * w) at its middle, with n straps per net and
-rho = 0.0285 ohm per square. The plan is met5 straps 1.6 um wide with each net
-every 40 um (VDD and VSS 20 um apart), so n = 41 and the drop is about 8 mV,
-0.5% of 1.60 V. The 40 um pitch puts at least one strap of each net over every
-50 um channel. The met4 straps are 1.6 um wide with each net every 80 um in the
-band, the channels and the strips, and one pair in each gap. Current runs at
-most 40 um along met1 to a met4 strap and 20 um along met4 to a met5 strap, so
-the met1 and met4 drops are well under 1 mV at this density. The grid
-therefore meets the limit with margin for a higher logic power.
+estimate until the workload run gives its activity. A met5 strap of width w
+fed at both ends over the core width L drops I * rho * L / (8 * n * w) at its
+middle, with n straps per net and rho = 0.0285 ohm per square. With
+L = 3,242 um and n = 60 over the 1,621 um core height, the drop is about
+5.3 mV, 0.33% of 1.60 V. The 27.2 um pitch puts at least one strap of each net
+over every channel. Current runs at most 14 um along met1 to a met4 strap and
+14 um along met4 to a met5 strap, so the met1 and met4 drops are well under
+1 mV at this density. The grid therefore meets the limit with margin for a
+higher logic power. These figures are estimates until the sign-off IR drop
+analysis of a routed run.
 
 Floorplan
 =========
@@ -605,38 +666,50 @@ Outline
 
 The outline is a rectangle twice as wide as tall, sized for 45% starting
 utilization, that is the macro area plus the synthesized standard-cell area
-with scan flops, over the core area. It is fixed at RTL freeze.
-
-The synthesized area is not known yet. The outline below is derived from the
-estimate of 0.55 mm2 of cells, and the first synthesis replaces that estimate
-before the outline is frozen.
+with every flop swapped for its scan flop, over the core area. The floorplan
+stage derives it from the area report of the synthesis run that it places. The
+figures below come from the first synthesis run and the first placement run.
+The outline is fixed at RTL freeze, which has not been declared yet, so it
+follows the synthesized area until then.
 
 .. list-table::
    :header-rows: 1
+   :widths: 34 40 26
 
    * - Item
      - Arithmetic
      - Result
    * - SRAM area
      - 10 * 479.78 um * 397.5 um
-     - 1.907 mm2
-   * - Cell area (estimate)
+     - 1,907,126 um2
+   * - Standard cells (first synthesis run, 31,736 cells, 8,988 flops)
      -
-     - 0.55 mm2
+     - 404,349 um2
+   * - Scan flops in place of the flops (first placement run)
+     -
+     - 56,272 um2
    * - Core area at 45%
-     - (1.907 + 0.55) / 0.45
-     - 5.46 mm2
-   * - Core, with a 10 um margin to the die edge
-     - W = 2H + 20 um and W * H = 5.46 mm2 give H = 1,647 um, rounded up
-     - 3,320 um x 1,650 um
-   * - Die outline
+     - (1,907,126 + 404,349 + 56,272) / 0.45
+     - 5.262 mm2
+   * - Core height
+     - sqrt(5.262 mm2 / 2) = 1,622.0 um, snapped to 596 rows of 2.72 um
+     - 1,621.12 um
+   * - Core width
+     - 2 * 1,621.12 um, snapped to the 0.46 um site
+     - 3,242.08 um
+   * - Core origin, 10 um margin snapped up to the grid
      -
-     - 3,340 um x 1,670 um
-   * - Utilization
-     - 2.457 / (3.320 * 1.650)
-     - 44.9%
+     - (10.12, 10.88) um
+   * - Die outline
+     - 3,242.08 + 2 * 10.12 by 1,621.12 + 2 * 10.88
+     - 3,262.32 um x 1,642.88 um
+   * - Starting utilization
+     - 2,367,746 / (3,242.08 * 1,621.12)
+     - 45.05%
 
-The floorplan script snaps the core to the row and site grid.
+The first placement run holds 38,151 standard cells (tap cells not counted) of
+560,802 um2, a utilization of 46.96%, with 0.351 ns of worst setup slack at ss
+after detailed placement.
 
 SRAM rows
 ---------
@@ -649,8 +722,8 @@ edge faces the logic band. That edge carries ``clk0``, ``din0``, ``dout0``,
 ``wmask0``, ``addr0[0]`` and ``addr1[7:4]``. ``addr0[7:1]``, ``csb0`` and
 ``web0`` sit on the west side within 171 um of that edge, and ``addr1[3:1]`` on
 the east side within 83 um of it. ``dout1``, ``clk1`` and ``addr1[0]`` sit on
-the top edge, and ``csb1`` on the east side 15 um below it. A 90 degree
-rotation would put the met4 pins on vertical edges, so it is not used.
+the top edge, and ``csb1`` on the east side 15 um below the top edge. A 90
+degree rotation would put the met4 pins on vertical edges, so it is not used.
 
 .. list-table::
    :header-rows: 1
@@ -659,59 +732,68 @@ rotation would put the met4 pins on vertical edges, so it is not used.
      - Arithmetic
      - Size
    * - Row length
-     - 5 * 479.78 + 4 * 60
-     - 2,638.9 um
-   * - West strip (die edge to the first macro)
+     - 5 * 479.78 + 4 * 60, with each macro snapped to the site
+     - 2,639.0 um
+   * - West strip (core edge to the first macro)
      -
-     - 560 um
-   * - East strip (last macro to die edge)
-     - 3,340 - 560 - 2,638.9
-     - 141.1 um
-   * - Channel between each row and the core edge
-     -
-     - 50 um
+     - 559.82 um
+   * - East strip (last macro to the core edge)
+     - 3,252.20 - 3,208.96
+     - 43.24 um
+   * - North channel (row to the core edge)
+     - 1,632.00 - 1,580.90
+     - 51.10 um
+   * - South channel (core edge to the row)
+     - 65.60 - 10.88
+     - 54.72 um
    * - Logic band
-     - 1,670 - 2 * (10 + 50 + 397.5)
-     - 755 um
+     - 1,183.40 - 463.10
+     - 720.30 um
 
-The macros stand at x = 560, 1,099.78, 1,639.56, 2,179.34 and 2,719.12 um.
-The north row spans y = 1,212.5 um to 1,610 um and the south row y = 60 um to
-457.5 um.
+The macros stand at x = 569.94, 1,109.52, 1,649.56, 2,189.14 and 2,729.18 um,
+so the gaps are 59.80 um and 60.26 um wide in turn. The north row spans
+y = 1,183.4 um to 1,580.9 um and the south row y = 65.6 um to 463.1 um. The
+rows are snapped to a 6.9 um grid, which leaves the channels 51 um and 55 um
+wide against the 50 um that the floorplan asks for.
 
 Channels and gaps
 -----------------
 
-Each channel carries the top-edge signals of its row (32 bits of read data,
-``clk1``, ``addr1[0]`` and ``csb1`` for each macro) to the gaps, and holds the
-registers that capture the read data. That is 35 signals a macro. A 50 um
-channel has about 73 met3 tracks, twice what the signals of one macro need,
-and leaves room for the capture registers and the clock branch. A 60 um gap
-has about 130 met2 and 65 met4 tracks against at most 83 signals (the top-edge
-and side pins of the two macros beside it), with room for the clock trunk and
-the met4 straps. The
+Each channel carries the signals at the top of its row to the gaps, and holds
+the registers that capture the read data. For each macro these are the 32 bits
+of read data, ``clk1`` and ``addr1[0]`` on the top edge, and ``csb1`` on the
+east side just below it, 35 signals a macro. A 51 um channel has about 75 met3
+tracks, twice what the signals of one macro need, and leaves room for the
+capture registers and the clock branch. A 60 um gap has about 130 met2 and 65
+met4 tracks against at most 83 signals (the top and side pins of the two
+macros beside it), with room for the clock trunk and the met4 straps. The
 ``cfg`` and ``integ`` macros also reach the west and east strips around their
 outer ends. No signal can cross a macro, because its obstructions cover met1 to
 met4.
 
-The gaps take a partial placement blockage, so that the placer does not fill
-their mouths, apart from the SRAM pin drivers below.
+Each gap takes a soft placement blockage from the core edge through the gap to
+20 um into the band, so that the placer does not fill the gap or its mouth.
+The SRAM pin drivers below are placed there on purpose.
 
 Drivers for the SRAM address pins
 ---------------------------------
 
-The SRAMs' address and write-mask pins allow 0.04 ns of input transition
-(typical-only view). At ss a ``buf_16`` with 10 um of wire gives about 0.048 ns,
-so no ordinary buffering meets the limit. The floorplan script therefore places
-an ``inv_16`` or ``clkinv_16`` within 30 um of each address pin, driven by its
-own inverter, which keeps the logic unchanged. That is 16 pins a macro and 160
-in all. The wrapper ties ``wmask0`` high, so the 40 mask pins carry constants.
-Only pins measured to miss the limit are listed under
-``[[timing.macro_pin]]`` in the sign-off configuration, each with its reason.
+The SRAMs' address pins allow 0.04 ns of input transition. The macro's
+typical-only view measures that limit from 10% to 90%, while the cells' tables
+use 20% to 80%, so an ``inv_16`` alone gives 0.042 ns to 0.065 ns at the pin.
+The floorplan stage therefore drives each address pin through a chain of
+``buf_4``, ``inv_16`` and ``clkinv_16`` placed within 30 um of the pin and
+fixed there. The two inverters keep the logic unchanged, and the buffer gives
+the inverters a sharp input edge whatever the slope of the net. That is 16
+address pins a macro and 160 chains in all. The wrapper ties the 40 ``wmask0``
+pins high, so they need no driver. The first placement run measures at most
+0.0385 ns at these pins. A pin that a run measures above the limit is listed
+under ``[[timing.macro_pin]]`` in the sign-off configuration, with its reason.
 
 Logic band and pins
 -------------------
 
-The logic band, 755 um tall, holds lane 0's pipeline in its north half and
+The logic band, 720 um tall, holds lane 0's pipeline in its north half and
 lane 1's in its south half, both flowing west to east, with the beacon
 estimator on the line between them. The west strip holds the input registers
 and collision logic, and in its south part the ring stations, the crossings and
@@ -751,13 +833,12 @@ Budgets
        6.25 ns plus the macro's delay with 10% derate), and the capture
        register beside the macro takes it about 5 ns before the next edge.
    * - Cells
-     - About 34,500 after synthesis and 38,000 placed. Each CORDIC iteration
-       is worth 1,300 to 2,200 cells over the four CORDICs, depending on the
-       adders that timing needs, so the first synthesis decides N.
+     - About 38,000 placed. Outline gives the counts of the first synthesis
+       and placement runs, and Units the cost of a CORDIC iteration.
    * - Hold buffers
-     - Under 8% of cell area, about 0.044 mm2 at the estimated cell area, with
-       no delay cells. Short macro-to-flop paths at ff rest on the SRAMs'
-       typical-only view and are estimates.
+     - Under 8% of cell area, about 0.045 mm2 at the 560,802 um2 of the first
+       placement run, with no delay cells. Short macro-to-flop paths at ff
+       rest on the SRAMs' typical-only view and are estimates.
    * - Clock
      - Insertion at most 3.5 ns (plan 3.0 ns) and skew within 0.6 ns
        (Clock tree).
@@ -767,8 +848,8 @@ Budgets
 Open points
 ===========
 
-The cell area, and with it the outline, is an estimate until the first
-synthesis. The SRAM read timing, the SRAM hold figures at ff and the SRAM clock
-pin loads rest on the macro's typical-only view and stay estimates through
-sign-off. The logic power in the grid budget is an estimate until the workload
-run gives the activity.
+The outline follows the synthesized area until RTL freeze is declared, and it
+is then fixed with the pins and the grid. The SRAM read timing, the SRAM hold
+figures at ff and the SRAM clock pin loads rest on the macro's typical-only
+view and stay estimates through sign-off. The logic power in the grid budget is
+an estimate until the workload run gives the activity.
