@@ -45,7 +45,6 @@ module lane #(
     logic [11:0] sample_i;
     logic [11:0] sample_q;
     logic [7:0]  load_id;
-    logic        accepted;
     logic        collision;
     logic        idle;
     logic        restart;
@@ -86,7 +85,7 @@ module lane #(
     logic [3:0]  scale_exponent;
 
     logic [13:0] tag [3:RESULT_EDGE];
-    logic        valid [4:RESULT_EDGE];
+    logic [RESULT_EDGE+1:3] valid;
     logic [19:0] current [OUTPUT_EDGE+1:RESULT_EDGE];
 
     logic [19:0] angle;
@@ -146,7 +145,7 @@ module lane #(
         .sample_i    (sample_i),
         .sample_q    (sample_q),
         .load_id     (load_id),
-        .accepted    (accepted),
+        .in_flight   (valid),
         .collision   (collision),
         .gate_open   (gate_open)
     );
@@ -284,18 +283,7 @@ module lane #(
     end
 
     // Valid bits run on the free clock so that a closed gate never holds a strobe high.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int edge_index = 4; edge_index <= RESULT_EDGE; edge_index++) begin
-                valid[edge_index] <= 1'b0;
-            end
-        end else begin
-            valid[4] <= accepted;
-            for (int edge_index = 5; edge_index <= RESULT_EDGE; edge_index++) begin
-                valid[edge_index] <= valid[edge_index-1];
-            end
-        end
-    end
+    // The carriers-in-flight list of lane_input serves as the pipeline's valid bits.
 
     // Measure the raw angle
     cordic_vector #(
@@ -410,12 +398,12 @@ module lane #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_select <= 1'b0;
-            write_valid <= 1'b0;
         end else begin
             write_select <= valid[RESULT_EDGE] || sweep_active;
-            write_valid <= valid[RESULT_EDGE];
         end
     end
+
+    assign write_valid = valid[RESULT_EDGE+1];
 
     always_ff @(posedge gated_clk) begin
         if (sweep_active) begin

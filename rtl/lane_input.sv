@@ -16,7 +16,7 @@ module lane_input #(
     output logic [11:0] sample_i,
     output logic [11:0] sample_q,
     output logic [7:0]  load_id,
-    output logic        accepted,
+    output logic [(CORDIC_ITERATIONS+1)/2+9:3] in_flight,
     output logic        collision,
     output logic        gate_open
 );
@@ -106,11 +106,9 @@ module lane_input #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            accepted <= 1'b0;
             collision <= 1'b0;
             flight_valid <= '0;
         end else begin
-            accepted <= admit;
             collision <= live_second && busy_second && !idle;
             flight_valid <= {flight_valid[WINDOW-1:3], admit};
         end
@@ -122,6 +120,9 @@ module lane_input #(
             flight_id[age] <= flight_id[age-1];
         end
     end
+
+    // Share the flight list with the pipeline as its valid bits
+    assign in_flight = flight_valid;
 
     // Drain before closing the gate
     always_ff @(posedge clk or negedge rst_n) begin

@@ -18,7 +18,8 @@ module lock_detector #(
 
     logic [11:0] accumulator_pipe [4:HIT_EDGE];
     logic        lock_pipe [4:HIT_EDGE];
-    logic [13:0] magnitude_i;
+    logic [12:0] half_magnitude_i;
+    logic [13:0] absolute_i;
     logic [13:0] magnitude_q;
     logic        hit;
     logic [12:0] raised;
@@ -38,14 +39,18 @@ module lock_detector #(
     end
 
     // Take magnitudes
+    // Only half of the in-phase magnitude is kept, because |I| >= 2|Q| and
+    // |I| >= 64 hold exactly when |I|/2, rounded down, is at least |Q| and 32.
+    assign absolute_i = sample_i[13] ? 14'd0 - sample_i : sample_i;
+
     always_ff @(posedge clk) begin
-        magnitude_i <= sample_i[13] ? 14'd0 - sample_i : sample_i;
+        half_magnitude_i <= absolute_i[13:1];
         magnitude_q <= sample_q[13] ? 14'd0 - sample_q : sample_q;
     end
 
     // Test for an in-phase sample
     always_ff @(posedge clk) begin
-        hit <= ({1'b0, magnitude_i} >= {magnitude_q, 1'b0}) && (magnitude_i >= 14'd64);
+        hit <= ({1'b0, half_magnitude_i} >= magnitude_q) && (half_magnitude_i >= 13'd32);
     end
 
     // Update the accumulator with hysteresis
