@@ -115,35 +115,78 @@ proc centre {points} {
       [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / $count}]
 }
 
+# Tell the band from the channels beyond the SRAM rows
+proc zone_of {y} {
+  global band_low band_high
+  set margin [ord::microns_to_dbu 5]
+  expr {$y > $band_high + $margin ? "north" : ($y < $band_low - $margin ? "south" : "band")}
+}
+
+proc extent {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
 # Group sinks into leaf clusters
 # Sinks are first sorted by side of the SRAM rows, so that no cluster spans a
 # row, because its wire would detour through a gap.
 proc leaf_clusters {sinks limit span} {
-  global band_low band_high
-  set margin [ord::microns_to_dbu 5]
   set zones {}
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
-    set zone [expr {$y > $band_high + $margin ? "north" : ($y < $band_low - $margin ? "south" : "band")}]
-    dict lappend zones $zone [list $iterm $x $y]
+    dict lappend zones [zone_of $y] [list $iterm $x $y]
   }
-  set work {}
-  foreach group [dict values $zones] {
-    lappend work {*}[split_evenly $group [expr {int(ceil(double([llength $group]) / $limit))}]]
-  }
-
-  # Halve clusters that are still too wide, as along the channels
   set clusters {}
-  while {[llength $work] > 0} {
-    set group [lindex $work end]
-    set work [lrange $work 0 end-1]
-    set xs [lmap point $group {lindex $point 1}]
-    set ys [lmap point $group {lindex $point 2}]
-    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$extent > $span && [llength $group] > 1} {
-      lappend work {*}[split_evenly $group 2]
-    } else {
-      lappend clusters $group
+  dict for {zone group} $zones {
+    set work [split_evenly $group [expr {int(ceil(double([llength $group]) / $limit))}]]
+
+    # Halve clusters that are still too wide, as along the channels
+    set done {}
+    while {[llength $work] > 0} {
+      set points [lindex $work end]
+      set work [lrange $work 0 end-1]
+      if {[extent $points] > $span && [llength $points] > 1} {
+        lappend work {*}[split_evenly $points 2]
+      } else {
+        lappend done $points
+      }
+    }
+
+    # Merge each small cluster into the nearest one that stays within bounds
+    # A cluster of one to three sinks is up to 0.2 ns faster than a full one,
+    # and no weaker head makes up for it.
+    set done [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $done]
+    set index 0
+    while {$index < [llength $done]} {
+      set points [lindex $done $index]
+      set best -1
+      if {[llength $points] <= $limit / 2} {
+        set best_extent $span
+        for {set other 0} {$other < [llength $done]} {incr other} {
+          set merged [concat $points [lindex $done $other]]
+          if {$other == $index || [llength $merged] > $limit} {
+            continue
+          }
+          set merged_extent [extent $merged]
+          if {$merged_extent <= $best_extent} {
+            set best $other
+            set best_extent $merged_extent
+          }
+        }
+      }
+      if {$best < 0} {
+        incr index
+        continue
+      }
+      lset done $best [concat [lindex $done $best] $points]
+      set done [lreplace $done $index $index]
+      if {$best < $index} {
+        set index 0
+      }
+    }
+    foreach points $done {
+      lappend clusters [list $zone $points]
     }
   }
   return $clusters
@@ -152,11 +195,12 @@ proc leaf_clusters {sinks limit span} {
 # Build a branch down to its leaf heads
 # Every branch gets the same fanouts level by level, so all leaves sit at
 # the same depth, and each buffer stands at the centre of what it drives.
-proc build_tree {name input_net heads fanouts} {
-  global tree_master tree_nets
+proc build_tree {name parent input_net heads fanouts} {
+  global tree_master tree_nets children
   if {[llength $fanouts] == 0} {
     foreach head $heads {
       [lindex $head 0] connect $input_net
+      dict lappend children $parent [[lindex $head 0] getInst]
     }
     return
   }
@@ -164,9 +208,10 @@ proc build_tree {name input_net heads fanouts} {
   foreach group [split_evenly $heads [lindex $fanouts 0]] {
     lassign [centre $group] x y
     set inst [add_tree_cell $tree_master ${name}_$index $input_net $x $y]
+    dict lappend children $parent $inst
     set net [output_net $inst]
     lappend tree_nets $net
-    build_tree ${name}_$index $net $group [lrange $fanouts 1 end]
+    build_tree ${name}_$index $inst $net $group [lrange $fanouts 1 end]
     incr index
   }
 }
@@ -188,6 +233,7 @@ set segments [expr {max(1, int(ceil(double($band_middle - $port_y) / $spacing)))
 set step [expr {($band_middle - $port_y) / $segments}]
 set trunk_net $clock_net
 set tree_nets {}
+set children {}
 set heads_built {}
 for {set index 0} {$index < $segments} {incr index} {
   set inst [add_tree_cell $tree_master clock_trunk$index $trunk_net $port_x [expr {$port_y + $index * $step}]]
@@ -214,16 +260,37 @@ foreach gate $gates {
   puts "cts: [$gate getName] on clock_lane$index"
 }
 
+# Find the opening of an SRAM row nearest to a point along it
+# The openings are the gaps between SRAMs and the row's two ends.
+proc row_opening {zone x} {
+  global srams middle
+  set boxes [lsort -integer -index 0 [lmap box $srams {
+    if {($zone eq "north") != ([$box yMin] >= $middle)} continue
+    list [$box xMin] [$box xMax]
+  }]]
+  set margin [ord::microns_to_dbu 10]
+  set openings [list [expr {[lindex $boxes 0 0] - $margin}] [expr {[lindex $boxes end 1] + $margin}]]
+  for {set index 1} {$index < [llength $boxes]} {incr index} {
+    lappend openings [expr {([lindex $boxes $index-1 1] + [lindex $boxes $index 0]) / 2}]
+  }
+  lindex [lsort -command [list apply {{x a b} {expr {abs($a - $x) < abs($b - $x) ? -1 : 1}}} $x] $openings] 0
+}
+
+# Keep the cell at an opening clear of the mouth blockage
+set opening_inset [ord::microns_to_dbu 30]
+
 # Give every leaf cluster its head
 # A lane's clusters each get a copy of the lane gate, which drives the
 # cluster directly and shares the lane's enable. Ungated clusters get a
-# buffer of about the same delay.
+# buffer, about 0.08 ns faster than a gate, and the padding below makes up
+# the difference.
 foreach branch $branches {
   lassign $branch label gate branch_net sinks
   set clusters [leaf_clusters $sinks $::env(CLOCK_LEAF_SINKS) [ord::microns_to_dbu $::env(CLOCK_LEAF_SPAN)]]
   set heads {}
   set index 0
-  foreach cluster $clusters {
+  foreach entry $clusters {
+    lassign $entry zone cluster
     lassign [centre $cluster] x y
     if {$gate eq ""} {
       set head [odb::dbInst_create $block $leaf_master clock_${label}_leaf$index]
@@ -248,12 +315,31 @@ foreach branch $branches {
     $head_net setSigType CLOCK
     place_tree_cell $head $x $y
     lappend heads_built $head
-    lappend heads [list $input $x $y]
+    dict lappend heads $zone [list $input $x $y]
     incr index
   }
-  set sizes [lmap cluster $clusters {llength $cluster}]
+  set sizes [lmap entry $clusters {llength [lindex $entry 1]}]
   puts "cts: $label: [llength $sinks] sinks in [llength $clusters] leaf clusters of [tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes]"
-  build_tree clock_$label $branch_net $heads $::env(CLOCK_TREE_FANOUTS)
+
+  # Hang each channel's heads on a subtree of its own
+  # Mixed with band heads, a channel head pulls a tree net across the SRAM
+  # row and back. The channel subtree keeps the depth, and so the polarity,
+  # of the band's, and its first cell stands in the band at the nearest
+  # opening of the row, so that only that cell's net crosses the row.
+  set branch_inst [[$branch_net getFirstOutput] getInst]
+  set fanouts $::env(CLOCK_TREE_FANOUTS)
+  dict for {zone zone_heads} $heads {
+    if {$zone eq "band"} {
+      build_tree clock_$label $branch_inst $branch_net $zone_heads $fanouts
+    } else {
+      set channel_fanouts [concat 1 [lmap fanout [lrange $fanouts 1 end] {expr {min($fanout, 2)}}]]
+      build_tree clock_${label}_$zone $branch_inst $branch_net $zone_heads $channel_fanouts
+      set x [row_opening $zone [lindex [centre $zone_heads] 0]]
+      set y [expr {$zone eq "north" ? $band_high - $opening_inset : $band_low + $opening_inset}]
+      place_tree_cell [$block findInst clock_${label}_${zone}_0] $x $y
+    }
+    puts "cts: $label: [llength $zone_heads] heads in the $zone"
+  }
   lappend tree_nets $branch_net
 }
 
@@ -270,50 +356,152 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Size every head for a common delay
-# Small clusters make fast heads, so each head gets the weakest size whose
-# delay comes nearest the slowest head's, within the slew bound at its sinks.
-proc head_timing {clock_pin sinks} {
-  set input [get_property $clock_pin arrival_max_rise]
-  set total 0.0
-  set slew 0.0
-  foreach pin $sinks {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    set slew [expr {max($slew, [get_property $pin slew_max])}]
+# Pad early branches up to the latest sink
+# Each node of the tree, from the branch cells down to the heads, gets the
+# delay buffers, and a head also the weaker size, that bring its latest sink
+# closest to the latest sink of the whole tree without passing it. Taking a
+# node's load off its parent's net only makes the siblings faster, so no
+# sink passes it.
+proc node_sinks {node} {
+  global children node_pins
+  if {[dict exists $node_pins $node]} {
+    return [dict get $node_pins $node]
   }
-  list [expr {$total / [llength $sinks] - $input}] $slew
+  set pins {}
+  if {[dict exists $children $node]} {
+    foreach child [dict get $children $node] {
+      lappend pins {*}[node_sinks $child]
+    }
+  } else {
+    set pins [driven_pins $node]
+  }
+  dict set node_pins $node $pins
+  return $pins
 }
 
-set head_entries {}
-foreach head $heads_built {
-  set cell [get_cells [$head getName]]
-  set clock_pin [get_pins [$head getName]/[expr {[$head getMaster] eq $gate_master ? "CLK" : "A"}]]
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  set sinks [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-  lappend head_entries [list $head $clock_pin $sinks [lindex [head_timing $clock_pin $sinks] 0]]
+proc driven_pins {inst} {
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"
 }
-set target [tcl::mathfunc::max {*}[lmap entry $head_entries {lindex $entry 3}]]
-set resized 0
-foreach entry $head_entries {
-  lassign $entry head clock_pin sinks delay
-  set sizes [expr {[$head getMaster] eq $gate_master ? $::env(CLOCK_GATE_SIZES) : $::env(CLOCK_LEAF_SIZES)}]
-  set best [$head getMaster]
-  set best_gap [expr {$target - $delay}]
-  foreach name $sizes {
-    set master [$db findMaster $name]
-    $head swapMaster $master
-    lassign [head_timing $clock_pin $sinks] delay slew
-    if {$slew <= $::env(CLOCK_LEAF_SLEW) && abs($target - $delay) < abs($best_gap)} {
-      set best $master
-      set best_gap [expr {$target - $delay}]
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      return [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     }
   }
-  $head swapMaster $best
-  if {[$best getName] ni [lrange $sizes end end]} {
-    incr resized
+}
+
+proc latest {pins} {
+  set arrival 0.0
+  foreach pin $pins {
+    set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+  }
+  return $arrival
+}
+
+proc worst_slew {pins} {
+  set slew 0.0
+  foreach pin $pins {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
+proc pad_node {node} {
+  global db target changes
+  set pins [node_sinks $node]
+  set input [clock_input $node]
+  set driven [driven_pins $node]
+  set sizes {}
+  foreach list [list $::env(CLOCK_GATE_SIZES) $::env(CLOCK_LEAF_SIZES)] {
+    if {[[$node getMaster] getName] in $list} {
+      set sizes [lrange $list 0 [lsearch $list [[$node getMaster] getName]]-1]
+    }
+  }
+  while {1} {
+    set arrival [latest $pins]
+    set room [expr {$target - $arrival}]
+    if {$room < $::env(CLOCK_BALANCE_STEP)} {
+      return
+    }
+    set input_bound [expr {max($::env(CLOCK_LEAF_SLEW), [get_property $input slew_max])}]
+    set output_bound [expr {max($::env(CLOCK_LEAF_SLEW), [worst_slew $driven])}]
+    set best ""
+    set best_shift 0.0
+
+    # Try each delay buffer ahead of the node
+    foreach name $::env(CLOCK_DELAY_BUFFERS) {
+      set buffer [insert_buffer -buffer_cell $name -load_pins $input \
+          -buffer_name clock_delay -net_name clock_delay]
+      set shift [expr {[latest $pins] - $arrival}]
+      set slew [get_property $input slew_max]
+      remove_buffers $buffer
+      if {$shift <= $room && $shift > $best_shift && $slew <= $input_bound} {
+        set best [list buffer $name]
+        set best_shift $shift
+      }
+    }
+
+    # Try each weaker size of the node
+    set master [$node getMaster]
+    foreach name $sizes {
+      $node swapMaster [$db findMaster $name]
+      set shift [expr {[latest $pins] - $arrival}]
+      set slew [worst_slew $driven]
+      if {$shift <= $room && $shift > $best_shift && $slew <= $output_bound} {
+        set best [list size $name]
+        set best_shift $shift
+      }
+    }
+    $node swapMaster $master
+
+    if {$best_shift < $::env(CLOCK_BALANCE_STEP)} {
+      return
+    }
+    lassign $best kind name
+    if {$kind eq "size"} {
+      $node swapMaster [$db findMaster $name]
+      set sizes [lrange $sizes 0 [lsearch $sizes $name]-1]
+    } else {
+      set buffer [insert_buffer -buffer_cell $name -load_pins $input \
+          -buffer_name clock_delay -net_name clock_delay]
+      [output_net [[ord::get_db_block] findInst [get_full_name $buffer]]] setSigType CLOCK
+    }
+    dict incr changes $kind
   }
 }
-puts "cts: [llength $head_entries] heads sized for [format %.3f $target] ns, $resized made weaker"
+
+set node_pins {}
+set roots [lmap branch $branches {[[lindex $branch 2] getFirstOutput] getInst}]
+set all_pins [concat {*}[lmap root $roots {node_sinks $root}]]
+set target [latest $all_pins]
+set changes {buffer 0 size 0}
+puts "cts: padding [llength $heads_built] heads towards [format %.3f $target] ns"
+
+# Pad one level of the tree at a time, and sweep it again until nothing
+# changes, because a buffer that takes a node off its parent's net makes
+# the siblings already padded faster again
+set level $roots
+while {[llength $level] > 0} {
+  set passes 0
+  while {$passes < $::env(CLOCK_BALANCE_PASSES)} {
+    set before $changes
+    incr passes
+    foreach node $level {
+      pad_node $node
+    }
+    if {$changes eq $before} {
+      break
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap pin $all_pins {get_property $pin arrival_max_rise}]]
+  puts "cts: [llength $level] nodes in $passes passes, [dict get $changes buffer] delay buffers and [dict get $changes size] weaker heads so far, sinks from [format %.3f $earliest] to [format %.3f [latest $all_pins]] ns"
+  set level [concat {*}[lmap node $level {
+    if {![dict exists $children $node]} continue
+    dict get $children $node
+  }]]
+}
 detailed_placement
 
 # Keep the tree as built

@@ -24,6 +24,10 @@ export CLOCK_TREE_FANOUTS ?= 2 2 4 4
 export CLOCK_GATE_SIZES ?= sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_LEAF_SIZES ?= sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
 export CLOCK_LEAF_SLEW ?= 0.2
+export CLOCK_DELAY_BUFFERS ?= sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
+	sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CLOCK_BALANCE_STEP ?= 0.03
+export CLOCK_BALANCE_PASSES ?= 4
 export CTS_OPTIONS ?= -apply_ndr none
 export SETUP_MARGIN ?= 0.0
 export HOLD_MARGIN ?= 0.1
