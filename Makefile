@@ -57,7 +57,7 @@ endef
 
 FLOW_SCRIPTS := flow/load.tcl flow/timing.tcl flow/report.tcl tools/pnr.mk
 
-.PHONY: all cells floorplan place picture check-floorplan place-checks place-checks-fault check-cells-fault bench mutants early ci clean-pnr FORCE
+.PHONY: all cells floorplan place picture check-floorplan power-sources signoff place-checks place-checks-fault check-cells-fault bench mutants early ci clean-pnr FORCE
 all: place picture
 
 # Approved cell views
@@ -136,6 +136,22 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 mutants:
 	signoff run signoff/$(DESIGN).toml --only mutants --out $(SIGNOFF_DIR)/mutants
+
+# Supply feed points for the drop analysis
+power-sources: $(PNR_DIR)/7_final.odb
+	$(PYTHON) flow/power_sources.py $(PNR_DIR)/7_final.def --out signoff/$(DESIGN).sources.toml
+
+# Full sign-off from a clean checkout, then the own checks on the final layout
+OWN_CHECKS := check-scan check-reset check-reset-netlist check-clock check-hold check-cells-final
+signoff: finish views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
+	for check in $(OWN_CHECKS); do \
+		echo "signoff: $$check"; \
+		$(MAKE) --no-print-directory $$check SCAN_NETLIST=$(PNR_DIR)/7_final.v RESET_NETLIST=$(PNR_DIR)/7_final.v \
+			CLOCK_DB=$(PNR_DIR)/7_final.odb HOLD_DB=$(PNR_DIR)/7_final.odb || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # Continuous integration
 CI_TARGETS := bench mutants cells synth place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault

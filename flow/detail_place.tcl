@@ -6,7 +6,7 @@ source flow/timing.tcl
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+source flow/repair_design.tcl
 
 # Legalize
 # Tie cells get a site of room on each side, because conb_1 next to some

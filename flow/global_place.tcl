@@ -10,6 +10,9 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # Stitch the chains by location
 source flow/scan_stitch.tcl
 
+# Buffer every port beside its pin
+buffer_ports -inputs -outputs
+
 # Settle the chain and scan enable cells
 global_placement -incremental -density $::env(PLACE_DENSITY)
 

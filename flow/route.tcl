@@ -14,7 +14,7 @@ global_route -congestion_report_file $::env(STAGE_OUT).congestion.rpt
 # Repair timing on the global routes
 estimate_parasitics -global_routing
 source flow/stage_report.tcl
-repair_design
+source flow/repair_design.tcl
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

@@ -1,4 +1,4 @@
-include = "signoff/doppler_tracker.limits.toml"
+include = ["signoff/doppler_tracker.limits.toml", "signoff/doppler_tracker.sources.toml"]
 design = "design.json"
 
 [files]
