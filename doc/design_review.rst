@@ -4,9 +4,13 @@ Design review result
 
 The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it and recomputing its budgets. Every finding below has
-a failing case, and the plan and the interface were changed to fix it. DR-1 to
-DR-11 come from the review of the first plan, and DR-12 to DR-16 from the
-review of the changed plan. The last column names what covers each finding:
+a failing case. DR-1 to DR-11 come from the review of the first plan and
+DR-12 to DR-16 from the review of the changed plan, and the plan and the
+interface were changed to fix them. DR-17 to DR-21 come from the review of two
+later changes to the beacon estimator (differencing the applied frequency G',
+and the write-back announced at edge S + 8). They stay open until the plan
+takes their fixes. Their figures are for a one-slot beacon at 1 kHz/s, for
+which R should settle at 11,259. The last column names what covers each finding:
 a testbench run by its ``+test`` name, with the step of the run where it
 matters, or a flow run whose record is in ``runs/``. The column says what
 exercises the case, not that it passes.
@@ -165,9 +169,87 @@ exercises the case, not that it passes.
      - Every station drops its held word and any pending fetch when it sees
        the core reset through its synchronizer.
      - ``reset_core`` (held word)
+   * - DR-17
+     - A beacon aided by its own rate at scale 1 closes a third integrator.
+       Its aid is the previous R, so d - R is 16 times the integrator step and
+       R integrates the phase error with gain 2^(-12-ki) instead of smoothing
+       the rate. The loop is unstable for kp of 5 or more at every ki, and kp
+       = 4 is marginal. At kp = 5 and ki = 3, R swings between -8,259,364 and
+       8,260,816 with a period of about 232 beacon samples. The beacon's phase
+       error stays under 3.4 degrees, so it stays locked and every update is
+       taken. Any beacon scale above 1 is unstable whatever the gains.
+     - high
+     - The beacon's own scale must be 0 or exactly 1, and at 1 its kp must be
+       below the estimator's shift of 4. The plan and the interface state this
+       rule, or the shift becomes a field of ``BEACON_SELECT`` that software
+       sets above the beacon's kp.
+     - ``beacon`` (beacon aided at scale 1 with kp 3 and kp 5)
+   * - DR-18
+     - A locked beacon at scale 0 holds every frequency change since its lock
+       in the 27-bit integrator, which spans +-2^-10 cycle per sample
+       (+-305 Hz at one slot). The integrator saturates 0.305 s after lock.
+       The step then reads 0 and R falls from 11,249 to 0 within 111 samples,
+       while the beacon stays locked for another 0.72 s. Every aided carrier
+       loses its aid in that time.
+     - high
+     - The estimator treats a write-back whose I' is at either limit as
+       unlocked, so R holds and ``diff_valid`` is cleared. The plan says that
+       a beacon at scale 0 follows only 2^-10 cycle per sample from its lock,
+       so the beacon is normally aided by its own rate under the rule of
+       DR-17.
+     - ``beacon`` (beacon at scale 0 on a ramp past the integrator range)
+   * - DR-19
+     - The 24-bit limits of d and R clip the beacon's response to a phase
+       step, and the aided carriers keep what was clipped, because their
+       frequency sums R. The beacon is 2 kHz off (kp = 5, ki = 3, scale 0),
+       and its lane is disabled for 10 or 40 beacon samples. It returns with
+       up to 0.24 cycle of phase error and stays locked, and d saturates. Once
+       R has settled, every aided carrier keeps a frequency error of -108 Hz
+       or +256 Hz, the latter 84% of a one-slot integrator's range. With
+       3.6 degrees rms of phase jitter at ki = 3, R averages 10,451.
+     - high
+     - d and R are formed at 32 bits and saturate at +-2^31, a width that
+       ``BEACON_RATE`` already has, and the aid multiply becomes 32 by 8 bits.
+       In the same cases the lasting error is under 0.2 Hz and R averages
+       11,196.
+     - ``beacon`` (beacon lane disabled for 10 and 40 beacon samples, beacon
+       with phase jitter)
+   * - DR-20
+     - The update step and the aid both round toward minus infinity. R
+       settles at 11,249, and an eight-slot carrier at scale 1/64 gets an aid
+       of 10 LSB (2^-36 cycle per sample) against the 10.995 that it needs.
+       Its integrator takes the rest, about one LSB a sample (91 Hz/s), and
+       reaches its limit after 27 s. With a jittering R the mean shortfall is
+       still half an LSB, and the limit is reached after 54 s.
+     - medium
+     - The update step (d - R) and the aid are rounded to nearest by adding
+       half an LSB before each shift. The jitter of R then leaves a mean
+       error near zero.
+     - ``beacon`` (integrator slope of an eight-slot carrier at scale 1/64
+       over 4,096 of its samples)
+   * - DR-21
+     - The plan does not say at which edge the aid reads ``beacon_enable``,
+       nor what a set of ``beacon_enable`` at edge S + 9 or S + 10 of a beacon
+       sample does. A clear at edge t meets an aided sample registered at
+       t - 5, whose edge 3 is before t and whose loop filter is after it. Its
+       F' differs by the whole aid (703 LSB at scale 1), and the model cannot
+       predict which.
+     - low
+     - The aid reads ``beacon_enable`` together with R, after edge 3 of the
+       sample. The interface gives the outcome of a set at each edge of a
+       beacon sample.
+     - ``beacon`` (``beacon_enable`` cleared and set at each edge of an aided
+       sample and of a beacon sample)
 
 A testbench run is selected by its ``+test`` name. Ring with gaps is the
 ``ring`` run with ``+ring_ns=47.3 +ring_gaps=1``, a ring clock off the
 nominal period and cycles without a byte inside packets. The ``workload`` run
 covers no finding of its own. It gives the throughput (``FIGURE msps``) and
 the activity for power.
+
+These cases of the two estimator changes held: restart and unlock of the
+beacon, the 32-bit wrap of G', the units of R and of the aid, a reselection at
+edges S + 8 to S + 10, one dropped or collided beacon sample (a lasting error
+of 0.1 Hz), the lane's gate closing after its last write-back, a core reset
+between edges S + 9 and S + 10, and the edge at which an aided sample first
+sees a new R.
