@@ -8,12 +8,16 @@ a failing case. DR-1 to DR-11 come from the review of the first plan and
 DR-12 to DR-16 from the review of the changed plan, and the plan and the
 interface were changed to fix them. DR-17 to DR-21 come from the review of two
 later changes to the beacon estimator (differencing the applied frequency G',
-and the write-back announced at edge S + 8). They stay open until the plan
-takes their fixes. Their figures are for a one-slot beacon at 1 kHz/s, for
-which R should settle at 11,259. The last column names what covers each finding:
-a testbench run by its ``+test`` name, with the step of the run where it
-matters, or a flow run whose record is in ``runs/``. The column says what
-exercises the case, not that it passes.
+and the write-back announced at edge S + 8). Their failing cases describe that
+design, with figures for a one-slot beacon at 1 kHz/s, for which R should
+settle at 11,259. Their fixes replace the differencing estimator with a rate
+estimate that every carrier keeps in its ``integ`` word, and R becomes a copy
+of the beacon's estimate.
+
+The last column names what covers each finding: a testbench run by its
+``+test`` name, with the step of the run where it matters, or a flow run whose
+record is in ``runs/``. The column says what exercises the case, not that it
+passes.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +103,7 @@ exercises the case, not that it passes.
        a rate many times a real one and drives every aided carrier.
      - medium
      - The estimator takes only locked, non-restart updates of the selected
-       carrier, holds R otherwise and restarts its differencing.
+       carrier and holds R otherwise.
      - ``beacon`` (unlock, restart, reselect)
    * - DR-9
      - Two restarts of a one-slot carrier within its 3.2 us period toggle a
@@ -179,11 +183,12 @@ exercises the case, not that it passes.
        error stays under 3.4 degrees, so it stays locked and every update is
        taken. Any beacon scale above 1 is unstable whatever the gains.
      - high
-     - The beacon's own scale must be 0 or exactly 1, and at 1 its kp must be
-       below the estimator's shift of 4. The plan and the interface state this
-       rule, or the shift becomes a field of ``BEACON_SELECT`` that software
-       sets above the beacon's kp.
-     - ``beacon`` (beacon aided at scale 1 with kp 3 and kp 5)
+     - The beacon carrier is never aided, whatever its scale, so R no longer
+       feeds back into the beacon. This replaces the suggested rule on the
+       beacon's scale and kp. The interface instead requires the beacon's
+       gains to let it lock and track on its own.
+     - ``beacon`` (beacon at scale 1 and above 1, with kp 3 and kp 5, which
+       must get no aid)
    * - DR-18
      - A locked beacon at scale 0 holds every frequency change since its lock
        in the 27-bit integrator, which spans +-2^-10 cycle per sample
@@ -192,12 +197,12 @@ exercises the case, not that it passes.
        while the beacon stays locked for another 0.72 s. Every aided carrier
        loses its aid in that time.
      - high
-     - The estimator treats a write-back whose I' is at either limit as
-       unlocked, so R holds and ``diff_valid`` is cleared. The plan says that
-       a beacon at scale 0 follows only 2^-10 cycle per sample from its lock,
-       so the beacon is normally aided by its own rate under the rule of
-       DR-17.
-     - ``beacon`` (beacon at scale 0 on a ramp past the integrator range)
+     - The PLL integrator is removed. The integral path accumulates in F,
+       which spans +-1/32 cycle per sample, so a locked carrier tracks over
+       the whole range of F. This replaces the suggestion to treat a
+       write-back with the integrator at a limit as unlocked.
+     - ``beacon`` (unaided beacon on a ramp past +-2^-10 cycle per sample
+       from its lock)
    * - DR-19
      - The 24-bit limits of d and R clip the beacon's response to a phase
        step, and the aided carriers keep what was clipped, because their
@@ -208,10 +213,12 @@ exercises the case, not that it passes.
        or +256 Hz, the latter 84% of a one-slot integrator's range. With
        3.6 degrees rms of phase jitter at ki = 3, R averages 10,451.
      - high
-     - d and R are formed at 32 bits and saturate at +-2^31, a width that
-       ``BEACON_RATE`` already has, and the aid multiply becomes 32 by 8 bits.
-       In the same cases the lasting error is under 0.2 Hz and R averages
-       11,196.
+     - Rc, its step d4 and R are 27 bits wide and saturate, where the
+       suggestion was 32 bits, because Rc shares the ``integ`` word with the
+       lock state and the epoch. The aid multiply is 27 by 8 bits. At ki = 3
+       the step still saturates for a phase error above 1/8 cycle, so the
+       recovery case still clips, and the clipped part reaches the aided
+       carriers as a frequency error that their own loops must remove.
      - ``beacon`` (beacon lane disabled for 10 and 40 beacon samples, beacon
        with phase jitter)
    * - DR-20
@@ -222,11 +229,12 @@ exercises the case, not that it passes.
        reaches its limit after 27 s. With a jittering R the mean shortfall is
        still half an LSB, and the limit is reached after 54 s.
      - medium
-     - The update step (d - R) and the aid are rounded to nearest by adding
-       half an LSB before each shift. The jitter of R then leaves a mean
-       error near zero.
-     - ``beacon`` (integrator slope of an eight-slot carrier at scale 1/64
-       over 4,096 of its samples)
+     - As suggested, the aid and the rate update are rounded to nearest, with
+       halves rounded up, by adding half an LSB before each shift. The update
+       is now that of Rc, and R copies the beacon's Rc'. A remaining shortfall
+       goes into F, which has no limit short of the tracking range.
+     - ``beacon`` (aid and frequency slope of an eight-slot carrier at scale
+       1/64 over 4,096 of its samples)
    * - DR-21
      - The plan does not say at which edge the aid reads ``beacon_enable``,
        nor what a set of ``beacon_enable`` at edge S + 9 or S + 10 of a beacon
@@ -235,11 +243,13 @@ exercises the case, not that it passes.
        F' differs by the whole aid (703 LSB at scale 1), and the model cannot
        predict which.
      - low
-     - The aid reads ``beacon_enable`` together with R, after edge 3 of the
-       sample. The interface gives the outcome of a set at each edge of a
-       beacon sample.
-     - ``beacon`` (``beacon_enable`` cleared and set at each edge of an aided
-       sample and of a beacon sample)
+     - As suggested, the aid reads ``beacon_enable`` together with R after
+       edge 3 of the sample, and ``BEACON_SELECT`` too, because it decides
+       whether the sample is the beacon's. The interface gives the outcome of
+       a set or clear of ``beacon_enable`` and a write of ``BEACON_SELECT`` at
+       each edge of a beacon sample.
+     - ``beacon`` (``beacon_enable`` cleared and set, and ``BEACON_SELECT``
+       written, at each edge of an aided sample and of a beacon sample)
 
 A testbench run is selected by its ``+test`` name. Ring with gaps is the
 ``ring`` run with ``+ring_ns=47.3 +ring_gaps=1``, a ring clock off the
@@ -247,9 +257,9 @@ nominal period and cycles without a byte inside packets. The ``workload`` run
 covers no finding of its own. It gives the throughput (``FIGURE msps``) and
 the activity for power.
 
-These cases of the two estimator changes held: restart and unlock of the
-beacon, the 32-bit wrap of G', the units of R and of the aid, a reselection at
-edges S + 8 to S + 10, one dropped or collided beacon sample (a lasting error
-of 0.1 Hz), the lane's gate closing after its last write-back, a core reset
-between edges S + 9 and S + 10, and the edge at which an aided sample first
-sees a new R.
+In the design that was reviewed, these cases of the two estimator changes
+held: restart and unlock of the beacon, the 32-bit wrap of G', the units of R
+and of the aid, a reselection at edges S + 8 to S + 10, one dropped or
+collided beacon sample (a lasting error of 0.1 Hz), the lane's gate closing
+after its last write-back, a core reset between edges S + 9 and S + 10, and
+the edge at which an aided sample first sees a new R.

@@ -270,6 +270,17 @@ re-enabling causes no false collision. You can read and write the lane's
 registers and ``cfg`` words while it is disabled. ``STATUS`` shows whether
 each gate is open.
 
+Beacon
+======
+
+One carrier of either lane is the beacon, named by ``BEACON_SELECT``. While
+``CTRL.beacon_enable`` is 1, every other carrier of both lanes is aided by the
+beacon rate R (``BEACON_RATE``) times its own scale. The beacon itself gets no
+aid, so you must set its ``kp``, ``ki`` and ``kf`` so that it acquires, locks
+and follows the Doppler ramp on its own. The plan gives the arithmetic (Loop
+filter and NCO, and Beacon estimator). The rate estimate of any carrier, the
+beacon included, can be read through the monitor in ``MON_INTEG``.
+
 Register ring
 =============
 
@@ -397,12 +408,13 @@ Global station (station 0)
    * - 0x0001
      - ``BEACON_SELECT``
      - RW
-     - [8] lane, [7:0] carrier of the beacon. Reset 0. A write restarts the
-       estimator's differencing.
+     - [8] lane, [7:0] carrier of the beacon. Reset 0. A write leaves R as
+       it is.
    * - 0x0002
      - ``BEACON_RATE``
      - RO
-     - R, the beacon rate, sign-extended to 32 bits. Reset 0.
+     - [26:0] R, the beacon rate, signed, in 2^-40 cycle per sample per
+       beacon sample. [31:27] repeat bit 26. Reset 0.
    * - 0x0003
      - ``STATUS``
      - RO
@@ -446,7 +458,9 @@ Lane stations (station 1 for lane 0, station 2 for lane 1)
    * - 0x0105
      - ``MON_INTEG``
      - RO
-     - ``integ`` word of the last copied write-back
+     - ``integ`` word of the last copied write-back. [31:28] epoch seen,
+       [27] lock', [26:0] Rc', the carrier's rate estimate in 2^-40 cycle
+       per sample per sample.
    * - 0x0106
      - ``MON_PREV``
      - RO
@@ -545,22 +559,22 @@ Requests that meet
    * - ``COLLISIONS`` cleared at the edge of a collision
      - The clear wins. The counter reads 0 afterwards.
    * - The beacon carrier is reselected, restarted or unlocked
-     - The estimator takes only locked updates of the selected carrier that
-       are not restarts. Otherwise R holds and the differencing starts again.
-   * - ``BEACON_SELECT`` written at edge S + 9 or S + 10 of a sample of the
+     - R holds until a write-back of the selected carrier is locked as read
+       and after the sample and is not a restart, and then takes its Rc'.
+   * - ``BEACON_SELECT`` written during a sample of the newly or previously
        selected carrier (edges as in the plan's Pipeline)
-     - The estimator ignores that sample's write-back. R holds and
-       ``diff_valid`` is 0 after the edge.
-   * - ``beacon_enable`` cleared at edge S + 9 of a sample of the selected
-       carrier, or earlier
-     - The estimator ignores that sample's write-back. R holds and
-       ``diff_valid`` is 0.
-   * - ``beacon_enable`` cleared at edge S + 10 of a sample of the selected
+     - The estimator takes the selection after edge S + 8 of the sample. A
+       write at edge S + 9 or S + 10 makes it ignore that write-back, and R
+       holds.
+   * - ``beacon_enable`` set or cleared during a sample of the selected
        carrier
-     - The estimator takes that sample's write-back, and ``diff_valid`` is 0
-       after the next edge.
-   * - R changes during a sample of an aided carrier
-     - The sample uses the value of R after its edge 3.
+     - The estimator takes the write-back only if ``beacon_enable`` is 1
+       after edges S + 8 and S + 9 of the sample. A clear at edge S + 10 still
+       lets it take the write-back, and a set at edge S + 9 or later does not.
+   * - R, ``beacon_enable`` or ``BEACON_SELECT`` change during a sample
+     - The aid of the sample uses all three as they stand after its edge 3.
+       A sample whose carrier becomes the beacon after its edge 3 is still
+       aided, and one whose carrier stops being the beacon then is not.
    * - Two stations accessed in turn
      - Independent, because each station has its own crossing and registers
    * - Two reads of different addresses at one station

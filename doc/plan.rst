@@ -20,10 +20,11 @@ its carrier ID and the carrier's lock flag. Throughput is one sample per lane
 per cycle, 160 Msps for the block.
 
 The loop filter is a PLL with FLL assist while the carrier is unlocked, and
-beacon aiding. One designated beacon carrier gives a shared Doppler rate, and
-every carrier adds that rate times its own scale to its frequency. A register
-ring on its own 20 MHz clock ``ring_clk`` lets you configure the carriers,
-restart them and read their status.
+beacon aiding. Every carrier keeps an estimate of its own Doppler rate. The
+rate of one designated beacon carrier, which tracks unaided, becomes a shared
+Doppler rate, and every other carrier adds that rate times its own scale to its
+frequency. A register ring on its own 20 MHz clock ``ring_clk`` lets you
+configure the carriers, restart them and read their status.
 
 The block is one flat level on sky130hd with the approved cell subset, about
 38,000 placed cells and ten ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. It is
@@ -81,7 +82,7 @@ Each lane contains the following units, in data-flow order.
      - Cross and dot product of the derotated sample with the previous one.
    * - ``loop_filter``
      - PLL with FLL assist and beacon aiding, 32-bit phase and frequency
-       accumulators.
+       accumulators, and the carrier's own rate estimate.
    * - ``lock_detector``
      - Lock accumulator and lock state with hysteresis.
    * - ``lane_output``
@@ -134,7 +135,8 @@ derotator's output on moves by S - 7.
        0.5 ns after the falling edge). The ``cfg`` bypass is applied here.
    * - 3
      - State reaches the pipeline, with the idle and restart substitution. The
-       beacon-aiding multiply starts, off the recurrence.
+       beacon-aiding multiply starts, off the recurrence, with R,
+       ``beacon_enable`` and ``BEACON_SELECT`` as they stand after this edge.
    * - 1 to 8
      - Vectoring CORDIC on the raw sample, seven stages, then the stored phase
        is subtracted.
@@ -147,12 +149,11 @@ derotator's output on moves by S - 7.
    * - 12 to 15
      - Loop filter and lock detector.
    * - 15
-     - The lane announces the write-back to the beacon estimator (``wb_*``)
-       in the cycle after this edge.
+     - The lane announces the write-back to the beacon estimator (``wb_*``,
+       with the new rate estimate Rc') in the cycle after this edge.
    * - 16
      - Write data is registered beside the SRAMs. The beacon estimator
-       registers whether the write-back is the selected one, and the
-       frequency step.
+       registers whether the write-back is the selected one, and its Rc'.
    * - 17
      - Port 0 of the ``phase``, ``freq``, ``integ`` and ``prev`` SRAMs
        captures the write. The beacon estimator updates R, and
@@ -204,7 +205,8 @@ to the carrier ID.
      - F, NCO frequency, signed, in 2^-36 cycle per sample.
    * - ``integ``
      - [26:0]
-     - I, PLL integrator, signed, in 2^-36 cycle per sample.
+     - Rc, the carrier's own Doppler rate estimate, signed, in 2^-40 cycle
+       per sample per sample of the carrier.
    * - ``integ``
      - [27]
      - ``lock``, lock state.
@@ -221,14 +223,14 @@ to the carrier ID.
      - [31:20]
      - A, lock accumulator, 12-bit unsigned.
 
-The initial state is all zero (P, F, I, lock, A and the previous sample). The
+The initial state is all zero (P, F, Rc, lock, A and the previous sample). The
 sweep after a core reset writes zero to every word of all five SRAMs, so every
 carrier is idle and its epochs agree.
 
 A sample reads ``cfg`` and the four state words. If ``slots`` is 0 the sample
 is dropped, with no output, no write-back and no count. If ``epoch`` differs
 from ``epoch_seen`` the sample is a restart. It uses the initial state in place
-of the P, F, I, lock, A and previous sample that it read, and it writes
+of the P, F, Rc, lock, A and previous sample that it read, and it writes
 ``epoch_seen = epoch`` back. The pipeline never writes ``cfg``.
 
 The frequency word has 4 fractional bits below the phase LSB, so a wide
@@ -241,8 +243,9 @@ Arithmetic
 The arithmetic below is bit exact. ``>>>`` is an arithmetic shift right
 (rounding toward minus infinity), ``<<<`` a shift left and ``>>`` a logical
 shift right. ``sextK(x)`` sign-extends x to K bits and ``signedK(x)`` reads the
-low K bits of x as a two's-complement number. Every sum wraps at its stated
-width unless it is saturated.
+low K bits of x as a two's-complement number. ``saturateK(x)`` forms x exactly
+and limits it to [-2^(K-1), 2^(K-1) - 1]. Every sum wraps at its stated width
+unless it is saturated.
 
 CORDIC angle table
 ------------------
@@ -340,74 +343,66 @@ absolute values are taken of the 14-bit outputs::
 
 From A = 0 a carrier needs 96 hits in a row to lock.
 
-Loop filter, FLL assist and beacon aiding
------------------------------------------
+Loop filter and NCO
+-------------------
 
-``lock`` is the lock state as read (0 on a restart). R is the beacon rate
-register of the beacon estimator, m and e come from the carrier's ``cfg`` word,
-and ``beacon_enable`` is a control bit (interface document, Register map)::
+``lock`` is the lock state as read (0 on a restart), and m and e come from the
+carrier's ``cfg`` word. R is the beacon rate (Beacon estimator), and
+``beacon_enable`` and ``BEACON_SELECT`` are registers of the global station
+(interface document, Register map). The loop filter takes all three as they
+stand after edge 3 of the sample. ``beacon_here`` is 1 when
+``BEACON_SELECT[8]`` equals the lane number and ``BEACON_SELECT[7:0]`` equals
+the sample's carrier ID::
 
-   aid   = beacon_enable ? ((R * m) >>> (5 + e)) : 0
-   fll   = lock ? 0 : ((sext32(e_f) <<< 12) >>> kf)
-   F'    = F + aid + fll                                     32-bit wrap
-   I'    = saturate27(I + ((sext27(e_p) <<< 8) >>> ki))
+   aid      = (beacon_enable and not beacon_here)
+                ? ((R * m + 2^(4 + e)) >>> (5 + e)) : 0
+   fll      = lock ? 0 : ((sext32(e_f) <<< 12) >>> kf)
+   integral = (sext32(e_p) <<< 8) >>> ki
+   d        = aid + fll + integral                           32-bit wrap
+   F'       = F + d                                          32-bit wrap
+   P'       = P + (F' >>> 4) + ((sext32(e_p) <<< 12) >>> kp) 32-bit wrap
+   d4       = saturate27(d <<< 4)
+   Rc'      = saturate27(Rc + ((d4 - Rc + 8) >>> 4))
 
-R * m is a 32-bit signed product of the 24-bit signed R and the 8-bit unsigned
-m, and ``aid`` is in 2^-36 cycle per sample. The sum inside ``saturate27`` is
-formed exactly and then limited to [-2^26, 2^26 - 1]. The aid of a sample uses
-the value that R holds after edge 3 of that sample. FLL assist acts only while
-the carrier is unlocked.
+``aid``, ``fll``, ``integral`` and d are in 2^-36 cycle per sample, and d
+equals F' - F. R * m is the 35-bit signed product of the 27-bit signed R and
+the 8-bit unsigned m. The added 2^(4 + e) rounds the aid to nearest, with
+halves rounded up, and the aid fits 32 bits for every R, m and e. d4 is d in
+2^-40 units. ``d4 - Rc + 8`` is formed in 28 bits, and the 8 rounds the update
+to nearest. The 28 bits hold every value that occurs, because Rc never falls
+below -2^26 + 8.
 
-NCO
----
+The beacon carrier itself is never aided, whatever its m and e. FLL assist acts
+only while the carrier is unlocked. The proportional path acts on the phase
+alone, and the integral, FLL and aid paths all accumulate in F, so a locked
+carrier follows its frequency over the whole range of F. Rc' is the carrier's
+frequency change per sample, averaged with a weight of 1/16.
 
-::
-
-   P' = P + ((F' + sext32(I')) >>> 4) + ((sext32(e_p) <<< 12) >>> kp)
-
-Every sum in this line is 32 bits wide and wraps, the inner sum
-``F' + sext32(I')`` included, before its shift. The write-back is
-``phase = P'``, ``freq = F'``, ``integ = {epoch, lock', I'}`` and
-``prev = {A', c_q, c_i}``. The sample's outputs are ``dm_i``, ``dm_q``, the
-carrier ID and ``lock`` as read.
+The write-back is ``phase = P'``, ``freq = F'``, ``integ = {epoch, lock',
+Rc'}`` and ``prev = {A', c_q, c_i}``. The sample's outputs are ``dm_i``,
+``dm_q``, the carrier ID and ``lock`` as read.
 
 Beacon estimator
 ----------------
 
-The beacon estimator runs on the ungated clock. It holds R (24-bit signed, in
-2^-40 cycle per sample per beacon sample), G_last (32 bits) and
-``diff_valid``. It differences the total applied frequency of the beacon::
+The beacon estimator runs on the ungated clock and holds R, 27-bit signed, in
+2^-40 cycle per sample per beacon sample. It has no other state. At each
+write-back of the selected carrier on the selected lane while
+``beacon_enable`` is 1, it copies the write-back's Rc' into R if the lock state
+as read and lock' are both 1 and the sample is not a restart. Otherwise R
+holds. A write to ``BEACON_SELECT`` and a clear of ``beacon_enable`` leave R as
+it is, and a core reset clears it.
 
-   G' = F' + sext32(I')                                      32-bit wrap
+The lanes announce each write-back with its Rc' in the cycle after edge S + 8.
+The estimator registers the selection and Rc' at edge S + 9 and updates R at
+edge S + 10, the edge of the SRAM write. The interface document (Requests that
+meet) gives the outcome when a write of ``BEACON_SELECT`` or ``CTRL`` meets a
+write-back of the beacon.
 
-This is the sum whose top 28 bits advance the phase. F' alone must not be
-used, because while the beacon is locked F' moves only by the aid, and R would
-stay at zero.
-
-At each write-back of the selected carrier on the selected lane while
-``beacon_enable`` is 1 the estimator does the following, where ``lock_read``
-is the lock state as read and ``restart`` marks a restart sample::
-
-   if not (lock_read and lock' and not restart):
-       diff_valid = 0                                  R holds
-   elif not diff_valid:
-       G_last = G';  diff_valid = 1
-   else:
-       d = saturate24((G' - G_last) <<< 4)
-       R = R + ((d - R) >>> 4)
-       G_last = G'
-
-``G' - G_last`` is a 32-bit wrapped signed difference, which is shifted exactly
-and then limited to [-2^23, 2^23 - 1]. ``d - R`` is formed in 25 bits and the
-result fits 24 bits. The lanes announce each write-back in the cycle after
-edge S + 8. The estimator registers the selection and the step at edge S + 9
-and updates R and G_last at edge S + 10, the edge of the SRAM write.
-
-A write to ``BEACON_SELECT`` or a clear of ``beacon_enable`` clears
-``diff_valid`` and R holds. The interface document (Requests that meet) gives
-the outcome when either meets a write-back of the beacon. A core reset clears
-R. The estimator therefore never passes a frequency step from a restart, an
-unlocked beacon or a change of beacon to the aided carriers.
+A restart starts Rc from zero, and neither a restart nor an unlocked
+write-back is copied, so the frequency step of a restart or an unlock does not
+pass to the aided carriers. The interface document (Beacon) gives the rule for
+the beacon's gains.
 
 Beacon aiding
 -------------
@@ -437,11 +432,8 @@ The word widths give the following ranges.
    * - F, frequency
      - +-1/32 cycle per sample
      - 2^-36 cycle per sample
-   * - I, integrator (saturating)
-     - +-2^-10 cycle per sample
-     - 2^-36 cycle per sample
-   * - R, beacon rate
-     - +-2^-17 cycle per sample per sample
+   * - Rc and R, rate (saturating)
+     - +-2^-14 cycle per sample per sample
      - 2^-40 cycle per sample per sample
    * - e_p, phase error
      - +-1/4 cycle
@@ -449,8 +441,10 @@ The word widths give the following ranges.
 
 F wraps at its range of +-1/32 cycle per sample. For a one-slot carrier
 (312.5 ksps) that is +-9.77 kHz, and for an eight-slot carrier (2.5 Msps)
-+-78.1 kHz. A larger Doppler offset must be removed ahead of the block by the
-gateway's ephemeris pre-compensation (integration notes, Frequency range).
++-78.1 kHz. A locked carrier tracks over that whole range. A larger Doppler
+offset must be removed ahead of the block by the gateway's ephemeris
+pre-compensation (integration notes, Frequency range). The rate range is
++-5.96 MHz/s for a one-slot carrier, and a beacon at 1 kHz/s gives R = 11,259.
 
 Loop budget
 ===========
@@ -485,8 +479,8 @@ The loop model allows 20 cycles. The widest carrier (8 slots) returns every
 256 / 8 = 32 cycles, so at N = 14 the loop leaves 15 cycles to spare. The
 testbench measures the spacing at the ports as the shortest spacing at which a
 repeated carrier is no longer dropped (``FIGURE loop_cycles``). The 32-bit
-accumulators sit on the recurrence in edges 12 to 15, and the beacon-aiding
-multiply starts at edge 3, off the recurrence.
+accumulators and the rate update sit on the recurrence in edges 12 to 15, and
+the 27 by 8 bit beacon-aiding multiply starts at edge 3, off the recurrence.
 
 Clocking
 ========
