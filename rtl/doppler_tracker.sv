@@ -53,12 +53,12 @@ module doppler_tracker #(
     logic        beacon_enable;
     logic [8:0]  beacon_select;
     logic        beacon_select_written;
-    logic [23:0] beacon_rate;
+    logic [26:0] beacon_rate;
     logic        sweep_done;
 
     logic        lane0_wb_valid;
     logic [7:0]  lane0_wb_id;
-    logic [31:0] lane0_wb_freq;
+    logic [26:0] lane0_wb_rate;
     logic        lane0_wb_lock_read;
     logic        lane0_wb_lock_new;
     logic        lane0_wb_restart;
@@ -67,7 +67,7 @@ module doppler_tracker #(
 
     logic        lane1_wb_valid;
     logic [7:0]  lane1_wb_id;
-    logic [31:0] lane1_wb_freq;
+    logic [26:0] lane1_wb_rate;
     logic        lane1_wb_lock_read;
     logic        lane1_wb_lock_new;
     logic        lane1_wb_restart;
@@ -168,9 +168,11 @@ module doppler_tracker #(
         .out_lock(dm0_lock),
         .beacon_rate(beacon_rate),
         .beacon_enable(beacon_enable),
+        .beacon_in_lane(!beacon_select[8]),
+        .beacon_carrier(beacon_select[7:0]),
         .wb_valid(lane0_wb_valid),
         .wb_id(lane0_wb_id),
-        .wb_freq(lane0_wb_freq),
+        .wb_rate(lane0_wb_rate),
         .wb_lock_read(lane0_wb_lock_read),
         .wb_lock_new(lane0_wb_lock_new),
         .wb_restart(lane0_wb_restart),
@@ -203,9 +205,11 @@ module doppler_tracker #(
         .out_lock(dm1_lock),
         .beacon_rate(beacon_rate),
         .beacon_enable(beacon_enable),
+        .beacon_in_lane(beacon_select[8]),
+        .beacon_carrier(beacon_select[7:0]),
         .wb_valid(lane1_wb_valid),
         .wb_id(lane1_wb_id),
-        .wb_freq(lane1_wb_freq),
+        .wb_rate(lane1_wb_rate),
         .wb_lock_read(lane1_wb_lock_read),
         .wb_lock_new(lane1_wb_lock_new),
         .wb_restart(lane1_wb_restart),
@@ -250,13 +254,13 @@ module doppler_tracker #(
         .beacon_select_written(beacon_select_written),
         .lane0_wb_valid(lane0_wb_valid),
         .lane0_wb_id(lane0_wb_id),
-        .lane0_wb_freq(lane0_wb_freq),
+        .lane0_wb_rate(lane0_wb_rate),
         .lane0_wb_lock_read(lane0_wb_lock_read),
         .lane0_wb_lock_new(lane0_wb_lock_new),
         .lane0_wb_restart(lane0_wb_restart),
         .lane1_wb_valid(lane1_wb_valid),
         .lane1_wb_id(lane1_wb_id),
-        .lane1_wb_freq(lane1_wb_freq),
+        .lane1_wb_rate(lane1_wb_rate),
         .lane1_wb_lock_read(lane1_wb_lock_read),
         .lane1_wb_lock_new(lane1_wb_lock_new),
         .lane1_wb_restart(lane1_wb_restart),

@@ -20,7 +20,7 @@ module global_registers (
     output logic        beacon_select_written,
 
     // status
-    input  logic [23:0] beacon_rate,
+    input  logic [26:0] beacon_rate,
     input  logic        sweep_done,
     input  logic        lane0_gate_open,
     input  logic        lane1_gate_open
@@ -64,7 +64,7 @@ module global_registers (
         case (reg_addr)
             ADDRESS_CTRL: read_value = {29'd0, beacon_enable, lane1_enable, lane0_enable};
             ADDRESS_BEACON_SELECT: read_value = {23'd0, beacon_select};
-            ADDRESS_BEACON_RATE: read_value = {{8{beacon_rate[23]}}, beacon_rate};
+            ADDRESS_BEACON_RATE: read_value = {{5{beacon_rate[26]}}, beacon_rate};
             ADDRESS_STATUS: read_value = {29'd0, lane1_gate_open, lane0_gate_open, sweep_done};
             default: read_value = 32'd0;
         endcase

@@ -16,11 +16,13 @@ module lane #(
     output logic [13:0] out_i,
     output logic [13:0] out_q,
     output logic        out_lock,
-    input  logic [23:0] beacon_rate,
+    input  logic [26:0] beacon_rate,
     input  logic        beacon_enable,
+    input  logic        beacon_in_lane,
+    input  logic [7:0]  beacon_carrier,
     output logic        wb_valid,
     output logic [7:0]  wb_id,
-    output logic [31:0] wb_freq,
+    output logic [26:0] wb_rate,
     output logic        wb_lock_read,
     output logic        wb_lock_new,
     output logic        wb_restart,
@@ -73,7 +75,7 @@ module lane #(
 
     logic [31:0] phase_loaded;
     logic [31:0] freq_loaded;
-    logic [26:0] integ_loaded;
+    logic [26:0] carrier_rate_loaded;
     logic        lock_loaded;
     logic [11:0] accumulator_loaded;
     logic [9:0]  previous_i_loaded;
@@ -85,6 +87,7 @@ module lane #(
     logic [3:0]  scale_exponent;
 
     logic [13:0] tag [3:RESULT_EDGE];
+    logic        beacon_here;
     logic [RESULT_EDGE+1:3] valid;
     logic [19:0] current [OUTPUT_EDGE+1:RESULT_EDGE];
 
@@ -98,8 +101,7 @@ module lane #(
     logic [27:0] phase_step;
     logic [31:0] phase_next;
     logic [31:0] freq_next;
-    logic [26:0] integ_next;
-    logic [31:0] total_next;
+    logic [26:0] carrier_rate_next;
     logic [11:0] accumulator_next;
     logic        lock_next;
 
@@ -262,7 +264,7 @@ module lane #(
     always_ff @(posedge gated_clk) begin
         phase_loaded <= restart ? 32'd0 : phase_read;
         freq_loaded <= restart ? 32'd0 : freq_read;
-        integ_loaded <= restart ? 27'd0 : integ_read[26:0];
+        carrier_rate_loaded <= restart ? 27'd0 : integ_read[26:0];
         lock_loaded <= !restart && integ_read[27];
         accumulator_loaded <= restart ? 12'd0 : prev_read[31:20];
         previous_q_loaded <= restart ? 10'd0 : prev_read[19:10];
@@ -345,13 +347,15 @@ module lane #(
         .lock_next        (lock_next)
     );
 
-    // Filter the errors
+    // Filter the errors, aiding every carrier but the beacon
+    assign beacon_here = beacon_in_lane && (tag[3][7:0] == beacon_carrier);
+
     loop_filter #(
         .CORDIC_ITERATIONS (CORDIC_ITERATIONS)
     ) filter (
         .clk                (gated_clk),
         .freq               (freq_loaded),
-        .integ              (integ_loaded),
+        .carrier_rate       (carrier_rate_loaded),
         .lock               (lock_loaded),
         .proportional_shift (proportional_shift),
         .integral_shift     (integral_shift),
@@ -360,14 +364,14 @@ module lane #(
         .scale_exponent     (scale_exponent),
         .beacon_rate        (beacon_rate),
         .beacon_enable      (beacon_enable),
+        .beacon_here        (beacon_here),
         .angle              (vector_angle),
         .phase_reference    (phase_reference),
         .freq_error         (freq_error),
         .proportional       (proportional),
         .phase_step         (phase_step),
         .freq_next          (freq_next),
-        .integ_next         (integ_next),
-        .total_next         (total_next)
+        .carrier_rate_next  (carrier_rate_next)
     );
 
     // Carry the derotated sample to the write-back
@@ -416,7 +420,7 @@ module lane #(
             write_address <= tag[RESULT_EDGE][7:0];
             write_phase <= phase_next;
             write_freq <= freq_next;
-            write_integ <= {tag[RESULT_EDGE][13:10], lock_next, integ_next};
+            write_integ <= {tag[RESULT_EDGE][13:10], lock_next, carrier_rate_next};
             write_prev <= {accumulator_next, current[RESULT_EDGE]};
         end
     end
@@ -424,7 +428,7 @@ module lane #(
     // Announce the write-back one edge ahead for the beacon estimator
     assign wb_valid = valid[RESULT_EDGE];
     assign wb_id = tag[RESULT_EDGE][7:0];
-    assign wb_freq = total_next;
+    assign wb_rate = carrier_rate_next;
     assign wb_lock_read = tag[RESULT_EDGE][8];
     assign wb_lock_new = lock_next;
     assign wb_restart = tag[RESULT_EDGE][9];
