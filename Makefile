@@ -34,7 +34,7 @@ SRAM_LEF := $(CELLS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 LIB_FILES := $(CELLS_DIR)/sky130_fd_sc_hd__ss_100C_1v60.approved.lib $(CELLS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 export DESIGN THREADS NETLIST FUNC_SDC FLOW_HOME SRAM_LEF LIB_FILES
 export TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-export CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+export CELL_LEF := $(CELLS_DIR)/sky130_fd_sc_hd.lef
 export DONT_USE_FILE := $(CELLS_DIR)/dont_use.txt
 export PLAN_TCL := $(PNR_DIR)/floorplan_plan.tcl
 
@@ -62,7 +62,7 @@ all: place picture
 
 # Approved cell views
 cells: $(CELLS_DIR)/approved.txt
-$(sort $(CELL_VIEWS) $(SRAM_LEF) $(LIB_FILES)) &: flow/approved_cells.py
+$(sort $(CELL_VIEWS) $(SRAM_LEF) $(CELL_LEF) $(LIB_FILES)) &: flow/approved_cells.py
 	$(PYTHON) flow/approved_cells.py --out $(CELLS_DIR)
 
 # Floorplan, taps, scan flops, SRAM drivers, grid and pins

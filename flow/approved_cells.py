@@ -187,6 +187,17 @@ def sram_lef(source, target, gate_area):
     return count
 
 
+def cell_lef(source, target):
+    """Copy of the cell LEF without the gate area that the kit gives the antenna diode's pin."""
+    text = source.read_text()
+    diode = re.search(r"^MACRO sky130_fd_sc_hd__diode_2\n.*?^END sky130_fd_sc_hd__diode_2\n", text, re.M | re.S)
+    if diode is None:
+        sys.exit("approved_cells: no sky130_fd_sc_hd__diode_2 in " + str(source))
+    body, count = re.subn(r"^[ \t]*ANTENNAGATEAREA[^;]*;[ \t]*\n", "", diode.group(0), flags=re.M)
+    target.write_text(text[:diode.start()] + body + text[diode.end():])
+    return count
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="build/cells", help="output folder")
@@ -263,6 +274,14 @@ def main():
         sys.exit("approved_cells: expected the limits of addr0, wmask0 and addr1")
     count = sram_lef(sram_dir / "lef" / f"{SRAM}.lef", out / f"{SRAM}.lef", 0.06)
     print(f"approved_cells: {SRAM}.lef: gate area added to {count} input pins")
+    # Copy the cell LEF for the flow
+    # The kit's diode pin carries a gate area as well as its diffusion, which
+    # lets the antenna repair count every diode it adds as extra gate. The
+    # sign-off rules see only the diffusion, so the flow reads a copy without it.
+    count = cell_lef(cells_dir / "lef" / "sky130_fd_sc_hd.lef", out / "sky130_fd_sc_hd.lef")
+    print(f"approved_cells: sky130_fd_sc_hd.lef: {count} gate area removed from the antenna diode")
+    if count != 1:
+        sys.exit("approved_cells: expected one gate area on the antenna diode")
     print(f"approved_cells: written to {out}")
 
 

@@ -1,0 +1,5 @@
+run,commit,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,router DRC,cells,cell area with taps (um2),note
+r01_first_synthesis,f7585a3,synthesis,,,,,,"31,710",,"CORDIC_ITERATIONS swept 12, 14, 16; 14 kept"
+r02_first_placement,ee82fa3,detailed placement,-0.183,-0.183,,0.0996 (placement density),,"38,293","562,058","ss, ideal clocks; -9.87 ns with the scan ports at the 20 ns shift budget"
+r03_estimator_split,4c0c22c,detailed placement,+0.351,0.000,,,,"38,151","560,802","ss, ideal clocks"
+r04_first_routed,3519ebb,hand-off views,+0.499,0.000,+0.034 (ff),3 tracks,0,"39,606","591,841","ss and ff after extraction; clk skew 0.890 ns against 0.6"
