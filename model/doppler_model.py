@@ -110,7 +110,7 @@ def step_carrier(cfg_word, state, restart, sample_i, sample_q, aid, iterations):
         phase, freq, integ, prev = state
 
     lock = field(integ, 27, 1)
-    integrator = wrap(field(integ, 0, 27), 27)
+    rate = wrap(field(integ, 0, 27), 27)
     accumulator = field(prev, 20, 12)
     previous_i = wrap(field(prev, 0, 10), 10)
     previous_q = wrap(field(prev, 10, 10), 10)
@@ -142,14 +142,18 @@ def step_carrier(cfg_word, state, restart, sample_i, sample_q, aid, iterations):
 
     # loop filter and NCO
     fll = 0 if lock else wrap(freq_error << 12, 32) >> cfg["kf"]
-    freq_new = wrap(freq + aid + fll, 32)
-    integrator_new = saturate(integrator + ((phase_error << 8) >> cfg["ki"]), 27)
+    integral = (phase_error << 8) >> cfg["ki"]
+    step = wrap(aid + fll + integral, 32)
+    freq_new = wrap(freq + step, 32)
     proportional = wrap(phase_error << 12, 32) >> cfg["kp"]
-    total_new = wrap(freq_new + integrator_new, 32)
-    phase_new = unsigned(phase + (total_new >> 4) + proportional, 32)
+    phase_new = unsigned(phase + (freq_new >> 4) + proportional, 32)
+
+    # smooth the carrier's own rate
+    scaled_step = saturate(step << 4, 27)
+    rate_new = saturate(rate + (wrap(scaled_step - rate + 8, 28) >> 4), 27)
 
     integ_new = (cfg["epoch"] << 28 | lock_new << 27
-                 | unsigned(integrator_new, 27))
+                 | unsigned(rate_new, 27))
     prev_new = (accumulator_new << 20 | unsigned(current_q, 10) << 10
                 | unsigned(current_i, 10))
     return {
@@ -157,8 +161,9 @@ def step_carrier(cfg_word, state, restart, sample_i, sample_q, aid, iterations):
         "out_q": out_q,
         "lock": lock,
         "lock_new": lock_new,
-        "freq_new": freq_new,
-        "total_new": total_new,
+        "integral": integral,
+        "step": step,
+        "rate_new": rate_new,
         "state": (phase_new, unsigned(freq_new, 32), integ_new, prev_new),
     }
 
@@ -188,6 +193,7 @@ class Tracker:
         self.lanes = [Lane(0, iterations), Lane(1, iterations)]
         self.time = 0
         self.track_rate = False
+        self.observer = None
         self.core_reset()
 
     def core_reset(self):
@@ -197,8 +203,6 @@ class Tracker:
         self.beacon_lane = 0
         self.beacon_carrier = 0
         self.rate = 0
-        self.total_last = 0
-        self.diff_valid = False
         self.pending = []
         self.records = []
 
@@ -221,41 +225,29 @@ class Tracker:
                     lane.monitor_valid = True
                     self.records.append((edge_of_event, lane.number, carrier, state))
 
-    def beacon_update(self, lock_read, lock_new, restart, total_new):
-        if not self.beacon_enable:
-            return
-        if not (lock_read and lock_new and not restart):
-            self.diff_valid = False
-        elif not self.diff_valid:
-            self.total_last = total_new
-            self.diff_valid = True
-        else:
-            difference = wrap(total_new - self.total_last, 32)
-            step = saturate(difference << 4, 24)
-            self.rate = self.rate + ((step - self.rate) >> 4)
-            self.total_last = total_new
+    def beacon_update(self, lock_read, lock_new, restart, rate_new):
+        if self.beacon_enable and lock_read and lock_new and not restart:
+            self.rate = rate_new
 
-    def aid(self, cfg_word):
-        if not self.beacon_enable:
+    def aid(self, lane_number, carrier, cfg_word):
+        beacon_here = (lane_number, carrier) == (self.beacon_lane, self.beacon_carrier)
+        if not self.beacon_enable or beacon_here:
             return 0
         cfg = split_cfg(cfg_word)
-        return wrap(wrap(self.rate * cfg["mantissa"], 32)
-                    >> (5 + cfg["exponent"]), 32)
+        rounding = 1 << (4 + cfg["exponent"])
+        return wrap((self.rate * cfg["mantissa"] + rounding) >> (5 + cfg["exponent"]), 32)
 
     # register writes that the model applies at once
     def set_beacon_select(self, lane, carrier):
         self.settle(self.time)
         self.beacon_lane = lane
         self.beacon_carrier = carrier
-        self.diff_valid = False
 
     def set_ctrl(self, value):
         self.settle(self.time)
         self.lanes[0].enable = bool(value & 1)
         self.lanes[1].enable = bool(value & 2)
         self.beacon_enable = bool(value & 4)
-        if not self.beacon_enable:
-            self.diff_valid = False
 
     def ctrl(self):
         return (int(self.lanes[0].enable) | int(self.lanes[1].enable) << 1
@@ -318,14 +310,16 @@ class Tracker:
         restart = field(cfg_word, 28, 4) != field(state[2], 28, 4)
         self.settle(edge + AID_SAMPLE_EDGE)
         result = step_carrier(cfg_word, state, restart, sample_i, sample_q,
-                              self.aid(cfg_word), self.iterations)
+                              self.aid(lane_number, carrier, cfg_word), self.iterations)
         lane.state[carrier] = result["state"]
+        if self.observer:
+            self.observer(lane_number, carrier, restart, result)
 
         writeback = edge + WRITEBACK_LATENCY
         if (lane_number, carrier) == (self.beacon_lane, self.beacon_carrier):
             self.pending.append((writeback, "beacon",
                                  (result["lock"], result["lock_new"], restart,
-                                  result["total_new"])))
+                                  result["rate_new"])))
         self.pending.append((writeback, "monitor", (lane, carrier, result["state"])))
         output = (carrier, unsigned(result["out_i"], 14),
                   unsigned(result["out_q"], 14), result["lock"])

@@ -200,6 +200,18 @@ class Case:
             self.records = [(line, lane, carrier, (unsigned(state[0] + 1, 32),) + state[1:])
                             if lane == RATE_RECORD_LANE else (line, lane, carrier, state)
                             for line, lane, carrier, state in self.records]
+        elif kind == "monitor":
+            self.records = [(line, lane, carrier, state[:2] + (unsigned(state[2] + 1, 32), state[3]))
+                            if lane != RATE_RECORD_LANE else (line, lane, carrier, state)
+                            for line, lane, carrier, state in self.records]
+        elif kind == "alt":
+            self.alternatives = [word ^ 2 for word in self.alternatives]
+        elif kind == "either":
+            for index, item in enumerate(self.script):
+                if item[:3] == (READ_EITHER, GLOBAL, BEACON_RATE):
+                    code, station, address, data, mask, at, deadline = item
+                    self.script[index] = (code, station, address, unsigned(data + 1, 32),
+                                          unsigned(mask + 1, 32), at, deadline)
         elif kind == "output":
             lanes = self.model.lanes
             line = max(n for n, line in enumerate(self.traffic)
@@ -258,6 +270,12 @@ class Case:
         phase, freq, integ, prev = state
         return (line << 160 | lane << 152 | carrier << 144 | phase << 96
                 | freq << 64 | integ << 32 | prev)
+
+
+def output_word(carrier, result):
+    """Expected output port word of one sample, as an alternative entry."""
+    return (1 << 37 | carrier << 29 | unsigned(result["out_i"], 14) << 15
+            | unsigned(result["out_q"], 14) << 1 | result["lock"])
 
 
 # carrier plans
@@ -365,7 +383,7 @@ def case_workload():
     lanes = Lanes(case)
     case.step("configure")
     beacon = next(c for c, s in sorted(lanes.cfg[0].items()) if s & 15 == 8)
-    # Aid the beacon at 1/64 so that every bit of its total frequency moves
+    # The beacon keeps a scale of 1/64, which the aid must ignore
     lanes.cfg[0][beacon] = make_cfg(8, 2, 2, 6, 128, 12)
     lanes.tones[0][beacon] = Tone(case.rng, 0.0003, 1e-6, 1800, 10, jerk=-1e-8)
     lanes.configure()
@@ -519,9 +537,7 @@ def case_collide():
                 word = new_word if index >= switch else old_word
                 result = step_carrier(word, state, False, sample_i, sample_q, 0, 14)
                 state = result["state"]
-                case.alternatives.append(
-                    1 << 37 | carrier << 29 | unsigned(result["out_i"], 14) << 15
-                    | unsigned(result["out_q"], 14) << 1 | result["lock"])
+                case.alternatives.append(output_word(carrier, result))
         actions.setdefault(write_at, []).append(
             lambda edge, carrier=carrier: case.write(2, carrier, new_word, at=edge))
     case.segment(inputs, actions)
@@ -584,6 +600,53 @@ def case_gate():
     }
     case.segment(traffic, actions)
     case.read(0, STATUS)
+    case.read(1, COLLISIONS)
+    case.read(2, COLLISIONS)
+
+    # A few carriers run alone on a lane while its enable falls, so that
+    # samples are in flight when the write lands. Every split between taken
+    # and dropped samples is an allowed outcome, and those accepted must
+    # still leave the pipeline intact during the drain.
+    case.step("drain in flight")
+    offsets = (0, 4, 8, 12)
+    windows = ((1, 300, 1), (0, 1100, 2))
+    traffic = lanes.traffic(2000, offset=2600)
+    actions = {}
+    trial = 0
+    for lane, off, value in windows:
+        on = off + 500
+        carriers = []
+        word = make_cfg(8, 2, 4, 6)
+        for offset in offsets:
+            carriers.append(idle_carrier(case, lane))
+            case.configure(lane, carriers[-1], word)
+        for cycle in range(off - 20, on + 103):
+            traffic[cycle][lane] = idle_sample(case, lane)
+        for offset, carrier in zip(offsets, carriers):
+            tone = random_tone(case.rng)
+            samples = [tone.next() for _ in range(TRIAL_SAMPLES)]
+            for index, (sample_i, sample_q) in enumerate(samples):
+                traffic[off + offset + 17 * index][lane] = ("alt", trial, index, carrier,
+                                                            sample_i, sample_q)
+            for switch in range(TRIAL_SAMPLES + 1):
+                state = case.model.lanes[lane].state[carrier]
+                for index, (sample_i, sample_q) in enumerate(samples):
+                    if index >= switch:
+                        case.alternatives.append(0)
+                        continue
+                    result = step_carrier(word, state, False, sample_i, sample_q, 0, 14)
+                    state = result["state"]
+                    case.alternatives.append(output_word(carrier, result))
+            trial += 1
+        case.read(lane + 1, carriers[-1])
+        for edge, function in ((off, lambda edge, value=value: case.op(WRITE, 0, CTRL, value, at=edge)),
+                               (off + 60, later(case, lambda value=value: case.model.set_ctrl(value))),
+                               (on, lambda edge: case.op(WRITE, 0, CTRL, 3, at=edge)),
+                               (on + 90, later(case, lambda: case.model.set_ctrl(3)))):
+            actions.setdefault(edge, []).append(function)
+    case.segment(traffic, actions)
+    case.op(ALT_DONE, data=trial, mask=TRIAL_SAMPLES)
+    case.read(0, CTRL)
     case.read(1, COLLISIONS)
     case.read(2, COLLISIONS)
 
@@ -931,28 +994,77 @@ def case_monitor():
 
 
 # beacon rate and aiding
+MON_FREQ, MON_INTEG = 0x104, 0x105
+RATE_LIMIT = 1 << 26
+
+
+class BeaconWatch:
+    """The beacon's lock, rate and step limits, as the model sees them."""
+
+    def __init__(self, lane, carrier):
+        self.key = (lane, carrier)
+        self.integrator = 0
+        self.peak = 0
+        self.lock_losses = 0
+        self.saturated = [0, 0]
+        self.locked = False
+        self.rate_new = None
+
+    def __call__(self, lane, carrier, restart, result):
+        if (lane, carrier) != self.key:
+            return
+        if restart or not result["lock"]:
+            self.integrator = 0
+        self.integrator += result["integral"]
+        self.peak = max(self.peak, abs(self.integrator))
+        if result["lock"] and not result["lock_new"]:
+            self.lock_losses += 1
+        scaled = result["step"] << 4
+        if scaled >= RATE_LIMIT:
+            self.saturated[0] += 1
+        elif scaled < -RATE_LIMIT:
+            self.saturated[1] += 1
+        self.locked = bool(result["lock"] and result["lock_new"] and not restart)
+        self.rate_new = result["rate_new"]
+
+
+def forced_aid(model, lane, carrier):
+    """The aid that a carrier gets while beacon_enable is set."""
+    enable = model.beacon_enable
+    model.beacon_enable = True
+    aid = model.aid(lane, carrier, model.lanes[lane].cfg[carrier])
+    model.beacon_enable = enable
+    return aid
+
+
 def case_beacon():
     case = Case("beacon", 20)
     rng = case.rng
-    case.model.track_rate = True
+    model = case.model
+    model.track_rate = True
     power_up(case)
     case.step("configure")
-    carriers = [list(range(10, 27)), list(range(30, 47))]
-    beacon, second = carriers[0][0], carriers[1][0]
+    carriers = list(range(10, 27))
+    beacon, second, fine = 10, 11, 12
+    watch = BeaconWatch(0, beacon)
+    model.observer = watch
 
     # Every carrier sees the beacon's Doppler times its own scale, and the
-    # Doppler rate changes sign during the run. The beacons aid themselves at
-    # 1/64 so that the low bits of their total frequency move, because
-    # unaided they step in multiples of 64, and at scale 1 the rate runs away.
-    ramp, jerk = 1.2e-6, -4e-9
+    # Doppler rate changes sign during the run. Both beacons keep scale 1,
+    # which the aid must ignore while they are selected.
+    ramp, jerk = 6e-6, -8e-9
     tones = [{}, {}]
     for lane in range(2):
-        for index, carrier in enumerate(carriers[lane]):
-            if carrier in (beacon, second):
-                word = make_cfg(8, 2, 2, 6, 128, 12)
-                tones[lane][carrier] = Tone(rng, (0.0003, -0.00007)[lane], ramp, 1800, 8, jerk=jerk)
+        for index, carrier in enumerate(carriers):
+            if (lane, carrier) in ((0, beacon), (1, second)):
+                word = make_cfg(1, 3, 0, 4, 128, 6)
+                frequency = (0.0052, -0.0031)[lane]
+                tones[lane][carrier] = Tone(rng, frequency, ramp, 1800, 8, jerk=jerk)
+            elif (lane, carrier) == (0, fine):
+                word = make_cfg(8, 2, 4, 6, 128, 12)
+                tones[lane][carrier] = Tone(rng, 0.0011, ramp / 64, 1500, 10, jerk=jerk / 64)
             else:
-                exponent = index - 1 if lane == 0 else 16 - index
+                exponent = index - 1 if lane == 0 else (16 - index) % 16
                 mantissa = rng.randrange(256) if index != 8 else 0
                 word = make_cfg(8, rng.randint(1, 3), rng.randint(3, 6), rng.randint(4, 8),
                                 mantissa, exponent)
@@ -961,16 +1073,29 @@ def case_beacon():
                                             rng.randint(900, 1900), rng.randint(5, 30),
                                             rng.choice((0, 16)), jerk=scale * jerk)
             case.configure(lane, carrier, word)
+
+    # Carriers 40 and 41 of each lane see beacon_enable change during their
+    # samples, and are not used again because their state is left open.
+    trial_carriers = (40, 41)
+    trial_scales = (((128, 0), (200, 2)), ((255, 1), (129, 0)))
+    for lane in range(2):
+        for carrier, (mantissa, exponent) in zip(trial_carriers, trial_scales[lane]):
+            scale = mantissa / 128 * 2.0 ** (6 - exponent)
+            case.configure(lane, carrier, make_cfg(8, 2, 3, 5, mantissa, exponent))
+            tones[lane][carrier] = Tone(rng, rng.uniform(-0.002, 0.002), scale * ramp, 1600, 10)
     case.write(0, BEACON_SELECT, beacon)
     case.write(0, CTRL, 7)
+    case.write(1, MON_SELECT, fine)
+    case.write(2, MON_SELECT, beacon)
     case.read(0, CTRL)
+    case.read(1, MON_SELECT)
 
     def traffic(cycles, mute=None, skip=()):
         inputs = []
         for cycle in range(cycles):
             row = []
             for lane in range(2):
-                carrier = carriers[lane][cycle % 17]
+                carrier = carriers[cycle % 17]
                 sample_i, sample_q = tones[lane][carrier].next()
                 if (lane, carrier, cycle) in skip or (lane, None, cycle) in skip:
                     row.append(idle_sample(case, lane))
@@ -981,38 +1106,152 @@ def case_beacon():
             inputs.append(row)
         return inputs
 
-    def rate_reads(actions, *cycles):
-        for at in cycles:
-            actions.setdefault(at, []).append(
-                lambda edge: case.op(RATE_READ, 0, BEACON_RATE, at=edge))
+    def quiet(first, last, lanes=(0, 1)):
+        return {(lane, None, cycle) for lane in lanes for cycle in range(first, last)}
+
+    def add(actions, at, function):
+        actions.setdefault(at, []).append(function)
         return actions
 
+    def rate_reads(actions, *cycles):
+        for at in cycles:
+            add(actions, at, lambda edge: case.op(RATE_READ, 0, BEACON_RATE, at=edge))
+        return actions
+
+    def monitor_reads(actions, first, last, spacing, watched):
+        for number, at in enumerate(range(first, last, spacing)):
+            station, address = watched[number % len(watched)]
+            carrier = model.lanes[station - 1].monitor_select
+            add(actions, at, lambda edge, station=station, address=address, carrier=carrier:
+                case.op(MONITOR_READ, station, address, mask=carrier, at=edge))
+        return actions
+
+    watched = [(1, MON_FREQ), (2, MON_INTEG), (1, MON_INTEG), (2, MON_FREQ)]
+
     case.step("acquire")
-    case.segment(traffic(3000), rate_reads({}, 2300, 2700))
+    actions = monitor_reads({}, 1500, 2900, 200, watched)
+    case.segment(traffic(3000), rate_reads(actions, 2300, 2700))
+    assert watch.locked, "beacon did not lock"
     case.read(0, BEACON_RATE)
     case.read(1, beacon)
+    lock_losses = watch.lock_losses
 
-    # Keep every carrier quiet while CTRL changes, because the write lands at
-    # a ring-dependent edge.
+    # The beacon's frequency moves further from its lock than the 27-bit
+    # integrator of the first loop filter could hold.
+    case.step("long ramp")
+    actions = monitor_reads({}, 100, 3300, 160, watched)
+    case.segment(traffic(3400), rate_reads(actions, 1700, 3350))
+    case.read(0, BEACON_RATE)
+    assert watch.peak > RATE_LIMIT and watch.lock_losses == lock_losses
+    count = tones[0][beacon].count
+    print(f"beacon: integral sum {watch.peak} past {RATE_LIMIT}, R {model.rate}, "
+          f"tone {(ramp + jerk * count) * 2 ** 40:.0f}")
+
+    # Only the trial carriers run while the CTRL write lands, and every
+    # switch point of their aid is an allowed outcome.
     case.step("aiding off and on")
-    off, on = 300, 1000
-    skip = {(lane, None, cycle) for lane in range(2)
-            for edge in (off, on) for cycle in range(edge - 20, edge + 70)}
-    actions = {
-        off - 32: [lambda edge: case.op(WRITE, 0, CTRL, 3, at=edge)],
-        off: [later(case, lambda: case.model.set_ctrl(3))],
-        on - 32: [lambda edge: case.op(WRITE, 0, CTRL, 7, at=edge)],
-        on: [later(case, lambda: case.model.set_ctrl(7))],
-    }
-    case.segment(traffic(1600, skip=skip), rate_reads(actions, 600))
+    windows = ((300, 3, trial_carriers[0]), (1100, 7, trial_carriers[1]))
+    skip = set()
+    for at, _, _ in windows:
+        skip |= quiet(at - 20, at + 17 * TRIAL_SAMPLES + 20)
+    inputs = traffic(1900, skip=skip)
+    actions = {}
+    trial = 0
+    for at, value, carrier in windows:
+        samples = {}
+        for lane in range(2):
+            samples[lane] = [tones[lane][carrier].next() for _ in range(TRIAL_SAMPLES)]
+            for index, (sample_i, sample_q) in enumerate(samples[lane]):
+                inputs[at + 17 * index][lane] = ("alt", trial + lane, index, carrier, sample_i, sample_q)
+
+        def alternatives(edge, value=value, carrier=carrier, samples=samples):
+            model.settle(edge + 3)
+            for lane in range(2):
+                aid = forced_aid(model, lane, carrier)
+                for switch in range(TRIAL_SAMPLES + 1):
+                    state = model.lanes[lane].state[carrier]
+                    for index, (sample_i, sample_q) in enumerate(samples[lane]):
+                        on = (index >= switch) == bool(value & 4)
+                        result = step_carrier(model.lanes[lane].cfg[carrier], state, False,
+                                              sample_i, sample_q, aid if on else 0, 14)
+                        state = result["state"]
+                        case.alternatives.append(output_word(carrier, result))
+
+        add(actions, at, alternatives)
+        add(actions, at, lambda edge, value=value: case.op(WRITE, 0, CTRL, value, at=edge))
+        add(actions, at + 40, later(case, lambda value=value: model.set_ctrl(value)))
+        trial += 2
+    case.segment(inputs, rate_reads(actions, 1600))
+    case.op(ALT_DONE, data=trial, mask=TRIAL_SAMPLES)
     case.read(0, CTRL)
     case.read(0, BEACON_RATE)
 
-    # Phase steps of the beacon saturate the differenced step both ways
+    # A beacon sample meets each CTRL write, so R may or may not take its
+    # write-back. Aided carriers stay quiet until a later beacon sample
+    # settles R again.
+    case.step("enable at the beacon")
+    inputs = traffic(2400, skip=quiet(180, 1920))
+    actions = {}
+
+    def beacon_sample(at):
+        sample_i, sample_q = tones[0][beacon].next()
+        inputs[at][0] = (beacon, sample_i, sample_q)
+
+    def read_either(edge, old):
+        assert watch.locked, "beacon unlocked at an enable edge"
+        case.op(READ_EITHER, 0, BEACON_RATE, unsigned(old, 32), unsigned(watch.rate_new, 32),
+                at=edge)
+
+    rates = {}
+    for at, value, sample in ((200, 3, False), (500, 7, True), (1200, 3, True), (1700, 7, False)):
+        add(actions, at, lambda edge, value=value: case.op(WRITE, 0, CTRL, value, at=edge))
+        add(actions, at + 40, later(case, lambda value=value: model.set_ctrl(value)))
+        if sample:
+            beacon_sample(at + 40)
+            add(actions, at, lambda edge, at=at: rates.__setitem__(at, model.rate))
+            add(actions, at + 200, lambda edge, at=at: read_either(edge, rates[at]))
+
+    # settle R between and after the edges
+    beacon_sample(950)
+    beacon_sample(1900)
+    case.segment(inputs, rate_reads(actions, 2200))
+    case.read(0, CTRL)
+    case.read(0, BEACON_RATE)
+
+    # The beacon's lane is disabled for 10 and then 40 beacon samples, and
+    # the beacon must come back locked with R following it.
+    case.step("lane gaps")
+    case.write(1, MON_SELECT, beacon)
+    lock_losses = watch.lock_losses
+    gaps = ((300, 380), (1000, 1590))
+    skip = set()
+    for off, on in gaps:
+        skip |= quiet(off + 12, off + 103, (0,)) | quiet(on + 12, on + 103, (0,))
+    inputs = traffic(2600, skip=skip)
+    actions = {}
+    for off, on in gaps:
+        add(actions, off, lambda edge: case.op(WRITE, 0, CTRL, 6, at=edge))
+        add(actions, off + 60, later(case, lambda: model.set_ctrl(6)))
+        add(actions, on, lambda edge: case.op(WRITE, 0, CTRL, 7, at=edge))
+        add(actions, on + 90, later(case, lambda: model.set_ctrl(7)))
+    watched_gaps = [(1, MON_INTEG), (1, MON_FREQ)]
+    monitor_reads(actions, 700, 950, 120, watched_gaps)
+    monitor_reads(actions, 1800, 2500, 120, watched_gaps)
+    case.segment(inputs, rate_reads(actions, 1750, 2550))
+    missed = [sum(1 for cycle in range(off + 12, on + 103) if cycle % 17 == 0) for off, on in gaps]
+    assert missed == [10, 40] and watch.locked and watch.lock_losses == lock_losses, missed
+    case.read(0, BEACON_RATE)
+    case.read(1, MON_INTEG)
+    case.write(1, MON_SELECT, fine)
+
+    # Phase steps of the beacon saturate its rate step both ways
     case.step("phase steps")
     count = tones[0][beacon].count
-    tones[0][beacon].steps = {count + 20: 0.06, count + 45: -0.06}
-    case.segment(traffic(1400), rate_reads({}, 1000))
+    tones[0][beacon].steps = {count + 20: 0.1, count + 45: -0.1}
+    saturated = list(watch.saturated)
+    actions = monitor_reads({}, 100, 1300, 200, watched)
+    case.segment(traffic(1400), rate_reads(actions, 1000))
+    assert watch.saturated[0] > saturated[0] and watch.saturated[1] > saturated[1]
     case.read(0, BEACON_RATE)
 
     case.step("unlock")
@@ -1036,9 +1275,15 @@ def case_beacon():
         100: [lambda edge: case.write(0, BEACON_SELECT, 1 << 8 | second, at=edge),
               lambda edge: case.read(0, BEACON_SELECT, at=edge, deadline=680)],
     }
+    actions = monitor_reads(actions, 900, 2300, 200, watched)
     case.segment(traffic(2400, skip=skip), rate_reads(actions, 1800, 2200))
     case.read(0, BEACON_RATE)
     case.read(0, BEACON_RATE)
+    print(f"beacon: d saturated {watch.saturated[0]} times high and {watch.saturated[1]} low, "
+          f"{watch.lock_losses} lock losses")
+    samples = sum(1 for line in case.traffic if line[0][1] and line[0][1][0] == fine)
+    reads = sum(1 for item in case.script if item[:2] == (MONITOR_READ, 1) and item[4] == fine)
+    print(f"beacon: carrier {fine} at 1/64 checked over {samples} samples and {reads} monitor reads")
     return case
 
 
@@ -1051,7 +1296,7 @@ def main():
     parser.add_argument("--out", default=os.path.join(
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*")
-    parser.add_argument("--corrupt", choices=("rate", "record", "output"),
+    parser.add_argument("--corrupt", choices=("rate", "record", "output", "monitor", "alt", "either"),
                         help="write one wrong expectation, for the fault check")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)

@@ -4,9 +4,9 @@
 module doppler_tracker_tb;
 
     localparam int MAX_SCRIPT = 4096;
-    localparam int MAX_LINES = 16384;
+    localparam int MAX_LINES = 32768;
     localparam int MAX_ALT = 8192;
-    localparam int MAX_RECORDS = 2048;
+    localparam int MAX_RECORDS = 8192;
     localparam int MAX_TRIALS = 32;
     localparam int TRIAL_SAMPLES = 20;
 
@@ -152,7 +152,7 @@ module doppler_tracker_tb;
                 keep[k] = 1'b1;
         end
         if (keep == '0)
-            note_error($sformatf("lane %0d line %0d: trial %0d sample %0d seen %h matches no cfg switch point",
+            note_error($sformatf("lane %0d line %0d: trial %0d sample %0d seen %h matches no switch point",
                                  lane, line, trial, index, seen_word[37:0]));
         candidates[trial] = keep;
     endfunction
@@ -661,7 +661,11 @@ module doppler_tracker_tb;
         string prefix;
         #0.2;
         prefix = {"tests/cases/", test_name};
-        script[0] = '0;
+        // Clear the tables first, because gate-level runs fill every variable at random
+        // and the script ends at the first word of operation 0.
+        for (int index = 0; index < MAX_SCRIPT; index++) script[index] = '0;
+        for (int index = 0; index < MAX_LINES; index++) traffic[index] = '0;
+        for (int index = 0; index < MAX_ALT; index++) alternatives[index] = '0;
         $readmemh({prefix, ".script.hex"}, script);
         $readmemh({prefix, ".traffic.hex"}, traffic);
         $readmemh({prefix, ".alt.hex"}, alternatives);
