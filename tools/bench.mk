@@ -11,7 +11,7 @@ BENCH_SIM = timeout $(BENCH_TIMEOUT) $(POPPY) sim --threads 1 --seed 1 -DFUNCTIO
 	-v $(BENCH_CELL_MODELS)/primitives.v -v $(BENCH_CELL_MODELS)/sky130_fd_sc_hd.v
 BENCH_RUN_COUNT := $(shell python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_LOGS := $(foreach index,$(shell seq 0 $$(($(BENCH_RUN_COUNT) - 1))),$(BENCH_DIR)/fourstate/run$(index).log)
-BENCH_FAULTS := beacon.rate beacon.record beacon.output workload.rate
+BENCH_FAULTS := beacon.rate beacon.record beacon.output beacon.monitor beacon.alt beacon.either gate.alt monitor.monitor workload.rate
 
 bench_plusargs = python3 -c 'import json; print(json.load(open("design.json"))["bench"]["plusargs"][$(1)])'
 bench_passed = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
