@@ -7,6 +7,8 @@ export SLOW_LIB_FILES := $(CELLS_DIR)/sky130_fd_sc_hd__ss_100C_1v60.approved.lib
 export FAST_LIB_FILES := $(CELLS_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.approved.lib $(CELLS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 export SLOW_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export FAST_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export TYPICAL_LIB_FILES := $(CELLS_DIR)/sky130_fd_sc_hd__tt_025C_1v80.approved.lib $(CELLS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+export TYPICAL_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 
 # Clock tree
 export CLOCK_PORT ?= clk
@@ -18,7 +20,7 @@ export CLOCK_LEAF_BUFFER ?= sky130_fd_sc_hd__clkbuf_4
 export CLOCK_BUFFERS ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TRUNK_SPACING ?= 1000
 export CLOCK_TRUNK_LAYERS ?= met3-met4
-export CLOCK_LEAF_SINKS ?= 10
+export CLOCK_LEAF_SINKS ?= 8
 export CLOCK_LEAF_SPAN ?= 120
 export CLOCK_TREE_FANOUTS ?= 2 2 4 4
 export CLOCK_GATE_SIZES ?= sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
@@ -43,6 +45,8 @@ export ANTENNA_MARGIN ?= 30
 export FILL_CELLS ?= sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 export SLOW_PVT := ss_100C_1v60
 export FAST_PVT := ff_n40C_1v95
+export TYPICAL_PVT := tt_025C_1v80
+VIEW_CORNERS := slow typical fast
 export VIEWS_DIR := $(PNR_DIR)/views
 PYTHON_EXE ?= /opt/eda/bin/python
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
@@ -113,7 +117,7 @@ $(PNR_DIR)/8_views.stamp: $(PNR_DIR)/7_final.odb flow/views.tcl $(LATE_SCRIPTS) 
 $(VIEWS_DIR)/$(DESIGN).lef: $(PNR_DIR)/8_views.stamp
 	@mkdir -p $(VIEWS_DIR)
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_DIR)/model.sdc
-	for corner in $(CORNERS); do \
+	for corner in $(VIEW_CORNERS); do \
 		CORNERS=$$corner FUNC_SDC=$(VIEWS_DIR)/model.sdc STAGE_IN=$(PNR_DIR)/7_final.odb \
 			$(PNR) flow/views.tcl 2>&1 | tee $(PNR_DIR)/8_views_$$corner.log || exit 1; \
 	done
