@@ -57,7 +57,7 @@ endef
 
 FLOW_SCRIPTS := flow/load.tcl flow/timing.tcl flow/report.tcl tools/pnr.mk
 
-.PHONY: all cells floorplan place picture check-floorplan power-sources signoff place-checks place-checks-fault check-cells-fault bench mutants early ci clean-pnr FORCE
+.PHONY: all cells floorplan place picture check-floorplan power-sources signoff place-checks place-checks-fault check-cells-fault bench verify early ci clean-pnr FORCE
 all: place picture
 
 # Approved cell views
@@ -131,11 +131,11 @@ check-cells-fault: cells
 	! $(PYTHON) scripts/check_cells.py --approved $(CELLS_DIR)/approved.txt tests/cases/check_cells_unapproved.v
 	@echo "check-cells-fault: the unapproved cell was found"
 
-# Sign-off of the sources: lock, design, bench and mutants
+# Sign-off of the sources: lock, design, bench, coverage and mutants
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(SIGNOFF_DIR)/bench
-mutants:
-	signoff run signoff/$(DESIGN).toml --only mutants --out $(SIGNOFF_DIR)/mutants
+verify:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/verify
 
 # Supply feed points for the drop analysis
 power-sources: $(PNR_DIR)/7_final.odb
@@ -154,7 +154,7 @@ signoff: finish views
 	exit $$status
 
 # Continuous integration
-CI_TARGETS := bench mutants cells synth place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault
+CI_TARGETS := verify cells synth place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault
 ci: $(CI_TARGETS)
 
 clean-pnr:
