@@ -12,7 +12,12 @@ and the write-back announced at edge S + 8). Their failing cases describe that
 design, with figures for a one-slot beacon at 1 kHz/s, for which R should
 settle at 11,259. Their fixes replace the differencing estimator with a rate
 estimate that every carrier keeps in its ``integ`` word, and R becomes a copy
-of the beacon's estimate.
+of the beacon's estimate. DR-22 to DR-24 come from the review of that second
+loop filter, in which F is the integrator and R copies the beacon's Rc'. Their
+figures are for a one-slot beacon with kp = 5, ki = 3 and kf = 4 at amplitude
+800 on a ramp of 1 kHz/s, with noise of 80 (17 dB SNR) or 250 (7 dB) rms per
+rail. Their fixes keep the second loop filter and make R a rounded average of
+the beacon's Rc', published only after 128 qualified write-backs in a row.
 
 The last column names what covers each finding: a testbench run by its
 ``+test`` name, with the step of the run where it matters, or a flow run whose
@@ -251,6 +256,73 @@ passes.
      - ``beacon`` (``beacon_enable`` cleared and set, and ``BEACON_SELECT``
        written, at each edge of an aided sample and of a beacon sample)
 
+   * - DR-22
+     - Rc averages d over only 16 samples, so R carries the beacon's loop noise
+       and transients to every aided carrier. At 7 dB SNR R has a standard
+       deviation of 4.4e6 about 11,259. An aided one-slot carrier at scale 1
+       with kp = 8 and ki = 9 then has 5.6 degrees rms of NCO error, against
+       0.5 degrees unaided and 0.3 degrees with an exact aid. A beacon phase
+       step of 0.12 cycle clips nothing and keeps the beacon locked, yet R
+       reaches 3.1e7. That unlocks the same carrier (30 degrees) and a
+       carrier at scale 8 with kp = 5 and ki = 3 (64 degrees).
+     - high
+     - As suggested, the estimator averages Rc' with a weight of 2^-w in a
+       43-bit accumulator with 16 fraction bits, so the rounding leaves no
+       dead band, and a reselection restarts the average. w is
+       ``BEACON_SELECT[19:16]``, 0 to 15 with reset value 12, where the
+       suggestion was 8 to 16. As suggested, only a reselection restarts the
+       average. The review's figures for
+       the suggested average (0.6 degrees rms at w = 14, no unlock after the
+       phase step at w = 12) are not yet measured on this design.
+     - ``beacon`` (a beacon at 7 dB SNR with kp = 5, ki = 3 and w = 14,
+       averages at w = 5 and w = 14, ``BEACON_RATE`` read every 450 to 600
+       cycles, every aided output compared bit for bit with the model). The
+       phase step of 0.12 cycle and the carrier error figures of the review
+       are not run.
+   * - DR-23
+     - A faded beacon stays locked for at least 31 write-backs while A falls
+       by 96 from 4,095, and R copies every one of them, so R holds what the
+       noise left in Rc for the whole outage. The beacon at 17 dB SNR faded to
+       noise for 6,000 samples left R at 12 to 613 times the true rate in five
+       runs, with the last copy 33 to 51 samples into the fade. An aided
+       carrier at scale 1 with kp = 8 and ki = 9 slipped cycles in four runs,
+       and one at scale 8 with kp = 5 and ki = 3 lost lock in two. A locked
+       beacon whose F wraps is copied for 52 more write-backs. The first copy
+       after a restart from 2 kHz is 2,127,508.
+     - high
+     - As suggested, the candidate is kept in a second register with a
+       count of qualified write-backs, and an unqualified write-back, a
+       reselection or ``beacon_enable`` at 0 throws it away while R holds.
+       The candidate is taken from the average at a count of 0 and published
+       at the 128th qualified write-back, 127 after it was taken, where the
+       suggestion was 128 further write-backs. The average holds across a
+       fade, a restart or an unlock, as in the suggestion. The review's fade
+       figures (R at 10,437 and 10,031) are not yet measured on this
+       design.
+     - ``beacon`` (a fade to amplitude 12 for 50 beacon samples, timed so
+       that the write-back that loses lock arrives at a count of 127, with R
+       holding the value published before the fade, and a restart of the
+       beacon). A fade of 6,000 samples, F wrapping at +1/32 cycle per sample
+       and unlocks at other counts are not run.
+   * - DR-24
+     - A reselection gives R the new beacon's Rc', but every scale was set for
+       the old beacon's band and slot count, and the interface gives no order
+       for the change. From an eight-slot to a one-slot beacon in one band R
+       steps from 176 to 11,259, so a one-slot carrier at scale 64 gets 64
+       times its aid. With kp = 8 and ki = 9 its phase error settles near 30
+       degrees, outside the hit window of 26.6 degrees, and it unlocks about
+       900 samples later.
+     - low
+     - The interface states that the scales refer to the selected beacon,
+       and that you clear ``beacon_enable``, write ``BEACON_SELECT`` and the
+       new scales, and then set ``beacon_enable``. Beyond the suggested
+       documentation, a write of ``BEACON_SELECT`` clears R, so the carriers
+       run unaided until the new beacon's first publication and the old
+       beacon's rate never meets the new scales.
+     - ``beacon`` (a reselection with aiding left on, and a change back in
+       the stated order with ``BEACON_SELECT`` read back). The eight-slot to
+       one-slot case of the review is not run.
+
 A testbench run is selected by its ``+test`` name. Ring with gaps is the
 ``ring`` run with ``+ring_ns=47.3 +ring_gaps=1``, a ring clock off the
 nominal period and cycles without a byte inside packets. The ``workload`` run
@@ -263,3 +335,13 @@ and of the aid, a reselection at edges S + 8 to S + 10, one dropped or
 collided beacon sample (a lasting error of 0.1 Hz), the lane's gate closing
 after its last write-back, a core reset between edges S + 9 and S + 10, and
 the edge at which an aided sample first sees a new R.
+
+In the second loop filter these cases held. The loop is of second order with
+a proportional gain of 2^-kp and an integral gain of 2^-(8 + ki), and it is
+stable for every pair of shifts, with a damping of 2^(3 + ki/2 - kp) (0.71 and
+a noise bandwidth of 3.7 kHz at one slot for kp = 5 and ki = 3). F carries on
+unchanged when the FLL stops at lock. The sum d never wraps, and a wrap of F
+does not reach Rc. The 28-bit update term stays in range because Rc never
+falls below -2^26 + 8. An eight-slot carrier at scale 1/64 gets an aid of 11
+against 10.995, and its own integral path takes the rest. An eight-slot
+carrier returns every 32 cycles against the 17-cycle loop.

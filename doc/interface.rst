@@ -281,6 +281,24 @@ and follows the Doppler ramp on its own. The plan gives the arithmetic (Loop
 filter and NCO, and Beacon estimator). The rate estimate of any carrier, the
 beacon included, can be read through the monitor in ``MON_INTEG``.
 
+R is an average of the beacon's rate estimate with a weight of 2^-w, where w
+is ``BEACON_SELECT[19:16]``. It takes a new value only after 128 locked
+write-backs of the beacon in a row that are not restarts. The plan (Beacon estimator) gives the
+arithmetic and the time constants that follow from w.
+
+Every scale is set for the selected beacon (plan, Beacon aiding), so a new
+beacon needs new scales. To change the beacon:
+
+#. Clear ``CTRL.beacon_enable``.
+#. Write ``BEACON_SELECT`` and the new scales (the ``m`` and ``e`` fields of
+   ``CFG[c]`` of every aided carrier).
+#. Set ``CTRL.beacon_enable``.
+
+The carriers run unaided while ``beacon_enable`` is 0. The write of
+``BEACON_SELECT`` clears R, so the carriers also run unaided after the set
+until the new beacon publishes its first value, at its 128th qualified
+write-back.
+
 Register ring
 =============
 
@@ -408,13 +426,14 @@ Global station (station 0)
    * - 0x0001
      - ``BEACON_SELECT``
      - RW
-     - [8] lane, [7:0] carrier of the beacon. Reset 0. A write leaves R as
-       it is.
+     - [19:16] w, averaging shift of the beacon estimator. [8] lane,
+       [7:0] carrier of the beacon. Reset 0x000C0000 (w = 12). A write
+       restarts the average, throws the candidate away and clears R.
    * - 0x0002
      - ``BEACON_RATE``
      - RO
-     - [26:0] R, the beacon rate, signed, in 2^-40 cycle per sample per
-       beacon sample. [31:27] repeat bit 26. Reset 0.
+     - [26:0] R, the published beacon rate, signed, in 2^-40 cycle per
+       sample per beacon sample. [31:27] repeat bit 26. Reset 0.
    * - 0x0003
      - ``STATUS``
      - RO
@@ -558,19 +577,28 @@ Requests that meet
        after the edge.
    * - ``COLLISIONS`` cleared at the edge of a collision
      - The clear wins. The counter reads 0 afterwards.
-   * - The beacon carrier is reselected, restarted or unlocked
-     - R holds until a write-back of the selected carrier is locked as read
-       and after the sample and is not a restart, and then takes its Rc'.
+   * - The beacon carrier is restarted or unlocked, or ``beacon_enable`` is 0
+     - R and the average hold, and the candidate is thrown away. The next
+       qualified write-back (locked as read and after the sample, and not a
+       restart) updates the average and takes it as the new candidate. R
+       takes that candidate at the 128th qualified write-back, counting that
+       one, if no unqualified write-back, ``BEACON_SELECT`` write or
+       ``beacon_enable`` at 0 comes between.
+   * - The beacon carrier is reselected (any write of ``BEACON_SELECT``)
+     - R is cleared to 0, the candidate is thrown away and the average starts
+       again from the next qualified write-back's Rc'.
    * - ``BEACON_SELECT`` written during a sample of the newly or previously
        selected carrier (edges as in the plan's Pipeline)
      - The estimator takes the selection after edge S + 8 of the sample. A
-       write at edge S + 9 or S + 10 makes it ignore that write-back, and R
-       holds.
+       write at edge S + 9 or S + 10 makes it ignore that write-back, so a
+       candidate due at it is not published. Every write restarts the
+       average and clears R, a write that changes only w included.
    * - ``beacon_enable`` set or cleared during a sample of the selected
        carrier
      - The estimator takes the write-back only if ``beacon_enable`` is 1
        after edges S + 8 and S + 9 of the sample. A clear at edge S + 10 still
        lets it take the write-back, and a set at edge S + 9 or later does not.
+       A candidate taken before a clear is never published.
    * - R, ``beacon_enable`` or ``BEACON_SELECT`` change during a sample
      - The aid of the sample uses all three as they stand after its edge 3.
        A sample whose carrier becomes the beacon after its edge 3 is still
@@ -601,7 +629,8 @@ Core reset alone
 ``rst_n`` clears the ``clk`` domain at once. The pipelines empty, every
 ``dm`` output goes to 0, the SRAM read registers clear, and ``CTRL``,
 ``BEACON_SELECT``, R, ``COLLISIONS`` and ``MON_SELECT`` take their reset
-values with the monitor invalid. Both lanes' clock gates are held open.
+values with the monitor invalid. The beacon estimator's average, count and
+candidate clear with R. Both lanes' clock gates are held open.
 
 After release each lane writes 0 to every address of its five SRAMs, one
 address per cycle for 256 cycles (the sweep), so every carrier is idle with its

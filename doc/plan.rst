@@ -156,7 +156,7 @@ derotator's output on moves by S - 7.
        registers whether the write-back is the selected one, and its Rc'.
    * - 17
      - Port 0 of the ``phase``, ``freq``, ``integ`` and ``prev`` SRAMs
-       captures the write. The beacon estimator updates R, and
+       captures the write. The beacon estimator updates its average, and
        ``lane_monitor`` copies the write-back.
 
 A sample therefore appears on the output ports 11 cycles (S + 4) after it was
@@ -385,24 +385,95 @@ Rc'}`` and ``prev = {A', c_q, c_i}``. The sample's outputs are ``dm_i``,
 Beacon estimator
 ----------------
 
-The beacon estimator runs on the ungated clock and holds R, 27-bit signed, in
-2^-40 cycle per sample per beacon sample. It has no other state. At each
-write-back of the selected carrier on the selected lane while
-``beacon_enable`` is 1, it copies the write-back's Rc' into R if the lock state
-as read and lock' are both 1 and the sample is not a restart. Otherwise R
-holds. A write to ``BEACON_SELECT`` and a clear of ``beacon_enable`` leave R as
-it is, and a core reset clears it.
+The beacon estimator runs on the ungated clock. It averages the rate estimate
+Rc' of the beacon carrier and publishes the average as R, the value that the
+aid uses and ``BEACON_RATE`` reads. A core reset clears all of its state. The
+averaging shift w is ``BEACON_SELECT[19:16]`` (reset value 12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - State
+     - Width
+     - Content
+   * - ``acc``
+     - 43-bit signed
+     - Average of Rc', in 27.16 fixed point (2^-56 cycle per sample per
+       beacon sample)
+   * - ``primed``
+     - 1
+     - ``acc`` holds an average
+   * - ``count``
+     - 0 to 127
+     - Qualified write-backs since the candidate was taken
+   * - ``candidate``
+     - 27-bit signed
+     - The next value of R
+   * - R
+     - 27-bit signed
+     - Published beacon rate, in 2^-40 cycle per sample per beacon sample
+
+The estimator acts on each write-back of the selected carrier on the selected
+lane while ``beacon_enable`` is 1. Such a write-back is qualified when the lock
+state as read and lock' are both 1 and the sample is not a restart. With x the
+Rc' of a qualified write-back, the estimator updates its state as follows::
+
+   acc'       = primed ? acc + (((x <<< 16) - acc) >>> w) : x <<< 16
+   primed'    = 1
+   candidate' = (count == 0) ? saturate27((acc' + 2^15) >>> 16) : candidate
+   R'         = (count == 127) ? candidate : R
+   count'     = (count == 127) ? 0 : count + 1
+
+The difference and the sum in ``acc'`` are formed exactly in 44 bits. The new
+average lies between ``acc`` and ``x <<< 16`` and therefore fits 43 bits. The
+rounded candidate always fits 27 bits, and the saturation never acts.
+
+A write-back of the selected carrier that is not qualified sets ``count`` to
+0, and so does ``beacon_enable`` at 0. The candidate is then thrown away, while
+the average and R hold. A write to ``BEACON_SELECT`` sets ``primed``, ``count``
+and R to 0, so that the aid is zero until the new beacon publishes its first
+rate and the old beacon's rate never meets the scales written for the new one.
+Apart from a core reset and a reselection, R changes only at a qualified
+write-back with a count of 127.
+
+The candidate taken at a count of 0 is therefore published at the 128th
+qualified write-back, after 127 more, and the qualified write-back after that
+takes a new candidate. R takes a new value only after 128 qualified write-backs
+in a row, with no unqualified write-back, ``BEACON_SELECT`` write or
+``beacon_enable`` at 0 among them. Only a reselection restarts the average, so
+that a fade, an unlock or a restart of the beacon never lets a single noisy
+rate prime it. The first qualified write-back after a reselection starts the
+average from its own x.
 
 The lanes announce each write-back with its Rc' in the cycle after edge S + 8.
-The estimator registers the selection and Rc' at edge S + 9 and updates R at
-edge S + 10, the edge of the SRAM write. The interface document (Requests that
+The estimator registers the selection and Rc' at edge S + 9 and updates at edge
+S + 10, the edge of the SRAM write. The interface document (Requests that
 meet) gives the outcome when a write of ``BEACON_SELECT`` or ``CTRL`` meets a
 write-back of the beacon.
 
-A restart starts Rc from zero, and neither a restart nor an unlocked
-write-back is copied, so the frequency step of a restart or an unlock does not
-pass to the aided carriers. The interface document (Beacon) gives the rule for
-the beacon's gains.
+A one-slot beacon writes back once every 256 cycles. At w = 12 this gives the
+following figures, and for a beacon of k slots they are k times shorter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - Quantity
+     - Arithmetic
+     - Result
+   * - Write-back period
+     - 256 * 12.5 ns
+     - 3.2 us
+   * - Averaging time constant
+     - 3.2 us / -ln(1 - 2^-12), about 4,096 write-backs
+     - 13.1 ms
+   * - Publication delay (128 qualified write-backs)
+     - 128 * 3.2 us
+     - 0.41 ms
+
+The interface document (Beacon) gives the rule for the beacon's gains and the
+order in which you change the beacon and the scales.
 
 Beacon aiding
 -------------
@@ -432,7 +503,7 @@ The word widths give the following ranges.
    * - F, frequency
      - +-1/32 cycle per sample
      - 2^-36 cycle per sample
-   * - Rc and R, rate (saturating)
+   * - Rc (saturating) and R, rate
      - +-2^-14 cycle per sample per sample
      - 2^-40 cycle per sample per sample
    * - e_p, phase error

@@ -52,6 +52,7 @@ module doppler_tracker #(
     logic        lane1_enable;
     logic        beacon_enable;
     logic [8:0]  beacon_select;
+    logic [3:0]  average_shift;
     logic        beacon_select_written;
     logic [26:0] beacon_rate;
     logic        sweep_done;
@@ -239,6 +240,7 @@ module doppler_tracker #(
         .lane1_enable(lane1_enable),
         .beacon_enable(beacon_enable),
         .beacon_select(beacon_select),
+        .average_shift(average_shift),
         .beacon_select_written(beacon_select_written),
         .beacon_rate(beacon_rate),
         .sweep_done(sweep_done),
@@ -251,6 +253,7 @@ module doppler_tracker #(
         .rst_n(core_rst_n),
         .beacon_enable(beacon_enable),
         .beacon_select(beacon_select),
+        .average_shift(average_shift),
         .beacon_select_written(beacon_select_written),
         .lane0_wb_valid(lane0_wb_valid),
         .lane0_wb_id(lane0_wb_id),

@@ -17,6 +17,7 @@ module global_registers (
     output logic        lane1_enable,
     output logic        beacon_enable,
     output logic [8:0]  beacon_select,
+    output logic [3:0]  average_shift,
     output logic        beacon_select_written,
 
     // status
@@ -47,6 +48,7 @@ module global_registers (
             lane1_enable <= 1'b1;
             beacon_enable <= 1'b0;
             beacon_select <= 9'd0;
+            average_shift <= 4'd12;
         end else if (write) begin
             if (reg_addr == ADDRESS_CTRL) begin
                 lane0_enable <= reg_wdata[0];
@@ -55,6 +57,7 @@ module global_registers (
             end
             if (beacon_select_written) begin
                 beacon_select <= reg_wdata[8:0];
+                average_shift <= reg_wdata[19:16];
             end
         end
     end
@@ -63,7 +66,7 @@ module global_registers (
     always_comb begin
         case (reg_addr)
             ADDRESS_CTRL: read_value = {29'd0, beacon_enable, lane1_enable, lane0_enable};
-            ADDRESS_BEACON_SELECT: read_value = {23'd0, beacon_select};
+            ADDRESS_BEACON_SELECT: read_value = {12'd0, average_shift, 7'd0, beacon_select};
             ADDRESS_BEACON_RATE: read_value = {{5{beacon_rate[26]}}, beacon_rate};
             ADDRESS_STATUS: read_value = {29'd0, lane1_gate_open, lane0_gate_open, sweep_done};
             default: read_value = 32'd0;
