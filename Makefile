@@ -142,10 +142,11 @@ power-sources: $(PNR_DIR)/7_final.odb
 	$(PYTHON) flow/power_sources.py $(PNR_DIR)/7_final.def --out signoff/$(DESIGN).sources.toml
 
 # Full sign-off from a clean checkout, then the own checks on the final layout
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 OWN_CHECKS := check-scan check-reset check-reset-netlist check-clock check-hold check-cells-final
 signoff: finish views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR)/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR)/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check SCAN_NETLIST=$(PNR_DIR)/7_final.v RESET_NETLIST=$(PNR_DIR)/7_final.v \

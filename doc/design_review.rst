@@ -291,8 +291,9 @@ passes.
        after a restart from 2 kHz is 2,127,508.
      - high
      - As suggested, the candidate is kept in a second register with a
-       count of qualified write-backs, and an unqualified write-back, a
-       reselection or ``beacon_enable`` at 0 throws it away while R holds.
+       count of qualified write-backs, and an unqualified write-back or
+       ``beacon_enable`` at 0 throws it away while R holds (a reselection
+       clears R, row DR-24).
        The candidate is taken from the average at a count of 0 and published
        at the 128th qualified write-back, 127 after it was taken, where the
        suggestion was 128 further write-backs. The average holds across a

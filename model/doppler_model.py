@@ -9,6 +9,9 @@ OUTPUT_LATENCY = 11
 WRITEBACK_LATENCY = 17
 AID_SAMPLE_EDGE = 3
 RATE_RECORD_LANE = 2
+AVERAGE_FRACTION = 16
+PUBLISH_COUNT = 128
+DEFAULT_AVERAGE_SHIFT = 12
 
 
 def wrap(value, bits):
@@ -202,7 +205,13 @@ class Tracker:
         self.beacon_enable = False
         self.beacon_lane = 0
         self.beacon_carrier = 0
+        self.average_shift = DEFAULT_AVERAGE_SHIFT
+        self.average = 0
+        self.primed = False
+        self.count = 0
+        self.candidate = 0
         self.rate = 0
+        self.publications = []
         self.pending = []
         self.records = []
 
@@ -214,7 +223,7 @@ class Tracker:
             edge_of_event, kind, payload = self.pending.pop(0)
             if kind == "beacon":
                 rate = self.rate
-                self.beacon_update(*payload)
+                self.beacon_update(edge_of_event, *payload)
                 if self.track_rate and self.rate != rate:
                     self.records.append((edge_of_event, RATE_RECORD_LANE, 0,
                                          (unsigned(self.rate, 32), 0, 0, 0)))
@@ -225,9 +234,37 @@ class Tracker:
                     lane.monitor_valid = True
                     self.records.append((edge_of_event, lane.number, carrier, state))
 
-    def beacon_update(self, lock_read, lock_new, restart, rate_new):
-        if self.beacon_enable and lock_read and lock_new and not restart:
-            self.rate = rate_new
+    def beacon_update(self, edge, lane, carrier, lock_read, lock_new, restart, rate_new):
+        if not self.beacon_enable or (lane, carrier) != (self.beacon_lane, self.beacon_carrier):
+            return
+        if not (lock_read and lock_new and not restart):
+            self.count = 0
+            return
+
+        # average in 27.16 fixed point
+        target = rate_new << AVERAGE_FRACTION
+        if self.primed:
+            self.average += (target - self.average) >> self.average_shift
+        else:
+            self.average = target
+            self.primed = True
+
+        # publish the candidate after 127 further updates
+        if self.count == 0:
+            rounded = (self.average + (1 << (AVERAGE_FRACTION - 1))) >> AVERAGE_FRACTION
+            self.candidate = saturate(rounded, 27)
+        if self.count == PUBLISH_COUNT - 1:
+            self.rate = self.candidate
+            self.count = 0
+            self.publications.append((edge, self.rate))
+        else:
+            self.count += 1
+
+    def restart_average(self):
+        # a reselection restarts the average and clears the published rate
+        self.primed = False
+        self.count = 0
+        self.rate = 0
 
     def aid(self, lane_number, carrier, cfg_word):
         beacon_here = (lane_number, carrier) == (self.beacon_lane, self.beacon_carrier)
@@ -238,16 +275,23 @@ class Tracker:
         return wrap((self.rate * cfg["mantissa"] + rounding) >> (5 + cfg["exponent"]), 32)
 
     # register writes that the model applies at once
-    def set_beacon_select(self, lane, carrier):
+    def set_beacon_select(self, lane, carrier, shift):
         self.settle(self.time)
         self.beacon_lane = lane
         self.beacon_carrier = carrier
+        self.average_shift = shift
+        rate = self.rate
+        self.restart_average()
+        if self.track_rate and rate:
+            self.records.append((self.time, RATE_RECORD_LANE, 0, (0, 0, 0, 0)))
 
     def set_ctrl(self, value):
         self.settle(self.time)
         self.lanes[0].enable = bool(value & 1)
         self.lanes[1].enable = bool(value & 2)
         self.beacon_enable = bool(value & 4)
+        if not self.beacon_enable:
+            self.count = 0
 
     def ctrl(self):
         return (int(self.lanes[0].enable) | int(self.lanes[1].enable) << 1
@@ -273,7 +317,8 @@ class Tracker:
             if address == 0:
                 return self.ctrl()
             if address == 1:
-                return self.beacon_lane << 8 | self.beacon_carrier
+                return (self.average_shift << 16 | self.beacon_lane << 8
+                        | self.beacon_carrier)
             if address == 2:
                 return unsigned(self.rate, 32)
             if address == 3:
@@ -316,10 +361,9 @@ class Tracker:
             self.observer(lane_number, carrier, restart, result)
 
         writeback = edge + WRITEBACK_LATENCY
-        if (lane_number, carrier) == (self.beacon_lane, self.beacon_carrier):
-            self.pending.append((writeback, "beacon",
-                                 (result["lock"], result["lock_new"], restart,
-                                  result["rate_new"])))
+        self.pending.append((writeback, "beacon",
+                             (lane_number, carrier, result["lock"], result["lock_new"],
+                              restart, result["rate_new"])))
         self.pending.append((writeback, "monitor", (lane, carrier, result["state"])))
         output = (carrier, unsigned(result["out_i"], 14),
                   unsigned(result["out_q"], 14), result["lock"])

@@ -11,10 +11,10 @@ run follows the table.
    :file: runs.csv
    :header-rows: 1
 
-.. toctree::
-   :maxdepth: 1
+Records:
 
-   r01_first_synthesis
-   r02_first_placement
-   r03_estimator_split
-   r04_first_routed
+- `r01: first synthesis <r01_first_synthesis.rst>`_
+- `r02: first placement <r02_first_placement.rst>`_
+- `r03: placement after the estimator split <r03_estimator_split.rst>`_
+- `r04: first routed runs and sign-off <r04_first_routed.rst>`_
+- `r05: second loop filter, beacon averaging and full sign-off <r05_loop_review_and_signoff.rst>`_

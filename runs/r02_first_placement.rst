@@ -1,6 +1,6 @@
-=====================================
+=======================================
 r02: first placement of the full design
-=====================================
+=======================================
 
 The netlist of r01, at 14 iterations, was placed on the floorplan that the
 synthesized area gives: core 3242.08 x 1621.12 um at 45.0% starting

@@ -1,6 +1,6 @@
-==================================
+===================================
 r04: first routed runs and sign-off
-==================================
+===================================
 
 The design went through the clock tree, routing, fill and the GDS merge, and
 the sign-off command ran on it in full twice. The first routed layout

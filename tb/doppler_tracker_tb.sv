@@ -4,7 +4,7 @@
 module doppler_tracker_tb;
 
     localparam int MAX_SCRIPT = 4096;
-    localparam int MAX_LINES = 32768;
+    localparam int MAX_LINES = 40960;
     localparam int MAX_ALT = 8192;
     localparam int MAX_RECORDS = 8192;
     localparam int MAX_TRIALS = 32;
