@@ -32,7 +32,7 @@ export CLOCK_BALANCE_STEP ?= 0.03
 export CLOCK_BALANCE_PASSES ?= 4
 export CTS_OPTIONS ?= -apply_ndr none
 export SETUP_MARGIN ?= 0.0
-export HOLD_MARGIN ?= 0.1
+export HOLD_MARGIN ?= 0.15
 
 # Routing
 export SIGNAL_LAYERS := $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
