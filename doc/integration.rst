@@ -5,10 +5,9 @@ Doppler tracker integration
 ``doppler_tracker`` is one hard block for the gateway chip top. It takes the
 channelizer's two lanes on its west edge, drives the symbol demodulators from
 its east edge, and has its register ring, clocks, resets and test ports on its
-south edge. The outline of the first placement run is 3,262.32 um by
-1,642.88 um, derived in the plan (Floorplan) from the first synthesis run. The
-outline, pin placement and grid are fixed at RTL freeze, which has not been
-declared yet, so you should treat them as provisional until then.
+south edge. The outline is 3,289.46 um by 1,656.48 um (5.449 mm2), derived in
+the plan (Floorplan) from the synthesized area at RTL freeze. The outline, pin
+placement and grid are fixed since RTL freeze.
 
 Ports and pin edges
 ===================
@@ -175,8 +174,9 @@ Scan ports and test mode
 
 Every flop is a scan flop on one of eight chains. Chains 0 to 6 are clocked by
 ``clk`` and chain 7 by ``ring_clk``, and chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. In the first placement run chains 0 to 6 hold 1,218 flops
-each and chain 7 holds 462, and the netlist of each run gives its own lengths.
+``scan_out[k]``. In the routed design at RTL freeze chains 0 to 6 hold 1,318
+flops each and chain 7 holds 473, and the netlist of each run gives its own
+lengths.
 Shift runs at 20 MHz on both clocks with
 ``scan_en`` and ``test_mode`` at 1.
 

@@ -732,10 +732,11 @@ Outline
 The outline is a rectangle twice as wide as tall, sized for 45% starting
 utilization, that is the macro area plus the synthesized standard-cell area
 with every flop swapped for its scan flop, over the core area. The floorplan
-stage derives it from the area report of the synthesis run that it places. The
-figures below come from the first synthesis run and the first placement run.
-The outline is fixed at RTL freeze, which has not been declared yet, so it
-follows the synthesized area until then.
+stage derived it from the area report of each synthesis run until RTL freeze.
+RTL freeze is declared on the RTL of commit 8d32be0. The outline below, from the
+synthesis of that RTL, is now fixed in the flow settings (``FROZEN_CORE``), and
+an RTL change after freeze needs a reason from a report, a review or a failing
+test, named in its commit.
 
 .. list-table::
    :header-rows: 1
@@ -747,34 +748,34 @@ follows the synthesized area until then.
    * - SRAM area
      - 10 * 479.78 um * 397.5 um
      - 1,907,126 um2
-   * - Standard cells (first synthesis run, 31,736 cells, 8,988 flops)
+   * - Standard cells (synthesis at freeze, 33,638 cells, 9,699 flops)
      -
-     - 404,349 um2
-   * - Scan flops in place of the flops (first placement run)
+     - 433,821 um2
+   * - Scan flops in place of the flops
      -
-     - 56,272 um2
+     - 60,723 um2
    * - Core area at 45%
-     - (1,907,126 + 404,349 + 56,272) / 0.45
-     - 5.262 mm2
+     - (1,907,126 + 433,821 + 60,723) / 0.45
+     - 5.337 mm2
    * - Core height
-     - sqrt(5.262 mm2 / 2) = 1,622.0 um, snapped to 596 rows of 2.72 um
-     - 1,621.12 um
+     - sqrt(5.337 mm2 / 2) = 1,633.6 um, snapped to 601 rows of 2.72 um
+     - 1,634.72 um
    * - Core width
-     - 2 * 1,621.12 um, snapped to the 0.46 um site
-     - 3,242.08 um
+     - 2 * 1,634.72 um, snapped to the 0.46 um site
+     - 3,269.22 um
    * - Core origin, 10 um margin snapped up to the grid
      -
      - (10.12, 10.88) um
    * - Die outline
-     - 3,242.08 + 2 * 10.12 by 1,621.12 + 2 * 10.88
-     - 3,262.32 um x 1,642.88 um
+     - 3,269.22 + 2 * 10.12 by 1,634.72 + 2 * 10.88
+     - 3,289.46 um x 1,656.48 um (5.449 mm2)
    * - Starting utilization
-     - 2,367,746 / (3,242.08 * 1,621.12)
-     - 45.05%
+     - 2,401,670 / (3,269.22 * 1,634.72)
+     - 44.94%
 
-The first placement run holds 38,151 standard cells (tap cells not counted) of
-560,802 um2, a utilization of 46.96%, with 0.351 ns of worst setup slack at ss
-after detailed placement.
+The placement at freeze holds 40,756 standard cells (tap cells not counted) and
+45,192 taps, a utilization of 46.91%, with 0.084 ns of worst setup slack at ss
+after detailed placement with ideal clocks.
 
 SRAM rows
 ---------
@@ -898,11 +899,11 @@ Budgets
        6.25 ns plus the macro's delay with 10% derate), and the capture
        register beside the macro takes it about 5 ns before the next edge.
    * - Cells
-     - About 38,000 placed. Outline gives the counts of the first synthesis
-       and placement runs, and Units the cost of a CORDIC iteration.
+     - About 38,000 placed. Outline gives the counts at RTL freeze (40,756
+       placed), and Units the cost of a CORDIC iteration.
    * - Hold buffers
-     - Under 8% of cell area, about 0.045 mm2 at the 560,802 um2 of the first
-       placement run, with no delay cells. Short macro-to-flop paths at ff
+     - Under 8% of cell area, about 0.048 mm2 at the 599,733 um2 of the
+       placement at freeze, with no delay cells. Short macro-to-flop paths at ff
        rest on the SRAMs' typical-only view and are estimates.
    * - Clock
      - Insertion at most 3.5 ns (plan 3.0 ns) and skew within 0.6 ns
@@ -913,8 +914,7 @@ Budgets
 Open points
 ===========
 
-The outline follows the synthesized area until RTL freeze is declared, and it
-is then fixed with the pins and the grid. The SRAM read timing, the SRAM hold
+The outline is fixed since RTL freeze, with the pins and the grid. The SRAM read timing, the SRAM hold
 figures at ff and the SRAM clock pin loads rest on the macro's typical-only
 view and stay estimates through sign-off. The logic power in the grid budget is
 an estimate until the workload run gives the activity.

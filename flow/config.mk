@@ -4,6 +4,9 @@
 export CORE_UTILIZATION ?= 45
 export CORE_ASPECT_RATIO ?= 0.5
 export CORE_MARGIN ?= 10
+# Core fixed at RTL freeze (width and height in um), from the synthesized area
+# at 45% starting utilization
+export FROZEN_CORE ?= 3269.22 1634.72
 export MACRO_ROW_START ?= 560
 export MACRO_GAP ?= 60
 export MACRO_CHANNEL ?= 50

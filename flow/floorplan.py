@@ -164,10 +164,15 @@ def main():
     macro_area = 10 * sram_width * sram_height
     area, swap, flops = cell_area(args.area, leaves, sizes)
 
-    # Size the core
-    core_area = (macro_area + area + swap) / utilization
-    core_height = snap(math.sqrt(core_area * aspect), ROW_HEIGHT)
-    core_width = snap(core_height / aspect, SITE_WIDTH)
+    # Size the core, or take the outline fixed at RTL freeze
+    frozen = os.environ.get("FROZEN_CORE", "").split()
+    if frozen:
+        core_width, core_height = (float(value) for value in frozen)
+        print(f"floorplan: core fixed at {core_width} x {core_height} um")
+    else:
+        core_area = (macro_area + area + swap) / utilization
+        core_height = snap(math.sqrt(core_area * aspect), ROW_HEIGHT)
+        core_width = snap(core_height / aspect, SITE_WIDTH)
     core_x = snap(margin, SITE_WIDTH, mode="up")
     core_y = snap(margin, ROW_HEIGHT, mode="up")
     core = [core_x, core_y, round(core_x + core_width, 3), round(core_y + core_height, 3)]
