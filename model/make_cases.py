@@ -570,6 +570,18 @@ def case_collide():
                           lambda edge: case.read(1, 42, at=edge, deadline=period * 7)],
     }
     case.segment(inputs, actions)
+
+    # Write stale and foreign epochs, which must neither cancel nor cause a restart
+    case.step("writes keep the epoch")
+    case.write(1, 41, make_cfg(1, 2, 4, 6, epoch=0))
+    case.write(1, 40, make_cfg(1, 2, 4, 6, epoch=15))
+    case.read(1, 41)
+    case.read(1, 40)
+    inputs = [[idle_sample(case, 0), None] for _ in range(period * 2)]
+    for index in range(2):
+        inputs[period * index][0] = take(40)
+        inputs[period * index + 10][0] = take(41)
+    case.segment(inputs, {})
     case.read(1, 43)
     case.read(1, COLLISIONS)
     return case
