@@ -164,7 +164,7 @@ passes.
      - A ring write keeps the stored epoch (read-modify-write). Only a
        restart and the sweep change it, and the bypass carries the merged
        word.
-     - ``collide`` (cfg bypass, restarts)
+     - ``collide`` (cfg bypass, restarts, writes keep the epoch)
    * - DR-15
      - After a new monitor selection, a read returned the previous carrier's
        state.
