@@ -21,6 +21,17 @@ SHELL := /bin/bash
 
 .DEFAULT_GOAL := all
 
+# Views for the layout scripts
+# These come ahead of the includes, because the stage rules there expand them
+# as prerequisites when they are read.
+SRAM_LEF := $(CELLS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+LIB_FILES := $(CELLS_DIR)/sky130_fd_sc_hd__ss_100C_1v60.approved.lib $(CELLS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+export DESIGN THREADS NETLIST FUNC_SDC FLOW_HOME SRAM_LEF LIB_FILES
+export TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+export CELL_LEF := $(CELLS_DIR)/sky130_fd_sc_hd.lef
+export DONT_USE_FILE := $(CELLS_DIR)/dont_use.txt
+export PLAN_TCL := $(PNR_DIR)/floorplan_plan.tcl
+
 include flow/config.mk
 include tools/tools.mk
 include tools/pnr.mk
@@ -29,14 +40,6 @@ include tools/bench.mk
 include flow/late.mk
 include tools/pnr_late.mk
 
-# Views for the layout scripts
-SRAM_LEF := $(CELLS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-LIB_FILES := $(CELLS_DIR)/sky130_fd_sc_hd__ss_100C_1v60.approved.lib $(CELLS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
-export DESIGN THREADS NETLIST FUNC_SDC FLOW_HOME SRAM_LEF LIB_FILES
-export TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-export CELL_LEF := $(CELLS_DIR)/sky130_fd_sc_hd.lef
-export DONT_USE_FILE := $(CELLS_DIR)/dont_use.txt
-export PLAN_TCL := $(PNR_DIR)/floorplan_plan.tcl
 
 # Content stamps
 # A stage runs again when the content of its inputs or a setting changes,
