@@ -60,7 +60,7 @@ endef
 
 FLOW_SCRIPTS := flow/load.tcl flow/timing.tcl flow/report.tcl tools/pnr.mk
 
-.PHONY: all cells floorplan place picture check-floorplan power-sources signoff place-checks place-checks-fault check-cells-fault bench verify early ci clean-pnr FORCE
+.PHONY: all cells floorplan place picture readme-picture check-floorplan power-sources signoff place-checks place-checks-fault check-cells-fault bench verify early ci clean-pnr FORCE
 all: place picture
 
 # Approved cell views
@@ -95,6 +95,11 @@ $(PNR_DIR)/3_detail_place.odb: $(PNR_DIR)/3_detail_place.stamp
 picture: $(PNR_DIR)/3_detail_place.png
 $(PNR_DIR)/3_detail_place.png: $(PNR_DIR)/3_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/3_detail_place.def PICTURE=$@ \
+		openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tail -3
+
+# README picture of the routed layout (committed, made by this rule)
+readme-picture: $(PNR_DIR)/7_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/7_final.def PICTURE=doc/images/layout.png PICTURE_WIDTH=800 \
 		openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tail -3
 
 # Floorplan and scan targets
