@@ -18,3 +18,4 @@ Records:
 - `r03: placement after the estimator split <r03_estimator_split.rst>`_
 - `r04: first routed runs and sign-off <r04_first_routed.rst>`_
 - `r05: second loop filter, beacon averaging and full sign-off <r05_loop_review_and_signoff.rst>`_
+- `r06: sign-off pass <r06_signoff_pass.rst>`_
