@@ -9,7 +9,6 @@ from the RTL frozen at commit 8d32be0, ran the sign-off command with
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  slack        48 of 48 items passed
    PASS  clocks       16 of 16 items passed
    PASS  gatesim      22 of 22 items passed
@@ -23,9 +22,9 @@ from the RTL frozen at commit 8d32be0, ran the sign-off command with
    SIGNOFF PASS doppler_tracker: 28 passed; not applicable: lock, frozen,
    rebuilt, levels, faults, record
 
-The clone lay outside the project folder, so the locked limits were not
-compared in that run; the limits file is the locked one (``signoff lock``
-passes in the project). The own checks on the same layout:
+The clone lay outside the project folder, where the locked limits are kept,
+so the ``lock`` check was not applicable in that run; ``signoff lock`` passes
+on the same files in the project. The own checks on the same layout:
 
 .. list-table::
    :header-rows: 1
