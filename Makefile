@@ -26,7 +26,7 @@ SHELL := /bin/bash
 # as prerequisites when they are read.
 SRAM_LEF := $(CELLS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 LIB_FILES := $(CELLS_DIR)/sky130_fd_sc_hd__ss_100C_1v60.approved.lib $(CELLS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
-export DESIGN THREADS NETLIST FUNC_SDC FLOW_HOME SRAM_LEF LIB_FILES
+export DESIGN THREADS NETLIST FUNC_SDC PDK_ROOT FLOW_HOME SRAM_LEF LIB_FILES
 export TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 export CELL_LEF := $(CELLS_DIR)/sky130_fd_sc_hd.lef
 export DONT_USE_FILE := $(CELLS_DIR)/dont_use.txt
