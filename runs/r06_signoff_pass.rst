@@ -48,6 +48,21 @@ the sign-off, because the late stage rules expanded ``DONT_USE_FILE`` before
 the Makefile set it, so a sub-make wrote different stage stamps. Commit
 3937efd defines the views ahead of the includes.
 
+``make signoff`` then ran in the project folder at commit b49f74a, with the
+fixed outline and the corrected Makefile. It rebuilt every stage, compared
+the figures with the record, and gave the same figures.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 1262 s
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS doppler_tracker: 30 passed; not applicable: frozen, rebuilt,
+   levels, faults
+
+Its own checks passed as before (``hold_share: 683 hold buffers, 2931.6 um2``,
+0.50%), and no stage ran again after the sign-off.
+
 The mutants that survive the default draw, and why no test catches them:
 
 .. list-table::

@@ -5,3 +5,4 @@ r03_estimator_split,4c0c22c,detailed placement,+0.351,0.000,,,,"38,151","560,802
 r04_first_routed,3519ebb,hand-off views,+0.499,0.000,+0.034 (ff),3 tracks,0,"39,606","591,841","ss and ff after extraction; clk skew 0.890 ns against 0.6"
 r05_loop_review_and_signoff,780d2f0,full sign-off,+0.494 (sign-off),0.000,+0.064 (sign-off),3 tracks,0,"41,690","567,440 (sign-off, no taps)","every sign-off check but clocks passed; clock slew fixed in ad9c423"
 r06_signoff_pass,c9007c8,full sign-off (make signoff from a clean clone),+0.483 (sign-off),0.000,+0.074 (sign-off),3 tracks,0,"43,045","584,971 (sign-off, no taps)","SIGNOFF PASS; own checks pass"
+r06_signoff_pass,b49f74a,full sign-off (make signoff in the project),+0.483 (sign-off),0.000,+0.074 (sign-off),3 tracks,0,"43,062","584,971 (sign-off, no taps)","SIGNOFF PASS with lock and record; own checks pass"

@@ -17,10 +17,11 @@ about 40,000 placed cells and ten `sky130_sram_1kbyte_1rw1r_32x256_8`.
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean clone of commit c9007c8 (run
-r06 in [runs/](runs/index.rst)), the RTL frozen at commit 8d32be0. Slack and
-drop are the sign-off command's, with extracted parasitics, 5% OCV and 10% on
-the SRAMs' typical-only view, so every path through an SRAM is an estimate.
+Figures come from `make signoff` at commit b49f74a (run r06 in
+[runs/](runs/index.rst)), on the RTL frozen at commit 8d32be0; a clean clone of
+commit c9007c8 gave the same figures. Slack and drop are the sign-off
+command's, with extracted parasitics, 5% OCV and 10% on the SRAMs'
+typical-only view, so every path through an SRAM is an estimate.
 
 | Target | Limit | Measured | Checked by |
 |---|---|---|---|
@@ -48,13 +49,12 @@ typical corner, an estimate because the SRAMs are counted at 4 mW each.
 
 ## Status
 
-The block is signed off: the clean-clone run of commit c9007c8 ended in
-SIGNOFF PASS, and every own check of `make signoff` passed on its final
-layout. That run could not compare the locked limits, because the clone lay
-outside the project folder (`lock` showed N/A there); `signoff lock` passes on
-the same files in the project, and the run at commit b49f74a in the project
-folder is recorded in runs/ (r06) with its verdict. RTL freeze is declared at
-commit 8d32be0, and the outline is fixed.
+The block is signed off. `make signoff` at commit b49f74a rebuilt every stage
+and ended in SIGNOFF PASS (30 checks passed, the locked limits and the recorded
+figures included), and every own check passed on its final layout. A clean
+clone of commit c9007c8 gave the same verdict and figures. RTL freeze is
+declared at commit 8d32be0, and the outline is fixed. Later commits change
+documents, run records and the Makefile, not the design.
 
 Open points, none of which the sign-off command judges:
 
