@@ -97,3 +97,9 @@ min = 160
 [[goal]]
 figure = "bench_loop_cycles"
 max = 20
+
+# Outline fixed at RTL freeze, 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5400000
+max = 5450000
