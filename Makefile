@@ -60,7 +60,7 @@ endef
 
 FLOW_SCRIPTS := flow/load.tcl flow/timing.tcl flow/report.tcl tools/pnr.mk
 
-.PHONY: all cells floorplan place picture readme-picture check-floorplan power-sources signoff place-checks place-checks-fault check-cells-fault bench verify early ci clean-pnr FORCE
+.PHONY: all cells floorplan place picture readme-picture check-floorplan power-sources signoff place-checks place-checks-fault check-cells-fault check-floorplan-fault bench verify early ci clean-pnr FORCE
 all: place picture
 
 # Approved cell views
@@ -106,6 +106,17 @@ readme-picture: $(PNR_DIR)/7_final.odb
 check-floorplan: $(PNR_DIR)/3_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/3_detail_place.def --plan $(PNR_DIR)/floorplan.json \
 		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF)
+
+# Show that the floorplan check fails on a die that is not 2:1
+# The bad copy has its die 1 um taller on the north edge, which has no pins.
+check-floorplan-fault: $(PNR_DIR)/3_detail_place.odb
+	awk '/^DIEAREA/ && !done { $$8 = $$8 + 1000; done = 1 } { print }' $(PNR_DIR)/3_detail_place.def > $(PNR_DIR)/bad_die.def
+	if $(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/bad_die.def --plan $(PNR_DIR)/floorplan.json \
+			--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) > $(PNR_DIR)/check_floorplan_fault.log; then \
+		echo "check-floorplan-fault: the taller die passed, but it must fail"; exit 1; \
+	fi
+	grep 'die outline: FAIL' $(PNR_DIR)/check_floorplan_fault.log
+	@echo "check-floorplan-fault: the die that is not 2:1 was found"
 
 # Early sign-off on the placed layout
 early: $(PNR_DIR)/3_detail_place.odb
@@ -163,7 +174,7 @@ signoff: finish views
 	exit $$status
 
 # Continuous integration
-CI_TARGETS := verify cells synth place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault
+CI_TARGETS := verify cells synth place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault check-floorplan-fault
 ci: $(CI_TARGETS)
 
 clean-pnr:

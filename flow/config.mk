@@ -3,7 +3,9 @@
 # Floorplan
 export CORE_UTILIZATION ?= 45
 export CORE_ASPECT_RATIO ?= 0.5
-export CORE_MARGIN ?= 10
+# Least margin round the core; the die is then made exactly twice as wide as
+# tall, so the margins come out between 6 and 15 um
+export CORE_MARGIN ?= 7
 # Core fixed at RTL freeze (width and height in um), from the synthesized area
 # at 45% starting utilization
 export FROZEN_CORE ?= 3269.22 1634.72

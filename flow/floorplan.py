@@ -173,10 +173,18 @@ def main():
         core_area = (macro_area + area + swap) / utilization
         core_height = snap(math.sqrt(core_area * aspect), ROW_HEIGHT)
         core_width = snap(core_height / aspect, SITE_WIDTH)
-    core_x = snap(margin, SITE_WIDTH, mode="up")
-    core_y = snap(margin, ROW_HEIGHT, mode="up")
+
+    # Make the die twice as wide as tall, in whole micrometres, around the core
+    # The core origin snaps to the site and row grid, so the east and north
+    # margins differ from the west and south ones by up to a site and a row.
+    die_height = math.ceil(max(core_height + 2 * margin, (core_width + 2 * margin) / 2) - 1e-6)
+    die_width = 2 * die_height
+    core_x = snap((die_width - core_width) / 2, SITE_WIDTH, mode="down")
+    core_y = snap((die_height - core_height) / 2, ROW_HEIGHT)
+    if min(core_x, core_y, die_width - core_x - core_width, die_height - core_y - core_height) < margin - ROW_HEIGHT:
+        sys.exit(f"floorplan: core {core_width} x {core_height} um leaves a margin under {margin - ROW_HEIGHT:.2f} um")
     core = [core_x, core_y, round(core_x + core_width, 3), round(core_y + core_height, 3)]
-    die = [0.0, 0.0, round(core[2] + core_x, 3), round(core[3] + core_y, 3)]
+    die = [0.0, 0.0, float(die_width), float(die_height)]
     start_utilization = (macro_area + area + swap) / (core_width * core_height)
     print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um, die {die[2]:.2f} x {die[3]:.2f} um, "
           f"utilization {100 * start_utilization:.1f}%")

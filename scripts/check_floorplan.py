@@ -191,6 +191,9 @@ def main():
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     report("outline", abs(core_width / core_height - TARGETS["aspect"]) < 0.01,
            f"core {core_width:.2f} x {core_height:.2f} um, ratio {core_width / core_height:.3f}")
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    report("die outline", abs(die_width - TARGETS["aspect"] * die_height) < 0.5 / layout["units"],
+           f"die {die_width:.3f} x {die_height:.3f} um, ratio {die_width / die_height:.5f}")
     start = 100 * (plan["macro_area_um2"] + plan["cell_area_um2"] + plan["scan_swap_um2"]) / (core_width * core_height)
     report("starting utilization", abs(start - TARGETS["utilization_pct"]) <= 0.5,
            f"{start:.2f}% of macros, synthesized cells and scan swap over the core")
