@@ -89,13 +89,30 @@ $(PNR_DIR)/6_detail_route.stamp: $(PNR_DIR)/5_global_route.odb flow/detail_route
 $(PNR_DIR)/6_detail_route.odb: $(PNR_DIR)/6_detail_route.stamp
 	$(call run_stage,6_detail_route,$(PNR_DIR)/5_global_route.odb,detail_route.tcl)
 
+# Timing ECO on extracted parasitics
+# The flow's extraction read the worst hold ends at the fast corner up to
+# 35 ps above sign-off's parasitics of the same layout, so hold is repaired to
+# a margin that covers that. At the slow corner it reads setup lower than
+# sign-off, so setup is repaired to zero slack.
+export SHIFT_SDC := constraints/shift.sdc
+export ECO_SETUP_MARGIN ?= 0.0
+export ECO_HOLD_MARGIN ?= 0.04
+.PHONY: eco
+eco: $(PNR_DIR)/6_eco.odb
+$(PNR_DIR)/6_eco.stamp: $(PNR_DIR)/6_detail_route.odb flow/eco.tcl flow/repair_design.tcl $(SHIFT_SDC) \
+		$(LATE_SCRIPTS) FORCE
+	$(late_stamp)
+$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/6_eco.stamp
+	$(call run_stage,6_eco,$(PNR_DIR)/6_detail_route.odb,eco.tcl)
+	@grep -E '^eco: (before|after|repairing|no change|[0-9]+ )' $(PNR_DIR)/6_eco.log >> $(PNR_DIR)/6_eco.excerpt
+
 # Fill, netlists, GDS and picture
 finish: $(PNR_DIR)/7_final.odb check-cells-final
-$(PNR_DIR)/7_final.stamp: $(PNR_DIR)/6_detail_route.odb flow/finish.tcl flow/gds_merge.py flow/picture.tcl \
+$(PNR_DIR)/7_final.stamp: $(PNR_DIR)/6_eco.odb flow/finish.tcl flow/gds_merge.py flow/picture.tcl \
 		$(LATE_SCRIPTS) FORCE
 	$(late_stamp)
 $(PNR_DIR)/7_final.odb: $(PNR_DIR)/7_final.stamp
-	$(call run_stage,7_final,$(PNR_DIR)/6_detail_route.odb,finish.tcl)
+	$(call run_stage,7_final,$(PNR_DIR)/6_eco.odb,finish.tcl)
 	$(PYTHON_EXE) flow/gds_merge.py --def $(PNR_DIR)/7_final.def --tech $(KLAYOUT_TECH) \
 		--lef $(abspath $(TECH_LEF)) --lef $(abspath $(CELL_LEF)) --lef $(abspath $(SRAM_LEF)) \
 		--gds $(CELL_GDS) --gds $(SRAM_GDS) --out $(PNR_DIR)/7_final.gds
