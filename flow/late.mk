@@ -124,21 +124,65 @@ check-cells-final: $(PNR_DIR)/7_final.odb
 	$(PYTHON) scripts/check_cells.py --macro $(SRAM_NAME) $(PNR_DIR)/7_final.v
 
 # Views for the chip top
-# Each corner's Liberty comes from a session of its own, because with both
-# corners loaded the fast view takes the slow clock-to-output. The model's
-# SDC leaves out the driving cells, which write_timing_model would count into
-# every arc.
-views: $(VIEWS_DIR)/$(DESIGN).lef
-$(PNR_DIR)/8_views.stamp: $(PNR_DIR)/7_final.odb flow/views.tcl $(LATE_SCRIPTS) FORCE
+# Each corner's SPEF, Liberty and clock figures come from a session that loads
+# that corner alone, so that no view can take another corner's delays. The
+# model's SDC leaves out the driving cells, so that no arc holds the delay of
+# the clock port's driver. Each mode's SDC is written as read on the extracted
+# layout at the flow's corners.
+VIEW_MODES := func shift
+VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).power.v \
+	$(foreach pvt,$(SLOW_PVT) $(TYPICAL_PVT) $(FAST_PVT),$(DESIGN).$(pvt).lib $(DESIGN).$(pvt).spef) \
+	$(foreach mode,$(VIEW_MODES),$(DESIGN).$(mode).sdc)
+views: $(VIEWS_DIR)/$(DESIGN).md5
+$(PNR_DIR)/8_views.stamp: $(PNR_DIR)/7_final.odb flow/views.tcl $(LATE_SCRIPTS) $(TYPICAL_LIB_FILES) \
+		$(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) FORCE
 	$(late_stamp)
-$(VIEWS_DIR)/$(DESIGN).lef: $(PNR_DIR)/8_views.stamp
+$(VIEWS_DIR)/$(DESIGN).md5: $(PNR_DIR)/8_views.stamp
 	@mkdir -p $(VIEWS_DIR)
-	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_DIR)/model.sdc
+	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(PNR_DIR)/8_views_model.sdc
 	for corner in $(VIEW_CORNERS); do \
-		CORNERS=$$corner FUNC_SDC=$(VIEWS_DIR)/model.sdc STAGE_IN=$(PNR_DIR)/7_final.odb \
-			$(PNR) flow/views.tcl 2>&1 | tee $(PNR_DIR)/8_views_$$corner.log || exit 1; \
+		CORNERS=$$corner FUNC_SDC=$(PNR_DIR)/8_views_model.sdc STAGE_IN=$(PNR_DIR)/7_final.odb \
+			STAGE_OUT=$(PNR_DIR)/8_views $(PNR) flow/views.tcl 2>&1 | tee $(PNR_DIR)/8_views_$$corner.log || exit 1; \
+	done
+	for mode in $(VIEW_MODES); do \
+		CORNERS="$(CORNERS)" VIEWS_MODE=$$mode STAGE_IN=$(PNR_DIR)/7_final.odb \
+			$(PNR) flow/views.tcl 2>&1 | tee $(PNR_DIR)/8_views_$$mode.log || exit 1; \
 	done
 	cp $(PNR_DIR)/7_final.v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(PNR_DIR)/7_final.sdc $(VIEWS_DIR)/$(DESIGN).sdc
+	cp $(PNR_DIR)/7_final.power.v $(VIEWS_DIR)/$(DESIGN).power.v
 	cp $(PNR_DIR)/7_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cd $(VIEWS_DIR) && md5sum $(VIEW_FILES) > $(DESIGN).md5
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR)"
+
+# Timing models against the routed block, at ss and ff
+VIEWS_CHECK_DIR ?= $(PNR_DIR)/views_check
+VIEWS_CHECK = STAGE_IN=$(PNR_DIR)/7_final.odb VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) $(PNR) flow/views_check.tcl
+.PHONY: views-check views-check-fault
+views-check: views
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+		CORNERS=$$corner CHECK_SIDE=block $(VIEWS_CHECK) > $(VIEWS_CHECK_DIR)/block_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS_CHECK_DIR)/block_$$corner.log; exit 1; }; \
+		grep '^views_check:' $(VIEWS_CHECK_DIR)/block_$$corner.log; \
+		CORNERS=$$corner CHECK_SIDE=model $(VIEWS_CHECK) > $(VIEWS_CHECK_DIR)/model_$$corner.log 2>&1 || status=1; \
+		sed -n '/^views_check: .* against/,$$p' $(VIEWS_CHECK_DIR)/model_$$corner.log; \
+		grep '^Error' $(VIEWS_CHECK_DIR)/model_$$corner.log; \
+		grep -q '^views_check: PASS' $(VIEWS_CHECK_DIR)/model_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# Show that the model check fails on a model with one arc shifted
+views-check-fault: views
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	CORNERS=slow CHECK_SIDE=block $(VIEWS_CHECK) > $(VIEWS_CHECK_DIR)/block_fault.log 2>&1
+	$(PYTHON) tests/cases/shift_model_arc.py --pin ch1_valid --type setup_rising --shift 0.2 \
+		$(VIEWS_DIR)/$(DESIGN).$(SLOW_PVT).lib $(VIEWS_CHECK_DIR)/shifted.lib
+	@if CORNERS=slow CHECK_SIDE=model VIEWS_CHECK_MODEL=$(VIEWS_CHECK_DIR)/shifted.lib $(VIEWS_CHECK) \
+			> $(VIEWS_CHECK_DIR)/model_fault.log 2>&1; then \
+		echo "views-check-fault: the shifted model passed, but it must fail"; exit 1; \
+	fi
+	@grep -e '^ch1 ' -e '^views_check: FAIL' $(VIEWS_CHECK_DIR)/model_fault.log
+	@echo "views-check-fault: the shifted arc failed as it must"
 

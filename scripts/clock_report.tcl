@@ -4,12 +4,34 @@ set max_insertion_ns 3.5
 set max_skew_ns 0.6
 set failures {}
 
-# Refuse any corner other than ss
-if {[llength [get_libs -quiet *ss_100C_1v60*]] == 0} {
-    puts "clock_report: the ss_100C_1v60 library is not loaded"
-    puts "CLOCK REPORT FAIL"
-    error "clock_report: wrong corner"
+# Judge at ss, or only measure
+# With CLOCK_REPORT_JUDGE=0 the tree is measured at whichever single corner
+# is loaded and held to no limit, because the limits hold at ss alone.
+set judge [expr {![info exists ::env(CLOCK_REPORT_JUDGE)] || $::env(CLOCK_REPORT_JUDGE)}]
+if {$judge} {
+    # Refuse any corner other than ss
+    if {[llength [get_libs -quiet *ss_100C_1v60*]] == 0} {
+        puts "clock_report: the ss_100C_1v60 library is not loaded"
+        puts "CLOCK REPORT FAIL"
+        error "clock_report: wrong corner"
+    }
+    set measured_corner ss_100C_1v60
+} else {
+    # Name the one corner loaded
+    set loaded {}
+    foreach candidate {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} {
+        if {[llength [get_libs -quiet *$candidate*]] > 0} {
+            lappend loaded $candidate
+        }
+    }
+    if {[llength $loaded] != 1} {
+        puts "clock_report: measuring needs exactly one cell corner loaded, found [llength $loaded] ($loaded)"
+        puts "CLOCK REPORT FAIL"
+        error "clock_report: no single corner"
+    }
+    set measured_corner [lindex $loaded 0]
 }
+puts "clock_report: late arrivals at $measured_corner"
 
 # Time the tree as built
 set_propagated_clock [all_clocks]
@@ -50,16 +72,19 @@ foreach clock [all_clocks] {
     set earliest [lindex $arrivals 0]
     set latest [lindex $arrivals end]
     set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
     set verdict PASS
-    if {[lindex $latest 0] > $max_insertion_ns} {
+    if {!$judge} {
+        set verdict measured
+    } elseif {[lindex $latest 0] > $max_insertion_ns} {
         set verdict FAIL
         lappend failures "$name insertion [format %.3f [lindex $latest 0]] ns at [lindex $latest 1]"
     }
-    if {$skew > $max_skew_ns} {
+    if {$judge && $skew > $max_skew_ns} {
         set verdict FAIL
         lappend failures "$name skew [format %.3f $skew] ns"
     }
-    lappend summary [list $name [llength $arrivals] [lindex $earliest 0] [lindex $latest 0] $skew $verdict]
+    lappend summary [list $name [llength $arrivals] $mean [lindex $earliest 0] [lindex $latest 0] $skew $verdict]
 
     puts "clock_report: $name latest sinks"
     foreach entry [lrange [lreverse $arrivals] 0 4] {
@@ -93,11 +118,15 @@ foreach macro $macros {
 }
 puts "clock_report: [llength $macros] SRAMs, [expr {2 * [llength $macros]}] SRAM clock pins"
 
-puts [format "%-10s %7s %10s %10s %8s  %s" clock sinks "min (ns)" "max (ns)" "skew" result]
+puts [format "%-10s %7s %10s %10s %10s %8s  %s" clock sinks "mean (ns)" "min (ns)" "max (ns)" "skew" result]
 foreach row $summary {
-    puts [format "%-10s %7d %10.3f %10.3f %8.3f  %s" {*}$row]
+    puts [format "%-10s %7d %10.3f %10.3f %10.3f %8.3f  %s" {*}$row]
 }
-puts "limits: insertion $max_insertion_ns ns, skew $max_skew_ns ns, at ss"
+if {$judge} {
+    puts "limits: insertion $max_insertion_ns ns, skew $max_skew_ns ns, at ss"
+} else {
+    puts "limits: not judged at $measured_corner"
+}
 foreach failure $failures {
     puts "clock_report: fault: $failure"
 }
@@ -105,4 +134,8 @@ if {[llength $failures] > 0} {
     puts "CLOCK REPORT FAIL"
     error "clock_report: [llength $failures] faults"
 }
-puts "CLOCK REPORT PASS"
+if {$judge} {
+    puts "CLOCK REPORT PASS"
+} else {
+    puts "CLOCK REPORT MEASURED at $measured_corner"
+}
