@@ -39,6 +39,7 @@ include tools/checks.mk
 include tools/bench.mk
 include flow/late.mk
 include tools/pnr_late.mk
+include flow/analysis.mk
 
 
 # Content stamps
@@ -160,9 +161,13 @@ verify:
 power-sources: $(PNR_DIR)/7_final.odb
 	$(PYTHON) flow/power_sources.py $(PNR_DIR)/7_final.def --out signoff/$(DESIGN).sources.toml
 
-# Full sign-off from a clean checkout, then the own checks on the final layout
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
-OWN_CHECKS := check-scan check-reset check-reset-netlist check-clock check-hold check-cells-final
+# Full sign-off from a clean checkout at the release bars, then the own checks
+# and the analysis reports on the final layout
+# SIGNOFF_FLAGS="--release --record" renews runs/signoff.csv, which is then
+# committed.
+SIGNOFF_FLAGS ?= --release
+OWN_CHECKS := check-floorplan check-scan check-reset check-reset-netlist check-clock check-hold check-cells-final \
+	views-check views-check-fault analysis
 signoff: finish views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR)/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
