@@ -16,6 +16,9 @@ export MACRO_HALO ?= 2
 export MACRO_TOP_PITCH ?= 6.9
 export MACRO_TOP_OFFSET ?= 0.8
 export GAP_MOUTH ?= 20
+# Strip along each SRAM pin face and its highest cell density in percent
+export FACE_DEPTH ?= 40
+export FACE_DENSITY ?= 35
 export MIN_ROUTING_LAYER ?= met1
 export MAX_ROUTING_LAYER ?= met4
 export TAP_CELL_NAME ?= sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -31,7 +34,9 @@ export PDN_MET4_PITCH ?= 27.6
 export PDN_MET5_PITCH ?= 27.2
 
 # Placement
-export PLACE_DENSITY ?= 0.60
+# Below the stock target, so that the rows along the SRAM faces keep routing
+# room
+export PLACE_DENSITY ?= 0.45
 export SCAN_CHAINS ?= 8
 export SCAN_ENABLE_FANOUT ?= 32
 export SCAN_ENABLE_BUFFER ?= sky130_fd_sc_hd__buf_8

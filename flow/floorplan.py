@@ -225,6 +225,16 @@ def main():
                 blockage = [box[0], core[1], box[2], box[3] + mouth]
             blockages.append(blockage)
 
+    # Mark the strips along the pin faces
+    faces = []
+    face_depth = setting("FACE_DEPTH")
+    for macro in macros:
+        box = macro["box"]
+        if macro["lane"] == 0:
+            faces.append([box[0], round(box[1] - face_depth, 3), box[2], box[1]])
+        else:
+            faces.append([box[0], box[3], box[2], round(box[3] + face_depth, 3)])
+
     # Choose the clock gap
     centre = (die[0] + die[2]) / 2
     south_gaps = [gap_entry["box"] for gap_entry in gaps if gap_entry["lane"] == 1]
@@ -278,7 +288,7 @@ def main():
         "die": die, "core": core, "utilization_pct": round(100 * start_utilization, 2),
         "macro_area_um2": round(macro_area, 1), "cell_area_um2": round(area, 1), "scan_swap_um2": round(swap, 1),
         "flops": flops, "band": band, "row_west": row_west, "clock_gap": clock_gap,
-        "macros": macros, "gaps": gaps, "blockages": blockages, "pins": pins,
+        "macros": macros, "gaps": gaps, "blockages": blockages, "faces": faces, "pins": pins,
     }
     Path(args.json).write_text(json.dumps(plan, indent=1) + "\n")
     lines = [
@@ -290,6 +300,8 @@ def main():
     lines += [f"  {{{macro['lane']} {macro['role']} {macro['x']:.3f} {macro['y']:.3f} {macro['orient']}}}" for macro in macros]
     lines += ["}", "set gap_boxes {"]
     lines += [f"  {{{' '.join(f'{value:.3f}' for value in box)}}}" for box in blockages]
+    lines += ["}", "set face_boxes {"]
+    lines += [f"  {{{' '.join(f'{value:.3f}' for value in box)}}}" for box in faces]
     lines += ["}", "set pin_places {"]
     lines += [f"  {{{pin['name']} {pin['layer']} {pin['x']:.3f} {pin['y']:.3f}}}" for pin in pins]
     lines += ["}"]

@@ -53,6 +53,15 @@ foreach box $gap_boxes {
   $blockage setSoft
 }
 
+# Thin out the cells along the SRAM pin faces
+# The nets of every pin on a face turn along it, so the rows there need
+# routing room more than the rest of the band.
+foreach box $face_boxes {
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setMaxDensity $::env(FACE_DENSITY)
+}
+
 # Drive the SRAM address pins
 source flow/sram_drivers.tcl
 

@@ -16,6 +16,15 @@ buffer_ports -inputs -outputs
 # Settle the chain and scan enable cells
 global_placement -incremental -density $::env(PLACE_DENSITY)
 
+# Drop the strips along the SRAM faces
+# The legalizer takes every blockage that is not soft as a hard one, and the
+# strips hold fixed taps and SRAM drivers.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 estimate_parasitics -placement
 source flow/report.tcl
 write_db $::env(STAGE_OUT).odb
