@@ -733,10 +733,11 @@ The outline is a rectangle twice as wide as tall, sized for 45% starting
 utilization, that is the macro area plus the synthesized standard-cell area
 with every flop swapped for its scan flop, over the core area. The floorplan
 stage derived it from the area report of each synthesis run until RTL freeze.
-RTL freeze is declared on the RTL of commit 8d32be0. The outline below, from the
-synthesis of that RTL, is now fixed in the flow settings (``FROZEN_CORE``), and
-an RTL change after freeze needs a reason from a report, a review or a failing
-test, named in its commit.
+RTL freeze is declared on the RTL of commit 8d32be0. The core below, from the
+synthesis of that RTL, is now fixed in the flow settings (``FROZEN_CORE``), the
+die is made exactly twice as wide as tall round it, and an RTL change after
+freeze needs a reason from a report, a review or a failing test, named in its
+commit. The die area must lie between 5.40 and 5.45 mm2.
 
 .. list-table::
    :header-rows: 1
@@ -763,15 +764,27 @@ test, named in its commit.
    * - Core width
      - 2 * 1,634.72 um, snapped to the 0.46 um site
      - 3,269.22 um
-   * - Core origin, 10 um margin snapped up to the grid
-     -
-     - (10.12, 10.88) um
+   * - Die height
+     - core height plus a 7 um margin above and below, rounded up to a whole
+       micrometre (the width, halved, needs less)
+     - 1,649 um
    * - Die outline
-     - 3,269.22 + 2 * 10.12 by 1,634.72 + 2 * 10.88
-     - 3,289.46 um x 1,656.48 um (5.449 mm2)
+     - 2 * 1,649 um by 1,649 um
+     - 3,298 um x 1,649 um (5.438 mm2)
+   * - Core origin
+     - centred, snapped to the 0.46 um site and the 2.72 um row
+     - (14.26, 8.16) um
+   * - Margins
+     - west, east, south, north
+     - 14.26, 14.52, 8.16 and 6.12 um
    * - Starting utilization
      - 2,401,670 / (3,269.22 * 1,634.72)
      - 44.94%
+
+The die is exactly twice as wide as tall, because it is the outline that the
+LEF gives the chip. The core keeps the size fixed at RTL freeze, so the core
+alone is 2.000 to 1 only to the site and row grid, and the margins round it
+differ. The north margin is the narrowest, and that edge has no pins.
 
 The placement at freeze holds 40,756 standard cells (tap cells not counted) and
 45,192 taps, a utilization of 46.91%, with 0.084 ns of worst setup slack at ss
@@ -804,23 +817,24 @@ degree rotation would put the met4 pins on vertical edges, so it is not used.
      -
      - 559.82 um
    * - East strip (last macro to the core edge)
-     - 3,252.20 - 3,208.96
-     - 43.24 um
+     - 3,283.48 - 3,213.10
+     - 70.38 um
    * - North channel (row to the core edge)
-     - 1,632.00 - 1,580.90
-     - 51.10 um
+     - 1,642.88 - 1,587.80
+     - 55.08 um
    * - South channel (core edge to the row)
-     - 65.60 - 10.88
-     - 54.72 um
+     - 58.70 - 8.16
+     - 50.54 um
    * - Logic band
-     - 1,183.40 - 463.10
-     - 720.30 um
+     - 1,190.30 - 456.20
+     - 734.10 um
 
-The macros stand at x = 569.94, 1,109.52, 1,649.56, 2,189.14 and 2,729.18 um,
+The macros stand at x = 574.08, 1,113.66, 1,653.70, 2,193.28 and 2,733.32 um,
 so the gaps are 59.80 um and 60.26 um wide in turn. The north row spans
-y = 1,183.4 um to 1,580.9 um and the south row y = 65.6 um to 463.1 um. The
-rows are snapped to a 6.9 um grid, which leaves the channels 51 um and 55 um
-wide against the 50 um that the floorplan asks for.
+y = 1,190.3 um to 1,587.8 um and the south row y = 58.7 um to 456.2 um. The
+top edges are snapped to 0.8 um above a multiple of 6.9 um from the die
+origin, which leaves the channels 55 um and 51 um wide against the 50 um that
+the floorplan asks for.
 
 Channels and gaps
 -----------------
@@ -840,6 +854,14 @@ met4.
 Each gap takes a soft placement blockage from the core edge through the gap to
 20 um into the band, so that the placer does not fill the gap or its mouth.
 The SRAM pin drivers below are placed there on purpose.
+
+The nets of every pin on an SRAM face turn along the face to their registers,
+so the rows in front of a face need more routing room than the rest of the
+band. Global placement therefore fills a strip 40 um deep along each face to
+at most 35%, and packs the rest of the band to a density of 0.45. The strips
+are removed before legalization. With the stock density of 0.60 and no
+strips, global routing overflowed on 24 horizontal gcell edges in front of the
+``phase`` and ``freq`` SRAMs (run r07).
 
 Drivers for the SRAM address pins
 ---------------------------------
