@@ -163,8 +163,9 @@ power-sources: $(PNR_DIR)/7_final.odb
 
 # Full sign-off from a clean checkout at the release bars, then the own checks
 # and the analysis reports on the final layout
-# SIGNOFF_FLAGS="--release --record" renews runs/signoff.csv, which is then
-# committed.
+# A release run compares its figures with runs/signoff.csv, so the figures of a
+# changed layout are first recorded in a run of their own
+# (SIGNOFF_FLAGS=--record), and the renewed file committed.
 SIGNOFF_FLAGS ?= --release
 OWN_CHECKS := check-floorplan check-scan check-reset check-reset-netlist check-clock check-hold check-cells-final \
 	views-check views-check-fault analysis
