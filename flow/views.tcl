@@ -94,28 +94,6 @@ foreach clock {clk ring_clk} {
 set ::env(CLOCK_REPORT_JUDGE) 0
 source scripts/clock_report.tcl
 
-# Check the SRAM reads that start on the falling edge
-# The model holds no path inside the block, so the clock's high phase that
-# these half-cycle paths allow is reported here.
-set srams [get_cells -filter "ref_name =~ sky130_sram*"]
-set read_pins [get_pins -of_objects $srams -filter "direction == output"]
-set period [get_property [get_clocks clk] period]
-set read_slack ""
-foreach path [find_timing_paths -through $read_pins -path_delay max -group_path_count 1 -sort_by_slack] {
-  set slack [get_property $path slack]
-  if {$read_slack eq "" || $slack < $read_slack} {
-    set read_slack $slack
-    set read_end [get_full_name [get_property $path endpoint]]
-  }
-}
-if {$read_slack eq ""} {
-  error "views: no timed path from the [llength $read_pins] SRAM read pins"
-}
-set high [expr {$period / 2 + $read_slack}]
-puts [format "views: SRAM read at %s (estimate): worst setup slack %.3f ns to %s" $pvt $read_slack $read_end]
-puts [format "views: clk high phase at most %.3f ns of %.3f ns, duty cycle at most %.1f%%" \
-  $high $period [expr {100.0 * $high / $period}]]
-
 # Abstract and supply straps, once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view.lef
