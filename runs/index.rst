@@ -19,3 +19,5 @@ Records:
 - `r04: first routed runs and sign-off <r04_first_routed.rst>`_
 - `r05: second loop filter, beacon averaging and full sign-off <r05_loop_review_and_signoff.rst>`_
 - `r06: sign-off pass <r06_signoff_pass.rst>`_
+- `r07: 2:1 die and global-route overflow at the SRAM faces <r07_outline_and_congestion.rst>`_
+- `r08: ECO stage, views, SRAM budgets and sign-off <r08_eco_stage_and_signoff.rst>`_

@@ -6,3 +6,6 @@ r04_first_routed,3519ebb,hand-off views,+0.499,0.000,+0.034 (ff),3 tracks,0,"39,
 r05_loop_review_and_signoff,780d2f0,full sign-off,+0.494 (sign-off),0.000,+0.064 (sign-off),3 tracks,0,"41,690","567,440 (sign-off, no taps)","every sign-off check but clocks passed; clock slew fixed in ad9c423"
 r06_signoff_pass,c9007c8,full sign-off (make signoff from a clean clone),+0.483 (sign-off),0.000,+0.074 (sign-off),3 tracks,0,"43,045","584,971 (sign-off, no taps)","SIGNOFF PASS; own checks pass"
 r06_signoff_pass,b49f74a,full sign-off (make signoff in the project),+0.483 (sign-off),0.000,+0.074 (sign-off),3 tracks,0,"43,062","584,971 (sign-off, no taps)","SIGNOFF PASS with lock and record; own checks pass"
+r07_outline_and_congestion,32e4ac9,global route,+0.432 (global route),0.000,+0.150 (repair margin),"24 edges, 24 tracks",,"43,206","643,622 (no taps)","2:1 die, density 0.60; variants in the record"
+r07_outline_and_congestion,5ae2bb7,global route,+0.452 (global route),0.000,+0.150 (repair margin),none,,"43,010","641,837 (no taps)","density 0.45 and face strips at 35%, kept"
+r08_eco_stage_and_signoff,83dde14,full sign-off (make signoff in the project),+0.497 (sign-off),0.000,+0.065 (sign-off),none,0,"43,021","585,420 (sign-off, no taps)","SIGNOFF PASS with --record; own checks pass; ECO resized 1 cell"

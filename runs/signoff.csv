@@ -1,16 +1,16 @@
 name,figure,value
 doppler_tracker,bench_loop_cycles,17
 doppler_tracker,bench_msps,160
-doppler_tracker,cell_area_um2,584971
+doppler_tracker,cell_area_um2,585420
 doppler_tracker,core_area_um2,5.34426e+06
-doppler_tracker,die_area_um2,5.44892e+06
+doppler_tracker,die_area_um2,5.4384e+06
 doppler_tracker,excepted_endpoints,852
 doppler_tracker,exceptions,14
-doppler_tracker,hold_slack_ns,0.073534
+doppler_tracker,hold_slack_ns,0.065038
 doppler_tracker,max_delays_ns,12.5
 doppler_tracker,period_ns,12.5
-doppler_tracker,power_mw,147.559
-doppler_tracker,setup_slack_ns,0.483305
+doppler_tracker,power_mw,147.034
+doppler_tracker,setup_slack_ns,0.497139
 doppler_tracker,synth_cells,33638
-doppler_tracker,timed_endpoints,45636
-doppler_tracker,wire_length_um,2.28154e+06
+doppler_tracker,timed_endpoints,45648
+doppler_tracker,wire_length_um,2.41502e+06
