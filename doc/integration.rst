@@ -5,9 +5,14 @@ Doppler tracker integration
 ``doppler_tracker`` is one hard block for the gateway chip top. It takes the
 channelizer's two lanes on its west edge, drives the symbol demodulators from
 its east edge, and has its register ring, clocks, resets and test ports on its
-south edge. The outline is 3,289.46 um by 1,656.48 um (5.449 mm2), derived in
-the plan (Floorplan) from the synthesized area at RTL freeze. The outline, pin
-placement and grid are fixed since RTL freeze.
+south edge. The outline is 3,298 um by 1,649 um (5.438 mm2), exactly twice as
+wide as tall, round the core of 3,269.22 um by 1,634.72 um that the plan
+(Floorplan) derives from the synthesized area at RTL freeze. The outline, pin
+placement and grid are fixed.
+
+Every figure below names the run that made it, and the runs are recorded in
+``runs/``. Figures that rest on the SRAM's timing are estimates, because
+the kit gives the SRAM a typical view only.
 
 Ports and pin edges
 ===================
@@ -71,6 +76,75 @@ the clock at the block's ``clk`` pin earlier than to the channelizer's and
 demodulators' registers, by the block's mean insertion delay. The Liberty model
 gives that delay for each corner.
 
+The measured insertion delay below is the late arrival at every sink, the 20
+SRAM clock pins included, from the clock pin with an ideal edge, so the delay
+of your clock driver comes on top. Each corner was timed in a session of its
+own on its extracted parasitics (``make views``, run r08).
+
+.. list-table:: Clock insertion delay, run r08 (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Mean
+     - Minimum
+     - Maximum
+   * - ``clk``
+     - ss
+     - 9,246
+     - 2.561
+     - 2.404
+     - 2.699
+   * - ``clk``
+     - tt
+     - 9,246
+     - 1.428
+     - 1.338
+     - 1.513
+   * - ``clk``
+     - ff
+     - 9,246
+     - 0.975
+     - 0.908
+     - 1.037
+   * - ``ring_clk``
+     - ss
+     - 473
+     - 1.693
+     - 1.675
+     - 1.703
+   * - ``ring_clk``
+     - tt
+     - 473
+     - 0.954
+     - 0.941
+     - 0.961
+   * - ``ring_clk``
+     - ff
+     - 473
+     - 0.648
+     - 0.637
+     - 0.653
+
+The project's clock check (``make check-clock``) reads somewhat more at ss,
+2.587 to 2.798 ns for ``clk`` with a skew of 0.211 ns, because it counts the
+clock port's driving cell of the functional SDC. The Liberty models carry the
+tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, 2.290 to
+2.571 ns for ``clk`` at ss with a sharp input edge, 1.274 to 1.440 ns at tt
+and 0.865 to 0.987 ns at ff.
+
+Clock duty cycle
+----------------
+
+Every SRAM drives its read data after the falling edge of ``clk``, so a read
+has the low phase to reach its register. The falling edge at the SRAMs can
+come 3.898 ns late, a high phase of 81.2% of the period, before a read path
+fails at ss (``make sram-budget``, run r08, an estimate on the typical-only
+SRAM view). The models' pulse-width checks ask for at least 1.733 ns high and
+1.187 ns low at ss. Keep the high phase of ``clk`` at the block between 14%
+and 81% of the period at every corner.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 20 56
@@ -117,70 +191,312 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
 domain. Both are active low and asserted asynchronously, and the block
 releases each one through its own synchronizer, so you can drive them from
-any source. Each must stay low for at least 200 ns with both clocks running.
-After ``rst_n`` is released, the block clears its state memory for 256
-``clk`` cycles and only then accepts samples and register accesses. You can
-reset either domain alone, and the interface document (Resets) gives what each
-reset does.
+any source and in any order, alone or together. Each must stay low for at
+least 200 ns (four ``ring_clk`` periods) with both clocks running, because a
+ring station must see a core reset through its synchronizer before the core
+leaves it. After ``rst_n`` is released, the block clears its state memory for
+256 ``clk`` cycles (3.2 us) and only then accepts samples and register
+accesses. The interface document (Resets) gives what each reset does alone,
+and how the minimum length follows.
 
-Supply pins and IR drop
-=======================
+Supply pins and power
+=====================
 
 The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its
-horizontal met5 straps across the whole outline, 1.6 um wide with each net
-every 27.2 um, which are shared with the chip's grid. You continue the chip's
-met5 grid on the same straps and feed them at their west and east ends, which
-is how the block's static drop was analysed.
+horizontal met5 straps, which are shared with the chip's grid. Continue the
+chip's met5 grid on them and feed them at their west and east ends, which is
+how the block's static drop was analysed.
 
-The block's static drop limit is 3% per rail, counted from the ends of its
-met5 straps to the cell rails and SRAM supply pins, with each SRAM at 4 mW.
-The drop of the chip's grid up to those strap ends adds to it. Your chip
-budget for the block's cells must therefore hold the block's 3% plus the drop
-of the chip's grid at the strap ends.
+.. list-table:: met5 straps, run r08 (``make views``, ``views: met5`` lines)
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width
+     - Pitch
+     - First centre above the die origin
+     - Extent in x
+   * - ``VSS``
+     - 60
+     - 1.60 um
+     - 27.20 um
+     - 14.96 um
+     - 14.26 to 3,283.48 um
+   * - ``VDD``
+     - 60
+     - 1.60 um
+     - 27.20 um
+     - 28.56 um
+     - 14.26 to 3,283.48 um
+
+The nets alternate every 13.6 um, so the strap centres lie at
+14.96 + 13.6 k um above the die origin, ``VSS`` at even k. The straps end at
+the core edge, 14.26 um inside the west edge of the outline and 14.52 um
+inside its east edge.
+
+The LEF abstract obstructs nwell, pwell, li1 and met1 to met4 over the whole
+outline, so no chip signal can cross the block below met5. met5 over the block
+carries only the straps, which the abstract gives as the ``VDD`` and ``VSS``
+pins, and must carry nothing else of the chip.
+
+.. list-table:: Power and static drop, run r08 (sign-off ``power`` and ``ir``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power on the sustained workload, tt 1.80 V 25 C, SRAMs at 4 mW each
+     - 147.0 mW (estimate)
+   * - Static drop, ``VDD``
+     - 0.52% of 1.60 V, against 3%
+   * - Static drop, ``VSS``
+     - 0.51%, against 3%
+
+Sign-off computes power at the typical corner only, so no figure is given for
+ss or ff. The SRAMs are counted at 4 mW each, as the specification sets, so
+the power is an estimate. The drop is counted from the ends of the met5 straps
+to the cell rails and SRAM supply pins. The drop of the chip's grid up to
+those strap ends adds to it, so your budget for the block must hold its
+0.52% plus the drop of the chip's grid at the strap ends, within 3%.
+
+SRAM timing budget
+==================
+
+The SRAMs sample their inputs on the rising edge of ``clk`` and drive read data
+after the falling edge. The kit's view is typical only, and sign-off reads it
+at ss and ff with a 10% derate. The table gives, from the routed layout, the
+SRAM timing that the block tolerates (``make sram-budget``, run r08). A
+characterized ss or ff view of the SRAM must meet it. Every figure is an
+estimate on the typical-only view.
+
+.. list-table:: SRAM timing that the block tolerates, run r08 (ns)
+   :header-rows: 1
+
+   * - Pins
+     - Figure
+     - Typical view
+     - At ss
+     - At ff
+   * - ``addr0``
+     - Largest setup, largest hold
+     - 0.103, -0.056
+     - 7.755, 1.062
+     - 10.647, 0.337
+   * - ``addr1``
+     - Largest setup, largest hold
+     - 0.103, -0.056
+     - 5.801, 1.358
+     - 9.859, 0.453
+   * - ``din0``
+     - Largest setup, largest hold
+     - 0.103, -0.056
+     - 9.652, 0.444
+     - 11.322, 0.105
+   * - ``csb0``, ``web0``
+     - Largest setup, largest hold
+     - 0.103, -0.056
+     - 9.131, 0.847
+     - 11.055, 0.243
+   * - ``csb1``
+     - Largest setup, largest hold
+     - 0.103, -0.056
+     - 7.670, 1.424
+     - 10.589, 0.422
+   * - ``dout0``
+     - Latest read data after the falling edge
+     - 0.34 to 0.48
+     - 4.351
+     - 5.425
+   * - ``dout1``
+     - Latest read data after the falling edge
+     - 0.34 to 0.48
+     - 4.278
+     - 5.416
+
+Each figure is the worse lane. ``wmask0`` is tied high on every SRAM, and
+``dout0`` is unloaded on the four state SRAMs of each lane, so neither is
+timed. The read data has no earliest time: the capturing registers hold even
+if ``dout`` changes right after the rising edge. The setup and hold figures
+are Liberty values. The ``dout`` figures at ss and ff are as timed, with the
+10% derate in them. Divide them by 1.10 for the Liberty value under that
+derate, or by 1.05 where a characterized view takes only the cells' 5% OCV. The binding figures are the read data at ss (4.278 ns after the falling
+edge), the ``addr1`` setup at ss (5.801 ns) and the ``din0`` hold at ff
+(0.105 ns).
+
+The plan (SRAM corner estimate) scales the SRAM's delays and checks by the
+kit's own standard-cell ratios from tt to ss and from tt to ff. With the SRAM
+scaled so, every SRAM path still has positive slack (``make corner-ratios``,
+run r08).
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+``make views`` builds every view from a clean checkout into
+``build/pnr/views/``, and ``make signoff`` builds them too. Each corner's SPEF,
+model and clock figures come from a session that loads that corner alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 32 44 24
 
-   * - View
+   * - File
      - Content
-   * - GDS
+     - Command
+   * - ``doppler_tracker.gds``
      - Routed layout merged with the cells and SRAM macros
-   * - LEF
-     - Abstract with the outline, pins, met1 to met4 obstructions and the met5
-       supply straps
-   * - Liberty
-     - Timing model at ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V,
-       -40 C), with the clock insertion delay
-   * - Netlist
-     - Routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - Parasitics of the routed block
-   * - SDC
-     - Constraints for ``func`` and ``shift``
+     - ``make finish``
+   * - ``doppler_tracker.lef``
+     - Abstract: outline, 184 signal pins, ``VDD`` and ``VSS`` as met5 pins,
+       obstructions on nwell, pwell, li1 and met1 to met4
+     - ``make views``
+   * - ``doppler_tracker.v``
+     - Routed netlist without supply ports, for timing
+     - ``make finish``
+   * - ``doppler_tracker.power.v``
+     - Routed netlist with ``VDD`` and ``VSS`` ports, for LVS
+     - ``make finish``
+   * - ``doppler_tracker.ss_100C_1v60.lib``,
+       ``doppler_tracker.tt_025C_1v80.lib``,
+       ``doppler_tracker.ff_n40C_1v95.lib``
+     - Timing model at each corner
+     - ``make views``
+   * - ``doppler_tracker.ss_100C_1v60.spef``,
+       ``doppler_tracker.tt_025C_1v80.spef``,
+       ``doppler_tracker.ff_n40C_1v95.spef``
+     - Parasitics from the kit's max, nominal and min rules
+     - ``make views``
+   * - ``doppler_tracker.func.sdc``, ``doppler_tracker.shift.sdc``
+     - Constraints of each mode as the block was timed
+     - ``make views``
+   * - ``doppler_tracker.md5``
+     - Checksums of the files above
+     - ``make views``
+   * - ``flow/approved_cells.py``
+     - The script that builds the restricted cell views from the installed
+       kit
+     - ``make cells``
 
-The script that builds the restricted cell views from the installed kit comes
-with the views. The routed netlist holds only cells of the approved subset and
-the SRAM macros. The SRAMs have a typical-only timing view, so every figure in
-these views that rests on SRAM timing at ss or ff is an estimate.
+The SPEF and the models come from the router's own extraction, which gives
+about 8% more wire capacitance at ss than the sign-off command's. The block's
+worst setup slack at ss therefore reads lower in these views than in
+sign-off. The models' clock-to-output arcs are plain cell delays, while their
+setup and hold arcs already hold the block's derates, so time the models with
+your usual 5% cell derate.
+
+``make views-check`` times the block's ports through each model, as the only
+cell of a wrapper with the same clocks, uncertainty, drivers, loads and port
+budgets, and compares them with the routed block's own timing at the same
+corner. It fails on a difference over 50 ps that the CRPR credit does not
+explain.
+
+.. list-table:: Worst port slack, block and model, run r08 (``make views-check``, ns)
+   :header-rows: 1
+
+   * - Group
+     - Setup ss
+     - Hold ss
+     - Setup ff
+     - Hold ff
+   * - ``ch0``
+     - 4.586, 4.588
+     - 0.692, 0.690
+     - 5.897, 5.898
+     - 0.162, 0.161
+   * - ``ch1``
+     - 4.666, 4.668
+     - 0.670, 0.669
+     - 5.902, 5.903
+     - 0.158, 0.157
+   * - ``dm0``
+     - 2.616, 2.570
+     - 1.219, 1.174
+     - 4.777, 4.758
+     - 0.367, 0.351
+   * - ``dm1``
+     - 2.724, 2.677
+     - 1.150, 1.105
+     - 4.815, 4.796
+     - 0.337, 0.321
+   * - ``ring_in``
+     - 22.022, 22.021
+     - 1.011, 1.012
+     - 27.418, 27.418
+     - 0.300, 0.300
+   * - ``ring_out``
+     - 27.078, 26.987
+     - 1.326, 1.237
+     - 28.765, 28.730
+     - 0.407, 0.373
+
+On the inputs the model gives the block's slack within 2 ps. On the outputs
+the model reads lower by the CRPR credit that the block's own timing takes for
+the clock path that the launching register shares with the register its
+output budget counts from (0.043 ns for ``dm`` and 0.089 ns for ``ring_out``
+at ss). One model cell cannot carry that credit, so close the top against the
+model's figure. ``make views-check-fault`` shows the check failing on a model
+whose ``ch1_valid`` setup arcs are shifted by 0.2 ns.
 
 Scan ports and test mode
 ========================
 
 Every flop is a scan flop on one of eight chains. Chains 0 to 6 are clocked by
 ``clk`` and chain 7 by ``ring_clk``, and chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. In the routed design at RTL freeze chains 0 to 6 hold 1,318
-flops each and chain 7 holds 473, and the netlist of each run gives its own
-lengths.
-Shift runs at 20 MHz on both clocks with
+``scan_out[k]``. In the routed netlist of run r08 chains 0 to 6 hold 1,318
+flops each and chain 7 holds 473. Shift runs at 20 MHz on both clocks with
 ``scan_en`` and ``test_mode`` at 1.
 
 ``test_mode`` bypasses both reset synchronizers and holds every clock gate
 open. ``scan_en`` holds every SRAM's chip selects inactive, so shift neither
 reads nor writes the SRAMs. In functional use you hold ``scan_en`` and
 ``test_mode`` at 0 and may leave ``scan_in`` at 0 and ``scan_out`` open.
+
+Restricted cell list
+====================
+
+The routed netlist holds only cells of the yield-approved subset of
+``sky130_fd_sc_hd`` and the SRAM macros. ``flow/approved_cells.py`` builds the
+subset from the installed kit: it removes the drive-0 and drive-1 sizes of
+every logic cell but inverters, buffers, flops, clock gates and tie cells, and
+every delay cell and the ``xor3``, ``xnor3``, ``mux4``, ``a2bb2`` and
+``o2bb2`` families, and keeps the physical cells. Run it as
+``python3 flow/approved_cells.py --out DIR`` with ``PDK_ROOT`` set. It writes
+the list of approved cells (``approved.txt``), the flow's exclusion list, the
+restricted Liberty files at ss, tt and ff, and the run-time copies of the cell
+and SRAM LEFs. ``scripts/check_cells.py`` checks a netlist against the list.
+
+Known limitations
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Limitation
+     - Figure and what it means for you
+   * - Typical-only SRAM view
+     - Every SRAM path and the SRAM clock-pin loads are estimates. The SRAM
+       budget above is what a characterized view must meet.
+   * - Router's extraction in the views
+     - The SPEF and the models read about 8% more wire capacitance at ss than
+       the sign-off command's extraction, so they are pessimistic for setup.
+       With the sign-off command's parasitics of an earlier layout, the
+       models' hold slack on ``ch1`` read up to 55 ps better than the block.
+   * - Beacon phase step (DR-19)
+     - A beacon phase step of 90 degrees, or a gap of 40 beacon samples,
+       changes the published rate R by up to 43 kHz/s for one publication and
+       leaves 10 to 13 kHz/s in the average, which every aided carrier takes
+       at its scale for about 65 ms. A one-slot carrier at scale 1 with
+       kp = 8 and ki = 9 peaked at 8.2 degrees, 15.6 degrees with the beacon
+       at 7 dB, and none lost lock (Carrier loop figures, Faults).
+   * - Loop gain and signal amplitude
+     - The FLL gain grows with the square of the amplitude, so choose kf by
+       the carrier's amplitude. Lock came soonest with an FLL gain of 2.5e-3
+       to 4e-3 per sample (kf = 0 at amplitude 800, kf = 2 at 2,000), and the
+       FLL's jitter delayed it at 1.6e-2. At amplitude 200 and 4.9 dB the
+       lock flag never holds, although the loop tracks with 4 degrees rms
+       (Carrier loop figures, FLL assist).
+   * - Beacon rate after a selection
+     - The first published rate after a selection or a first lock is one rate
+       estimate taken alone, 49 to 235 times the true rate, and settles in
+       about 60 ms at w = 12. Keep aided carriers at m = 0 for 8 * 2^w beacon
+       write-backs after setting ``beacon_enable`` (Carrier loop figures,
+       Faults).

@@ -933,6 +933,118 @@ Budgets
    * - Static drop
      - 3% per rail (Power).
 
+SRAM corner estimate
+--------------------
+
+The kit gives the SRAM a typical view only, and sign-off reads it at ss and ff
+with a 10% derate. A macro of this kind is much slower than that at ss. To
+estimate it, the SRAM's delays and checks are scaled by the kit's own
+standard-cell ratios between corners, taken from the kit's Liberty files for
+tt 1.80 V 25 C, ss 1.60 V 100 C and ff 1.95 V -40 C at one operating point, a
+0.1 ns input and clock transition and a 0.01 pF load
+(``flow/corner_ratios.py``).
+
+.. list-table:: Kit ratios (``make corner-ratios``)
+   :header-rows: 1
+
+   * - Cell and arc
+     - tt (ns), rise and fall
+     - ss/tt
+     - ff/tt
+   * - ``inv_1``, A to Y
+     - 0.114, 0.081
+     - 1.345, 1.580
+     - 0.814, 0.660
+   * - ``buf_1``, A to X
+     - 0.154, 0.145
+     - 1.678, 1.628
+     - 0.664, 0.726
+   * - ``nand2_1``, A to Y
+     - 0.123, 0.101
+     - 1.425, 1.934
+     - 0.806, 0.631
+   * - ``dfxtp_1``, CLK to Q
+     - 0.368, 0.341
+     - 1.945, 1.879
+     - 0.647, 0.656
+   * - ``sdfxtp_1``, CLK to Q
+     - 0.369, 0.341
+     - 1.945, 1.876
+     - 0.648, 0.656
+   * - ``dfxtp_1``, D setup
+     - 0.059, 0.122
+     - 2.233, 2.245
+     - 0.561, 0.720
+   * - ``sdfxtp_1``, D setup
+     - 0.109, 0.217
+     - 2.298, 2.093
+     - 0.546, 0.657
+   * - ``dfxtp_1``, D hold
+     - -0.035, -0.064
+     - 2.094, 1.705
+     - 0.578, 0.879
+   * - ``sdfxtp_1``, D hold
+     - -0.080, -0.141
+     - 2.131, 1.723
+     - 0.565, 0.760
+
+The SRAM takes the ratio that costs it most slack. At ss its delays take the
+largest delay ratio, 1.945 (clock to Q), and its setup values the largest
+setup ratio, 2.298. At ff its delays take the smallest delay ratio, 0.631
+(``nand2_1`` fall), and its hold values, which are negative, the smallest hold
+ratio, 0.565, which brings them closest to zero. The analysis applies these
+with ``set_timing_derate -cell_delay`` and ``-cell_check`` on the SRAM
+instances, on top of sign-off's 10%, so the read data comes 0.73 to 1.04 ns
+after the falling edge at ss and the hold value is -0.032 ns at ff.
+
+.. list-table:: Worst SRAM slack, typical view and scaled, worse lane, run r08 (ns, estimates)
+   :header-rows: 1
+
+   * - Pins
+     - Setup ss
+     - Setup ss, scaled
+     - Hold ff
+     - Hold ff, scaled
+   * - ``addr0``
+     - 7.652
+     - 7.519
+     - 0.393
+     - 0.369
+   * - ``addr1``
+     - 5.698
+     - 5.564
+     - 0.509
+     - 0.485
+   * - ``din0``
+     - 9.550
+     - 9.416
+     - 0.161
+     - 0.137
+   * - ``csb0``, ``web0``
+     - 9.028
+     - 8.894
+     - 0.299
+     - 0.275
+   * - ``csb1``
+     - 7.567
+     - 7.434
+     - 0.478
+     - 0.453
+   * - ``dout0``
+     - 3.969
+     - 3.608
+     - 6.547
+     - 6.421
+   * - ``dout1``
+     - 3.898
+     - 3.538
+     - 6.508
+     - 6.390
+
+Every SRAM path keeps positive slack with the SRAM scaled, so no layout change
+was needed for it. The integration notes give the SRAM timing that the layout
+tolerates, which a characterized view must meet.
+
 Open points
 ===========
 
