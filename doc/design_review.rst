@@ -221,11 +221,22 @@ passes.
      - Rc, its step d4 and R are 27 bits wide and saturate, where the
        suggestion was 32 bits, because Rc shares the ``integ`` word with the
        lock state and the epoch. The aid multiply is 27 by 8 bits. At ki = 3
-       the step still saturates for a phase error above 1/8 cycle, so the
-       recovery case still clips, and the clipped part reaches the aided
-       carriers as a frequency error that their own loops must remove.
+       the step still saturates for a phase error above 1/8 cycle, and the
+       frozen RTL keeps this. Measured on the model at w = 12 with the beacon
+       at 17 dB, a phase step of 90 degrees keeps the beacon locked and
+       changes R by up to -479,000 (43 kHz/s) for one publication. The clipped
+       part leaves 113,000 to 149,000 in the average 5 ms later, and the
+       average is back within 10% of the rate after 65 to 69 ms. A lane gap of
+       40 beacon samples at 2.2 kHz does the same (up to -458,000, back after
+       61 ms). Every aided carrier takes this as a rate error at its scale. A
+       one-slot carrier at scale 1 with kp = 8 and ki = 9 peaked at 8.2
+       degrees and at 15.6 degrees with the beacon at 7 dB, and no aided
+       carrier lost lock or slipped.
      - ``beacon`` (beacon lane disabled for 10 and 40 beacon samples, beacon
-       with phase jitter)
+       with phase jitter). The figures come from
+       ``model/loop_figures.py --case step`` (steps of 90 and 43 degrees and
+       gaps of 10 and 40 samples at 17 and 7 dB, each against a run without
+       the event on the same noise).
    * - DR-20
      - The update step and the aid both round toward minus infinity. R
        settles at 11,249, and an eight-slot carrier at scale 1/64 gets an aid
@@ -271,14 +282,19 @@ passes.
        dead band, and a reselection restarts the average. w is
        ``BEACON_SELECT[19:16]``, 0 to 15 with reset value 12, where the
        suggestion was 8 to 16. As suggested, only a reselection restarts the
-       average. The review's figures for
-       the suggested average (0.6 degrees rms at w = 14, no unlock after the
-       phase step at w = 12) are not yet measured on this design.
+       average. Measured on the model with the beacon at 7 dB, R has a
+       standard deviation of 24,000 to 37,000 at w = 12 and 7,300 to 9,800 at
+       w = 14, about 2^(4 - w) times the beacon's frequency jitter. The
+       carrier at scale 1 with kp = 8 and ki = 9 then has 1.6 to 1.8 degrees
+       rms at w = 12, 0.55 to 0.66 at w = 14, 0.56 to 0.60 unaided and 0.29 to
+       0.34 with an exact aid, so the review's 0.6 degrees at w = 14 holds and
+       w = 12 is worse than no aid. After the phase step of 0.12 cycle at
+       w = 12, R changes by up to 293,000 and neither carrier unlocks.
      - ``beacon`` (a beacon at 7 dB SNR with kp = 5, ki = 3 and w = 14,
        averages at w = 5 and w = 14, ``BEACON_RATE`` read every 450 to 600
        cycles, every aided output compared bit for bit with the model). The
-       phase step of 0.12 cycle and the carrier error figures of the review
-       are not run.
+       carrier error figures come from ``model/loop_figures.py --case noise``
+       and the phase step from ``--case step``.
    * - DR-23
      - A faded beacon stays locked for at least 31 write-backs while A falls
        by 96 from 4,095, and R copies every one of them, so R holds what the
@@ -290,21 +306,26 @@ passes.
        beacon whose F wraps is copied for 52 more write-backs. The first copy
        after a restart from 2 kHz is 2,127,508.
      - high
-     - As suggested, the candidate is kept in a second register with a
-       count of qualified write-backs, and an unqualified write-back or
+     - As suggested, the candidate is kept in a second register with a count
+       of qualified write-backs, and an unqualified write-back or
        ``beacon_enable`` at 0 throws it away while R holds (a reselection
-       clears R, row DR-24).
-       The candidate is taken from the average at a count of 0 and published
-       at the 128th qualified write-back, 127 after it was taken, where the
-       suggestion was 128 further write-backs. The average holds across a
-       fade, a restart or an unlock, as in the suggestion. The review's fade
-       figures (R at 10,437 and 10,031) are not yet measured on this
-       design.
-     - ``beacon`` (a fade to amplitude 12 for 50 beacon samples, timed so
-       that the write-back that loses lock arrives at a count of 127, with R
+       clears R, row DR-24). The candidate is taken from the average at a
+       count of 0 and published at the 128th qualified write-back, 127 after
+       it was taken, where the suggestion was 128 further write-backs. The
+       average holds across a fade, a restart or an unlock, as in the
+       suggestion. Measured on the model with the beacon at 17 dB faded to
+       noise for 6,000 samples in ten runs, the beacon stays locked for 35 to
+       58 write-backs, all of which enter the average. R then differs from a
+       run without the fade by up to 228,000 (20 kHz/s), and the average is
+       back within 10% of the rate 60 to 90 ms after the fade began. A carrier
+       at scale 1 with kp = 8 and ki = 9 peaked at 9.3 degrees, and no carrier
+       unlocked or slipped.
+     - ``beacon`` (a fade to amplitude 12 for 50 beacon samples, timed so that
+       the write-back that loses lock arrives at a count of 127, with R
        holding the value published before the fade, and a restart of the
-       beacon). A fade of 6,000 samples, F wrapping at +1/32 cycle per sample
-       and unlocks at other counts are not run.
+       beacon). The fade of 6,000 samples is measured by
+       ``model/loop_figures.py --case fade``. F wrapping at +1/32 cycle per
+       sample and unlocks at other counts are not run.
    * - DR-24
      - A reselection gives R the new beacon's Rc', but every scale was set for
        the old beacon's band and slot count, and the interface gives no order
@@ -314,15 +335,24 @@ passes.
        degrees, outside the hit window of 26.6 degrees, and it unlocks about
        900 samples later.
      - low
-     - The interface states that the scales refer to the selected beacon,
-       and that you clear ``beacon_enable``, write ``BEACON_SELECT`` and the
-       new scales, and then set ``beacon_enable``. Beyond the suggested
-       documentation, a write of ``BEACON_SELECT`` clears R, so the carriers
-       run unaided until the new beacon's first publication and the old
-       beacon's rate never meets the new scales.
-     - ``beacon`` (a reselection with aiding left on, and a change back in
-       the stated order with ``BEACON_SELECT`` read back). The eight-slot to
-       one-slot case of the review is not run.
+     - The interface states that the scales refer to the selected beacon, and
+       that you clear ``beacon_enable``, write ``BEACON_SELECT`` and the new
+       scales, and then set ``beacon_enable``. A write of ``BEACON_SELECT``
+       clears R, so the carriers run unaided until the new beacon's first
+       publication and the old beacon's rate never meets the new scales. That
+       first publication is one rate estimate taken alone, 551,412 and
+       -1,509,373 in two runs on the model, and it decays with the average's
+       time constant. In that order the carrier at scale 1 with kp = 8 and
+       ki = 9 peaked at 20.5 degrees in one run and was unlocked for 16 ms in
+       the other. The frozen RTL keeps this, so the interface now has you
+       keep m = 0 on aided carriers for 8 * 2^w beacon write-backs after
+       setting ``beacon_enable``, which kept the same carrier within 3.7
+       degrees. With the old scale of 64 kept it unlocked and slipped 727 to
+       1,207 times.
+     - ``beacon`` (a reselection with aiding left on, and a change back with
+       the new scales written before the set, ``BEACON_SELECT`` read back).
+       The eight-slot to one-slot case, in both orders, is measured by
+       ``model/loop_figures.py --case reselect``.
 
 A testbench run is selected by its ``+test`` name. Ring with gaps is the
 ``ring`` run with ``+ring_ns=47.3 +ring_gaps=1``, a ring clock off the

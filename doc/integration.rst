@@ -185,6 +185,150 @@ ahead of the block by the gateway's ephemeris pre-compensation, so that every
 carrier reaches the channelizer within that range. The block then tracks the
 residual offset and its rate.
 
+Programming the carrier loops
+=============================
+
+Each carrier's PLL has a proportional gain of 2^-kp and an integral gain of
+2^-(8 + ki) per sample of the carrier, so its damping is 2^(3 + ki/2 - kp) and
+its noise bandwidth scales with the carrier's sample rate, 312.5 ksps a slot.
+The table gives, for the settings that you will use, what the bit-exact model
+measured (Carrier loop figures, Loop gains): damping and noise bandwidth from a
+noiseless phase step, and the time from which lock held and the phase error on
+a one-slot carrier that starts 2 kHz off on a 1 kHz/s ramp at 17 dB. A figure
+in parentheses is the same run with a second noise seed.
+
+.. list-table:: Loop gains, one-slot carrier, 2 kHz off on a 1 kHz/s ramp at 17 dB, kf = 4 (``model/loop_figures.py --case gains``)
+   :header-rows: 1
+
+   * - kp
+     - ki
+     - Damping
+     - Noise bandwidth, 1 slot (Hz)
+     - Noise bandwidth, 8 slots (Hz)
+     - Lock held from (ms)
+     - Phase error rms (deg)
+   * - 3
+     - 0
+     - 1.03
+     - 13,181
+     - 105,449
+     - 0.3
+     - 1.66 (1.72)
+   * - 4
+     - 1
+     - 0.72
+     - 7,635
+     - 61,077
+     - 0.4
+     - 1.34 (1.28)
+   * - 4
+     - 2
+     - 1.02
+     - 6,334
+     - 50,674
+     - 0.6
+     - 1.15 (1.16)
+   * - 5
+     - 2
+     - 0.50
+     - 4,995
+     - 39,963
+     - 0.5
+     - 1.09 (1.03)
+   * - 5
+     - 3
+     - 0.71
+     - 3,736
+     - 29,891
+     - 0.7
+     - 0.89 (0.94)
+   * - 5
+     - 4
+     - 1.01
+     - 3,107
+     - 24,856
+     - 1.0
+     - 0.85 (0.78)
+   * - 6
+     - 4
+     - 0.50
+     - 2,468
+     - 19,745
+     - 1.4
+     - 0.74 (0.72)
+   * - 6
+     - 5
+     - 0.71
+     - 1,849
+     - 14,789
+     - 1.9
+     - 0.59 (0.64)
+   * - 6
+     - 6
+     - 1.00
+     - 1,539
+     - 12,311
+     - 3.6
+     - 0.56 (0.58)
+   * - 7
+     - 7
+     - 0.71
+     - 919
+     - 7,356
+     - 9.7
+     - 0.46 (0.48)
+   * - 7
+     - 8
+     - 1.00
+     - 766
+     - 6,127
+     - 15.2
+     - 0.46 (0.47)
+   * - 8
+     - 8
+     - 0.50
+     - 612
+     - 4,893
+     - 21.3 (20.2)
+     - 0.42 (0.44)
+   * - 8
+     - 9
+     - 0.71
+     - 459
+     - 3,668
+     - 27.4 (28.0)
+     - 0.61 (0.53)
+   * - 8
+     - 10
+     - 1.00
+     - 382
+     - 3,056
+     - 36.5 (35.2)
+     - 1.01 (1.02)
+   * - 9
+     - 11
+     - 0.71
+     - 229
+     - 1,832
+     - 50.6 (52.5)
+     - 1.89 (1.93)
+   * - 10
+     - 13
+     - 0.71
+     - 114
+     - 915
+     - 88.7 (82.5)
+     - 7.75 (7.79)
+
+Lock is declared with up to about 480 Hz of residual offset at one slot, and
+the FLL stops then, so a loop with kp of 8 or more can lose and regain lock a
+few times before its lock holds. The FLL gain is 2 pi (1.6468 A / 16)^2
+2^(-24 - kf) per sample for amplitude A per rail: choose kf so that it comes to
+about 2.5e-3 to 4e-3 (kf = 0 at A = 800, kf = 2 at A = 2,000). A beacon needs a
+one-slot carrier with a wide loop (kp = 5, ki = 3, kf = 4 served). With the
+beacon near 7 dB the aid helps no carrier, even at w = 14 (Carrier loop
+figures, Beacon rate).
+
 Resets
 ======
 

@@ -290,14 +290,20 @@ Every scale is set for the selected beacon (plan, Beacon aiding), so a new
 beacon needs new scales. To change the beacon:
 
 #. Clear ``CTRL.beacon_enable``.
-#. Write ``BEACON_SELECT`` and the new scales (the ``m`` and ``e`` fields of
-   ``CFG[c]`` of every aided carrier).
+#. Write ``BEACON_SELECT``, and write m = 0 in ``CFG[c]`` of every aided
+   carrier.
 #. Set ``CTRL.beacon_enable``.
+#. After 8 * 2^w write-backs of the beacon (105 ms for a one-slot beacon at
+   w = 12), write the new scales (the ``m`` and ``e`` fields of ``CFG[c]``).
 
 The carriers run unaided while ``beacon_enable`` is 0. The write of
 ``BEACON_SELECT`` clears R, so the carriers also run unaided after the set
 until the new beacon publishes its first value, at its 128th qualified
-write-back.
+write-back. That first value is one rate estimate taken alone, up to a few
+hundred times the true rate, and R settles to its average only with the time
+constant of 2^w write-backs. Step 4 keeps the carriers unaided until then. The
+same wait applies after a core reset, before the first scales are written
+(Carrier loop figures, Faults).
 
 Register ring
 =============

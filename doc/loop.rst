@@ -784,12 +784,12 @@ is selected. The first R is again a single rate estimate, 551,412
      - 1 (4)
      - 46,636 (44,626)
      - 1,207 (727)
-   * - Interface order, scale 1
+   * - Scales written before the set, scale 1
      - 20.5 (56.8)
      - 0 (1)
      - 0 (4,978)
      - 0 (0)
-   * - Interface order with m = 0, scale 1 written 100 ms later
+   * - m = 0 before the set, scale 1 written 100 ms later (the interface's order)
      - 2.8 (3.7)
      - 0 (0)
      - 0 (0)
@@ -808,12 +808,14 @@ is fixed.
 #. The first R after a selection, and after the beacon's first lock, is one
    rate estimate taken alone. It was 49 to 235 times the true rate in the
    runs, with either sign, and takes about 60 ms at w = 12 to fall to R's own
-   scatter. In the interface's order for a new beacon, a one-slot carrier at
+   scatter. With the new scales written before ``beacon_enable`` is set, the
+   order that the interface gave before these runs, a one-slot carrier at
    scale 1 with kp = 8 and ki = 9 reached 56.8 degrees and was unlocked for
    16 ms (``--case reselect --seed 2``). You avoid it by keeping m = 0 on the
    aided carriers until about 8 * 2^w write-backs of the beacon after
    ``beacon_enable`` is set (105 ms at w = 12 for a one-slot beacon). That kept
-   the same carrier within 3.7 degrees.
+   the same carrier within 3.7 degrees, and the interface now gives that
+   order.
 #. R scatters by about 2^(4 - w) times the beacon's frequency jitter. At
    w = 12 its standard deviation was 55 to 63% of a 1 kHz/s rate with the
    beacon at 17 dB and 210 to 330% at 7 dB. With the beacon at 7 dB and w = 12, the aid made a carrier at scale 1
