@@ -6,27 +6,8 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # Read the cut resistances of the technology LEF
-# The wire model of the earlier stages overwrites them in the database, but
-# extraction needs the kit's own values, as sign-off uses.
-set lef [open $::env(TECH_LEF)]
-set layer ""
-set cut_resistances {}
-foreach line [split [read $lef] "\n"] {
-  if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
-    set layer $name
-    set cut 0
-  } elseif {$layer ne "" && [regexp {^\s+TYPE\s+CUT\s*;} $line]} {
-    set cut 1
-  } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    dict set cut_resistances $layer $ohms
-  } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
-    set layer ""
-  }
-}
-close $lef
-if {[dict size $cut_resistances] == 0} {
-  error "eco: no cut resistance in $::env(TECH_LEF)"
-}
+source flow/cut_resistances.tcl
+set cut_resistances [tech_cut_resistances]
 puts "eco: cut resistances $cut_resistances"
 
 # Add the shift mode

@@ -3,66 +3,12 @@
 set corner $::env(ANALYSIS_CORNER)
 set mode [file rootname [file tail $::env(MODE_SDC)]]
 set out_dir $::env(ANALYSIS_DIR)
-set out $out_dir/hold_classes_$mode
+set name hold_classes
+set out $out_dir/${name}_$mode
 file mkdir $out_dir
 puts "hold_classes: $mode mode at the $corner corner on $::env(ANALYSIS_DB)"
 
-# Read the corner's views and the layout
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
-}
-read_db $::env(ANALYSIS_DB)
-
-# Extract the corner, or read the SPEF given for it
-# Extraction takes the cut resistances of the technology LEF, as sign-off does,
-# because the wire model of the earlier stages overwrote them in the database.
-set given_spef [expr {[info exists ::env([string toupper $corner]_SPEF)] ? $::env([string toupper $corner]_SPEF) : ""}]
-if {$given_spef ne ""} {
-  set spef $given_spef
-  puts "hold_classes: parasitics from $spef"
-} else {
-  set lef [open $::env(TECH_LEF)]
-  set layer ""
-  set cut 0
-  set cuts 0
-  while {[gets $lef line] >= 0} {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
-      set cut 0
-    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-      incr cuts
-    } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*$" $line]} {
-      set layer ""
-    }
-  }
-  close $lef
-  if {$cuts == 0} {
-    error "hold_classes: no cut resistance in $::env(TECH_LEF)"
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env([string toupper $corner]_RC_RULES)
-  set spef $out.spef
-  write_spef $spef
-}
-read_spef $spef
-
-# Constrain the mode as sign-off does
-set ::clock_tree_built 1
-set sta_recovery_removal_checks_enabled 1
-set sta_gated_clock_checks_enabled 1
-read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-
-# Read the parasitics again
-# The port budgets of the SDC time the design while it is read, and the timer
-# keeps the net models of that pass unless the parasitics come in anew.
-read_spef $spef
-if {$given_spef eq ""} {
-  file delete $spef
-}
+source flow/analysis_setup.tcl
 
 # Sort a hold path into its class
 # The SRAM classes come first, then scan shift into SCD, ports, paths between

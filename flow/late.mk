@@ -99,7 +99,7 @@ export ECO_SETUP_MARGIN ?= 0.0
 export ECO_HOLD_MARGIN ?= 0.04
 .PHONY: eco
 eco: $(PNR_DIR)/6_eco.odb
-$(PNR_DIR)/6_eco.stamp: $(PNR_DIR)/6_detail_route.odb flow/eco.tcl flow/repair_design.tcl $(SHIFT_SDC) \
+$(PNR_DIR)/6_eco.stamp: $(PNR_DIR)/6_detail_route.odb flow/eco.tcl flow/cut_resistances.tcl flow/repair_design.tcl $(SHIFT_SDC) \
 		$(LATE_SCRIPTS) FORCE
 	$(late_stamp)
 $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/6_eco.stamp
