@@ -21,3 +21,4 @@ Records:
 - `r06: sign-off pass <r06_signoff_pass.rst>`_
 - `r07: 2:1 die and global-route overflow at the SRAM faces <r07_outline_and_congestion.rst>`_
 - `r08: ECO stage, views, SRAM budgets and sign-off <r08_eco_stage_and_signoff.rst>`_
+- `r09: release 1.0 from a clean clone <r09_release.rst>`_

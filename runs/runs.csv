@@ -9,3 +9,5 @@ r06_signoff_pass,b49f74a,full sign-off (make signoff in the project),+0.483 (sig
 r07_outline_and_congestion,32e4ac9,global route,+0.432 (global route),0.000,+0.150 (repair margin),"24 edges, 24 tracks",,"43,206","643,622 (no taps)","2:1 die, density 0.60; variants in the record"
 r07_outline_and_congestion,5ae2bb7,global route,+0.452 (global route),0.000,+0.150 (repair margin),none,,"43,010","641,837 (no taps)","density 0.45 and face strips at 35%, kept"
 r08_eco_stage_and_signoff,83dde14,full sign-off (make signoff in the project),+0.497 (sign-off),0.000,+0.065 (sign-off),none,0,"43,021","585,420 (sign-off, no taps)","SIGNOFF PASS with --record; own checks pass; ECO resized 1 cell"
+r09_release,becf7db,full sign-off (make signoff --release from a clean clone),+0.497 (sign-off),0.000,+0.065 (sign-off),none,0,"43,021","585,420 (sign-off, no taps)","SIGNOFF PASS at the release bars, nothing open; own checks pass"
+r09_release,947f3c4,full sign-off (make signoff --release from a clean clone),+0.497 (sign-off),0.000,+0.065 (sign-off),none,0,"43,021","585,420 (sign-off, no taps)","release 1.0: SIGNOFF PASS at the release bars, nothing open; own checks pass"

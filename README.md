@@ -18,9 +18,13 @@ die of 3,298 um x 1,649 um.
 
 ## Targets and results
 
-Release 1.0 is the design of commit 83dde14, on the RTL frozen at commit
-8d32be0. Figures come from `make signoff SIGNOFF_FLAGS=--record` in the
-project folder at that commit (run r08 in [runs/](runs/index.rst)).
+Release 1.0 is commit 947f3c4, on the RTL frozen at commit 8d32be0 (tag
+`v1.0`; later commits change only the README and run records). `make signoff`
+from a clean clone of that commit, at the sign-off command's release bars,
+gave SIGNOFF PASS with nothing open and every own check passing (run r09 in
+[runs/](runs/index.rst)). The figures below come from that run. They equal
+those recorded by `make signoff SIGNOFF_FLAGS=--record` in the project (run
+r08), whose routed layout is byte-identical.
 Slack and drop are the sign-off command's, with extracted parasitics, 5% OCV
 and 10% on the SRAMs' typical-only view, so every path through an SRAM is an
 estimate.
@@ -72,7 +76,8 @@ and the measured clock insertion at each corner.
 
 Closed:
 
-- The block is signed off: SIGNOFF PASS in r08, with every own check passing.
+- The block is signed off at the release bars: SIGNOFF PASS in r09 from a
+  clean clone, with nothing open and every own check passing.
 - The die is exactly 2:1 (r07), global routing starts detailed routing with
   no overflow (r07), a post-route ECO stage repairs what extraction shows
   (r08), the SRAM timing that the layout tolerates is stated and the SRAM
