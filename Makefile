@@ -40,6 +40,7 @@ include tools/bench.mk
 include flow/late.mk
 include tools/pnr_late.mk
 include flow/analysis.mk
+include flow/eco.mk
 
 
 # Content stamps
@@ -161,15 +162,16 @@ verify:
 power-sources: $(PNR_DIR)/7_final.odb
 	$(PYTHON) flow/power_sources.py $(PNR_DIR)/7_final.def --out signoff/$(DESIGN).sources.toml
 
-# Full sign-off from a clean checkout at the release bars, then the own checks
-# and the analysis reports on the final layout
+# Full sign-off of release 1.0 and of the ECO of release 1.1 from a clean
+# checkout at the release bars, then the own checks on each final layout and
+# the analysis reports on release 1.0's
 # A release run compares its figures with runs/signoff.csv, so the figures of a
 # changed layout are first recorded in a run of their own
 # (SIGNOFF_FLAGS=--record), and the renewed file committed.
 SIGNOFF_FLAGS ?= --release
 OWN_CHECKS := check-floorplan check-scan check-reset check-reset-netlist check-clock check-hold check-cells-final \
 	views-check views-check-fault analysis
-signoff: finish views
+signoff: finish views eco-finish eco-views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR)/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -177,10 +179,12 @@ signoff: finish views
 		$(MAKE) --no-print-directory $$check SCAN_NETLIST=$(PNR_DIR)/7_final.v RESET_NETLIST=$(PNR_DIR)/7_final.v \
 			CLOCK_DB=$(PNR_DIR)/7_final.odb HOLD_DB=$(PNR_DIR)/7_final.odb || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
+	signoff run signoff/$(DESIGN)_eco.toml --out $(SIGNOFF_DIR)/$(DESIGN)_eco $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks FAILED"; status=1; }; \
 	exit $$status
 
 # Continuous integration
-CI_TARGETS := verify cells synth place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault check-floorplan-fault
+CI_TARGETS := verify eco-verify cells synth place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault check-floorplan-fault
 ci: $(CI_TARGETS)
 
 clean-pnr:
