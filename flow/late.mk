@@ -47,7 +47,12 @@ export SLOW_PVT := ss_100C_1v60
 export FAST_PVT := ff_n40C_1v95
 export TYPICAL_PVT := tt_025C_1v80
 VIEW_CORNERS := slow typical fast
-export VIEWS_DIR := $(PNR_DIR)/views
+# Layout whose views are built, release 1.0's unless a later release names its own
+# The views' folder is kept out of the stages' settings, so that building the
+# views of another layout never makes the stages of this one run again.
+VIEWS_LAYOUT ?= $(PNR_DIR)
+VIEWS_DIR := $(VIEWS_LAYOUT)/views
+export VIEWS_DIR
 PYTHON_EXE ?= /opt/eda/bin/python
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -134,30 +139,32 @@ VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).power.v \
 	$(foreach pvt,$(SLOW_PVT) $(TYPICAL_PVT) $(FAST_PVT),$(DESIGN).$(pvt).lib $(DESIGN).$(pvt).spef) \
 	$(foreach mode,$(VIEW_MODES),$(DESIGN).$(mode).sdc)
 views: $(VIEWS_DIR)/$(DESIGN).md5
-$(PNR_DIR)/8_views.stamp: $(PNR_DIR)/7_final.odb flow/views.tcl $(LATE_SCRIPTS) $(TYPICAL_LIB_FILES) \
+$(VIEWS_LAYOUT)/8_views.stamp: $(VIEWS_LAYOUT)/7_final.odb flow/views.tcl flow/views_extract.tcl $(LATE_SCRIPTS) $(TYPICAL_LIB_FILES) \
 		$(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) FORCE
 	$(late_stamp)
-$(VIEWS_DIR)/$(DESIGN).md5: $(PNR_DIR)/8_views.stamp
+$(VIEWS_DIR)/$(DESIGN).md5: $(VIEWS_LAYOUT)/8_views.stamp
 	@mkdir -p $(VIEWS_DIR)
 	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
-	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(PNR_DIR)/8_views_model.sdc
+	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_LAYOUT)/8_views_model.sdc
 	for corner in $(VIEW_CORNERS); do \
-		CORNERS=$$corner FUNC_SDC=$(PNR_DIR)/8_views_model.sdc STAGE_IN=$(PNR_DIR)/7_final.odb \
-			STAGE_OUT=$(PNR_DIR)/8_views $(PNR) flow/views.tcl 2>&1 | tee $(PNR_DIR)/8_views_$$corner.log || exit 1; \
+		CORNERS=$$corner STAGE_IN=$(VIEWS_LAYOUT)/7_final.def openroad -no_init -no_splash -threads $(THREADS) \
+			-exit flow/views_extract.tcl 2>&1 | tee $(VIEWS_LAYOUT)/8_views_$${corner}_extract.log || exit 1; \
+		CORNERS=$$corner FUNC_SDC=$(VIEWS_LAYOUT)/8_views_model.sdc STAGE_IN=$(VIEWS_LAYOUT)/7_final.odb \
+			STAGE_OUT=$(VIEWS_LAYOUT)/8_views $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS_LAYOUT)/8_views_$$corner.log || exit 1; \
 	done
 	for mode in $(VIEW_MODES); do \
-		CORNERS="$(CORNERS)" VIEWS_MODE=$$mode STAGE_IN=$(PNR_DIR)/7_final.odb \
-			$(PNR) flow/views.tcl 2>&1 | tee $(PNR_DIR)/8_views_$$mode.log || exit 1; \
+		CORNERS="$(CORNERS)" VIEWS_MODE=$$mode STAGE_IN=$(VIEWS_LAYOUT)/7_final.odb \
+			$(PNR) flow/views.tcl 2>&1 | tee $(VIEWS_LAYOUT)/8_views_$$mode.log || exit 1; \
 	done
-	cp $(PNR_DIR)/7_final.v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(PNR_DIR)/7_final.power.v $(VIEWS_DIR)/$(DESIGN).power.v
-	cp $(PNR_DIR)/7_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(VIEWS_LAYOUT)/7_final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(VIEWS_LAYOUT)/7_final.power.v $(VIEWS_DIR)/$(DESIGN).power.v
+	cp $(VIEWS_LAYOUT)/7_final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cd $(VIEWS_DIR) && md5sum $(VIEW_FILES) > $(DESIGN).md5
 	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS_DIR)"
 
 # Timing models against the routed block, at ss and ff
-VIEWS_CHECK_DIR ?= $(PNR_DIR)/views_check
-VIEWS_CHECK = STAGE_IN=$(PNR_DIR)/7_final.odb VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) $(PNR) flow/views_check.tcl
+VIEWS_CHECK_DIR ?= $(VIEWS_LAYOUT)/views_check
+VIEWS_CHECK = STAGE_IN=$(VIEWS_LAYOUT)/7_final.odb VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) $(PNR) flow/views_check.tcl
 .PHONY: views-check views-check-fault
 views-check: views
 	@mkdir -p $(VIEWS_CHECK_DIR)

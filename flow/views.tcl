@@ -43,9 +43,7 @@ if {[info exists ::env(VIEWS_MODE)]} {
 set corner [lindex $::env(CORNERS) 0]
 set pvt $::env([string toupper $corner]_PVT)
 
-# Extract the routed layout
-extract_parasitics -ext_model_file $::env([string toupper $corner]_RC_RULES)
-write_spef $view.$pvt.spef
+# Read the corner's parasitics, extracted by flow/views_extract.tcl
 read_spef $view.$pvt.spef
 
 # Time it with the model's constraints
