@@ -88,7 +88,7 @@ eco-check-floorplan: $(ECO_PNR_DIR)/7_final.odb
 # Own checks on the ECO layout, as on release 1.0's
 ECO_OWN_CHECKS := eco-check-floorplan check-scan check-reset check-reset-netlist check-clock check-hold \
 	views-check views-check-fault
-.PHONY: eco-checks eco-check-floorplan
+.PHONY: eco-checks eco-check-floorplan eco-lef-check eco-lef-check-fault eco-spef-check eco-verify
 eco-checks: $(ECO_PNR_DIR)/7_final.odb eco-views
 	@status=0; \
 	for check in $(ECO_OWN_CHECKS); do \
@@ -96,8 +96,35 @@ eco-checks: $(ECO_PNR_DIR)/7_final.odb eco-views
 		$(MAKE) --no-print-directory $$check $(ECO_CHECK_ARGS) || { echo "eco-checks: $$check FAILED"; status=1; }; \
 	done; \
 	$(PYTHON) scripts/check_cells.py --macro $(SRAM_NAME) $(ECO_PNR_DIR)/7_final.v || status=1; \
+	$(MAKE) --no-print-directory eco-lef-check-fault || { echo "eco-checks: eco-lef-check FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory eco-spef-check || { echo "eco-checks: eco-spef-check FAILED"; status=1; }; \
 	exit $$status
 
 # Sign-off configuration's own checks, for continuous integration
 eco-verify: $(ECO_DIR)/source.stamp
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out $(SIGNOFF_DIR)/eco_verify
+
+# Abstract of release 1.1 against release 1.0's
+# The chip top keeps its floorplan only if pins and obstructions are equal.
+eco-lef-check: $(ECO_PNR_DIR)/7_final.odb
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory eco-views
+	$(PYTHON) scripts/compare_lef.py $(PNR_DIR)/views/$(DESIGN).lef $(ECO_PNR_DIR)/views/$(DESIGN).lef
+
+# Show that the comparison fails on an abstract with one pin moved
+eco-lef-check-fault: eco-lef-check
+	awk '/^  PIN / && !moved { pin = 1 } pin && /RECT/ && !moved { $$2 = $$2 + 1; moved = 1 } { print }' \
+		$(ECO_PNR_DIR)/views/$(DESIGN).lef > $(ECO_DIR)/moved_pin.lef
+	@if $(PYTHON) scripts/compare_lef.py $(PNR_DIR)/views/$(DESIGN).lef $(ECO_DIR)/moved_pin.lef; then \
+		echo "eco-lef-check-fault: the moved pin passed, but it must fail"; exit 1; fi
+	@echo "eco-lef-check-fault: the moved pin was found"
+
+# Views' parasitics of release 1.1 against the sign-off command's, per corner
+ECO_SIGNOFF_DIR ?= $(SIGNOFF_DIR)/$(DESIGN)_eco
+eco-spef-check:
+	@status=0; \
+	for pvt in $(SLOW_PVT) $(TYPICAL_PVT) $(FAST_PVT); do \
+		$(PYTHON) scripts/compare_spef.py $(ECO_SIGNOFF_DIR)/parasitics/$$pvt.spef \
+			$(ECO_PNR_DIR)/views/$(DESIGN).$$pvt.spef | tail -2 || status=1; \
+	done; \
+	exit $$status

@@ -452,6 +452,18 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Keep every cell of release 1.0 as it is
+# The timing ECO stage then repairs with new cells and buffers only. A start
+# cell that it resized could no longer fit its site and would move.
+set kept 0
+foreach inst [$block getInsts] {
+  if {![dict exists $new_cells [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "functional_eco: $kept cells of the start layout marked not to be touched"
+
 # List what the patch changed
 lassign [layout_state] cells_after nets_after
 set report [open $::env(STAGE_OUT).changes w]
