@@ -18,6 +18,11 @@ figures are for a one-slot beacon with kp = 5, ki = 3 and kf = 4 at amplitude
 800 on a ramp of 1 kHz/s, with noise of 80 (17 dB SNR) or 250 (7 dB) rms per
 rail. Their fixes keep the second loop filter and make R a rounded average of
 the beacon's Rc', published only after 128 qualified write-backs in a row.
+DR-25 to DR-33 come from the review of the change of release 1.1, which
+scales the lock detector's steps with the carrier's kp. The reviewer had the
+requirements, the plan, the interface and the proposed change, and worked the
+loop cases on a model of the plan's arithmetic written for the review. The
+proposal used s = kp - 6 for every sample. The figures are for one slot.
 
 The last column names what covers each finding: a testbench run by its
 ``+test`` name, with the step of the run where it matters, or a flow run whose
@@ -353,6 +358,86 @@ passes.
        the new scales written before the set, ``BEACON_SELECT`` read back).
        The eight-slot to one-slot case, in both orders, is measured by
        ``model/loop_figures.py --case reselect``.
+   * - DR-25
+     - The proposed bound ignored the proportional path. A run of N hits
+       bounds the frequency error only to 2W / (N - 1) + Kp W, and the worst
+       case sits at the window's edge moving outward. With s = kp - 6 a
+       noiseless tone was declared locked with 228 Hz left at kp = 7,
+       ki = 7 (bound then 240 Hz) and lost the lock 90 samples later, and at
+       kp = 8, ki = 10 with 111 Hz. Rows of damping 0.71 and above lost lock
+       in 11 to 82 of 153 offset and phase cases at kf = 4.
+     - High
+     - s = kp - 5, so N = 3 * 2^kp from kp = 6 on, and the bound restated as
+       2W / (N - 1) + Kp W = 0.123 Kp (plan, Frequency error at lock). The
+       review's search then found no miss after the declaration for damping
+       up to 1.0.
+     - ``model/loop_figures.py --case bound``, ``--case gains``; ``lock``
+   * - DR-26
+     - A narrow loop acquires less often at low SNR. At kp = 10, ki = 13,
+       kf = 4 and 8 dB, 1.0 declared lock in 6 of 6 runs and the proposal in
+       3 of 6, and at 6 dB in 5 of 6 against none, because the FLL runs
+       until the longer run of hits and its noise moves F further than the
+       loop holds.
+     - High
+     - None in 1.1. The FLL has no state to stop earlier without a new field,
+       and an SNR floor for each gain row is not yet set. Listed in the loop
+       figures as a fault of 1.1 with its figures.
+     - ``--case fll`` and ``--case ramp`` at 7 dB measure the lock times; no
+       sweep against SNR
+   * - DR-27
+     - The lock flag outlived a lost tone 2^s times longer: 1,024 samples of
+       silence at kp of 11 and above (3.3 ms at one slot), and about 1,650
+       samples of noise, against 32 and 52 in release 1.0.
+     - Medium
+     - s applies only while the lock as read is 0. A locked carrier takes the
+       full steps and drops its lock after 32 misses at every kp.
+     - ``lock`` (tones removed from locked carriers at kp 6 to 12)
+   * - DR-28
+     - A fading beacon with kp = 11, ki = 15 at w = 12 kept about 1,650
+       qualified write-backs of noise, and the published rate fell from
+       11,259 to about 7,430, so every aided carrier lost a third of its aid.
+     - Medium
+     - The fix of DR-27 restores release 1.0's exposure.
+     - ``--case fade`` (beacon at kp = 5); ``lock``
+   * - DR-29
+     - A holds no record of the steps that built it. A carrier at kp = 6 with
+       A = 3040, switched to kp = 11 while unlocked, locks after 32 more hits
+       instead of 3,072.
+     - Medium
+     - The interface has you restart a carrier whose kp changes while it is
+       unlocked. No spare state bit exists to rescale A.
+     - ``lock`` (kp written at A = 2,944, and a kp write meeting the samples)
+   * - DR-30
+     - The bound rests on a table of gain rows that neither the plan nor the
+       interface gave, while the ``cfg`` fields allow kp and ki of 0 to 15.
+       For kp of 11 and above s stays 5 and the bound does not hold.
+     - Medium
+     - The interface lists the gain rows (kp 3 to 10, damping 0.5 to 1.0) and
+       says that the bound holds only for them.
+     - ``--case bound`` over the rows; ``lock`` (kp = 11, 12 and 15 at the
+       cap)
+   * - DR-31
+     - The documents disagreed: the plan still said 96 hits, and the proposal
+       named a different edge for kp than the plan and the ``cfg`` bypass.
+     - Low
+     - The plan gives the 1.1 detector. s is decoded from the kp register
+       that the loop filter reads for the same sample, so P' and A' of one
+       sample never use different kp.
+     - ``lock`` (a kp write meeting the samples, every switch point allowed)
+   * - DR-32
+     - A's layout in ``prev`` stays, but its unit changes, so states or
+       expected outputs written under 1.0's rule differ for kp of 6 and above.
+     - Low
+     - The interface gives A's unit in ``MON_PREV``, and every case of the
+       testbench is generated again by the 1.1 model.
+     - ``lock``, ``monitor``
+   * - DR-33
+     - Step 4 of a beacon change counted 8 * 2^w write-backs from the enable,
+       not from the beacon's lock, so a beacon that acquires slowly had its
+       scales written while R still held a third of its first error.
+     - Low
+     - Step 4 now counts from the first publication of the new beacon.
+     - Not tested; a change of the procedure only
 
 A testbench run is selected by its ``+test`` name. Ring with gaps is the
 ``ring`` run with ``+ring_ns=47.3 +ring_gaps=1``, a ring clock off the

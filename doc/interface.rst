@@ -199,7 +199,11 @@ within a lane, and the two lanes are independent.
    * - ``dmK_lock``
      - The carrier's lock state before this sample's update, and 0 on a
        restart sample. 1 means that the lock accumulator reached 3072 and has
-       not fallen below 1024 since.
+       not fallen below 1024 since. An unlocked carrier climbs in steps that
+       shrink with its ``kp`` (plan, Lock detector), so it needs 96 hits in a
+       row for ``kp`` of 5 and below and 96 * 2^(kp - 5) for ``kp`` of 6 to
+       10. A locked carrier drops the flag after 32 misses in a row at every
+       ``kp``.
 
 Whenever ``dmK_valid`` is 0, ``dmK_id``, ``dmK_i``, ``dmK_q`` and ``dmK_lock``
 are all 0. No output is unknown after a reset.
@@ -228,7 +232,8 @@ carrier is idle takes effect at its first sample after you activate it.
        active.
    * - [7:4]
      - ``kp``
-     - Proportional shift of the phase error
+     - Proportional shift of the phase error. While the carrier is unlocked
+       it also sets the lock detector's steps.
    * - [11:8]
      - ``ki``
      - Integral shift of the phase error
@@ -254,6 +259,51 @@ ordinary write never causes or cancels a restart. The 4-bit epoch cancels only
 after 16 restarts between two write-backs of the carrier, which the ring cannot
 deliver within the 3.2 us period of a one-slot carrier. An idle carrier has no
 write-backs, so keep to fewer than 16 restarts while it is idle.
+
+Loop gains
+----------
+
+Set ``kp`` and ``ki`` to one of the rows below. The lock detector bounds the
+frequency error at which it declares lock only for these rows (damping 0.5 to
+1.0 and ``kp`` of 10 and below), and the loop figures were measured for them
+(Carrier loop figures, Loop gains). The damping is 2^(3 + ki/2 - kp).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``kp``
+     - ``ki`` for damping 0.5, 0.71 and 1.0
+     - Hits in a row to lock from A = 0
+   * - 3
+     - 0
+     - 96
+   * - 4
+     - 0, 1, 2
+     - 96
+   * - 5
+     - 2, 3, 4
+     - 96
+   * - 6
+     - 4, 5, 6
+     - 192
+   * - 7
+     - 6, 7, 8
+     - 384
+   * - 8
+     - 8, 9, 10
+     - 768
+   * - 9
+     - 10, 11, 12
+     - 1,536
+   * - 10
+     - 12, 13, 14
+     - 3,072
+
+A carrier's lock accumulator does not record the ``kp`` that built it. If you
+change ``kp`` of a carrier that is not locked, write the ``cfg`` word and then
+restart the carrier, so that the accumulator starts again from 0. A locked carrier keeps the full
+steps, so its ``kp`` can change without a restart.
 
 Lane enable
 ===========
@@ -293,8 +343,10 @@ beacon needs new scales. To change the beacon:
 #. Write ``BEACON_SELECT``, and write m = 0 in ``CFG[c]`` of every aided
    carrier.
 #. Set ``CTRL.beacon_enable``.
-#. After 8 * 2^w write-backs of the beacon (105 ms for a one-slot beacon at
-   w = 12), write the new scales (the ``m`` and ``e`` fields of ``CFG[c]``).
+#. Wait until ``BEACON_RATE`` is nonzero, which is the new beacon's first
+   publication, and then for 8 * 2^w further write-backs of the beacon
+   (105 ms for a one-slot beacon at w = 12). Then write the new scales (the
+   ``m`` and ``e`` fields of ``CFG[c]``).
 
 The carriers run unaided while ``beacon_enable`` is 0. The write of
 ``BEACON_SELECT`` clears R, so the carriers also run unaided after the set
@@ -489,7 +541,9 @@ Lane stations (station 1 for lane 0, station 2 for lane 1)
    * - 0x0106
      - ``MON_PREV``
      - RO
-     - ``prev`` word of the last copied write-back
+     - ``prev`` word of the last copied write-back. [31:20] the lock
+       accumulator A', [19:10] and [9:0] the derotated sample's Q and I
+       divided by 16. A counts in the steps of the carrier's ``kp``.
 
 A write to ``COLLISIONS`` is accepted, whatever its data, and clears the
 count. A restart of it gets ERROR. Every other address of a station is unknown

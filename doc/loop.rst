@@ -8,16 +8,20 @@ the integral path adds 2^-(8 + ki) of it to the NCO frequency F, and while the
 carrier is unlocked the FLL adds the cross product of two successive derotated
 samples, shifted by kf. An aided carrier also adds the beacon rate R times its
 scale to F at every sample. All figures below were measured on the bit-exact
-reference model (``model/doppler_model.py``, unchanged since commit f21aee5)
-by ``model/loop_figures.py``, which drives the model's per-carrier update and
+reference model of release 1.0 (``model/doppler_model.py``, unchanged since
+commit f21aee5) by ``model/loop_figures.py``, except those of the section Lock
+detector of release 1.1, which come from the model with ``eco/tests.patch``
+applied (``build/eco/src/model/`` after ``make eco-source``). The script
+drives the model's per-carrier update and
 its cycle model with synthetic tones. A tone has a Doppler offset and ramp, an
 amplitude A per rail and Gaussian noise of sigma rms per rail, and N = 14. The
 SNR quoted is A^2 / (2 sigma^2), so 800 and 80 give 17 dB and 800 and 250 give
 7 dB. No figure depends on SRAM timing.
 
 Each table names its run. ``--seed 1`` is the reference, and a figure in
-parentheses is the same run with ``--seed 2``. The whole script takes 4.5 to
-5 minutes on one core, and ``--quick`` takes 2 minutes.
+parentheses is the same run with ``--seed 2``. Release 1.0's script takes 4.5 to
+5 minutes on one core, and ``--quick`` takes 2 minutes. Release 1.1's script
+adds ``--case bound``, about 4 minutes more.
 
 Loop gains
 ==========
@@ -799,11 +803,258 @@ The largest error of R against 11,259 was 540,153 (1,520,632) in the first
 10 ms, 63,160 (167,561) from 30 to 60 ms and 19,995 (24,768) from 60 to
 100 ms.
 
+Lock detector of release 1.1
+============================
+
+Release 1.1 shrinks the lock detector's steps while a carrier is unlocked, so
+that lock is declared only after N = 96 * 2^(kp - 5) hits in a row for kp of 6
+to 10 (plan, Lock detector). The FLL still stops at the declaration. Each
+figure below names its run. Release 1.0's figures come from the same script
+on the frozen model, and 1.1's from the patched model in
+``build/eco/src/model/``.
+
+The gains case (``--case gains``, seed 1, seed 2 in parentheses) shows the
+fault of 1.0 and its removal. The error is the NCO frequency error at the
+first declaration.
+
+.. list-table:: Run: ``--case gains``, release 1.0 against 1.1
+   :header-rows: 1
+
+   * - kp
+     - ki
+     - 1.0 error at lock (Hz)
+     - 1.0 lock held from (ms)
+     - 1.0 lock losses
+     - 1.1 error at lock (Hz)
+     - 1.1 lock held from (ms)
+     - 1.1 lock losses
+   * - 6
+     - 4
+     - 202 (212)
+     - 1.4 (1.3)
+     - 0 (0)
+     - 32 (2)
+     - 1.7 (1.6)
+     - 0 (0)
+   * - 6
+     - 5
+     - 74 (47)
+     - 1.9 (1.9)
+     - 0 (0)
+     - 47 (46)
+     - 2.2 (2.2)
+     - 0 (0)
+   * - 6
+     - 6
+     - -113 (-99)
+     - 3.6 (3.5)
+     - 0 (0)
+     - -64 (-54)
+     - 4.0 (3.9)
+     - 0 (0)
+   * - 7
+     - 7
+     - 13 (13)
+     - 9.7 (9.2)
+     - 0 (0)
+     - 19 (23)
+     - 10.7 (10.1)
+     - 0 (0)
+   * - 7
+     - 8
+     - -71 (-66)
+     - 15.2 (15.1)
+     - 0 (0)
+     - -26 (-29)
+     - 16.2 (16.0)
+     - 0 (0)
+   * - 8
+     - 8
+     - -364 (68)
+     - 21.3 (20.2)
+     - 1 (0)
+     - 4 (2)
+     - 23.4 (22.3)
+     - 0 (0)
+   * - 8
+     - 9
+     - -7 (-354)
+     - 27.4 (28.0)
+     - 0 (1)
+     - 12 (7)
+     - 29.5 (30.2)
+     - 0 (0)
+   * - 8
+     - 10
+     - -374 (-398)
+     - 36.5 (35.2)
+     - 2 (2)
+     - -16 (-18)
+     - 38.7 (37.4)
+     - 0 (0)
+   * - 9
+     - 11
+     - -362 (-351)
+     - 50.6 (52.5)
+     - 6 (6)
+     - 0 (-4)
+     - 55.7 (54.3)
+     - 0 (0)
+   * - 10
+     - 13
+     - -383 (-364)
+     - 88.7 (82.5)
+     - 15 (13)
+     - -13 (-11)
+     - 95.5 (87.4)
+     - 0 (0)
+
+Rows with kp of 5 and below are unchanged. No carrier of 1.1 loses lock after
+its first declaration, and every error at the declaration lies within the
+plan's bound D_lock (602 Hz at kp = 6, 150 Hz at kp = 8 and 38 Hz at
+kp = 10, one slot). The rms and mean phase errors are unchanged within
+0.02 degrees.
+
+The worst case is swept by ``--case bound``: noiseless one-slot tones from
+rest for all 22 gain rows of the interface, at amplitudes 300 and 1500, kf of
+4 and 15, offsets of 0.75, 0.95 and 1.2 times D_lock and start phases of
+-W - 0.032, -W + 0.032 and +W cycle, 36 cases a row. The table gives the rows
+of damping 0.71 and the largest figures of the others.
+
+.. list-table:: Run: ``--case bound --seed 1`` on release 1.1's and 1.0's model
+   :header-rows: 1
+
+   * - Rows
+     - D_lock at one slot (Hz)
+     - 1.1 largest error, of D_lock
+     - 1.1 cases that lost lock
+     - 1.0 largest error, of D_lock
+     - 1.0 cases that lost lock
+   * - kp 3 to 5 (7 rows)
+     - 3,368 to 1,206
+     - 0.52
+     - 0
+     - 0.52
+     - 0
+   * - kp 6, ki 5
+     - 602
+     - 0.33
+     - 0
+     - 0.74
+     - 1
+   * - kp 7, ki 7
+     - 301
+     - 0.33
+     - 0
+     - 1.27
+     - 15
+   * - kp 8, ki 9
+     - 150
+     - 0.33
+     - 0
+     - 1.30
+     - 15
+   * - kp 9, ki 11
+     - 75
+     - 0.33
+     - 0
+     - 1.29
+     - 14
+   * - kp 10, ki 13
+     - 38
+     - 0.33
+     - 0
+     - 1.27
+     - 14
+   * - All 22 rows
+     - 3,368 to 38
+     - 0.53 (kp 8, ki 10)
+     - 0 of 792
+     - 1.40 (kp 8, ki 8)
+     - 176 of 792
+
+In 1.1 the largest error came at about 0.75 D_lock of offset. A larger
+offset made the loop slip and settle before the run of hits was complete. The
+bound is therefore about twice the largest error seen. The sweep has no noise,
+ramp, aid or negative offset, and no row outside the table.
+
+Other cases, lock times and errors
+----------------------------------
+
+Every tracking error of the other cases (phase rms and mean, frequency rms and
+mean, R and its scatter, the beacon events' peaks) is unchanged within 0.03
+degrees and 1 Hz, apart from the cold aided carrier at 17 dB, whose rms fell
+from 1.26 to 1.01 degrees (seed 1). The beacon (kp = 5) is unchanged. Lock
+times of carriers with kp of 6 and above are later, because the run of hits
+is longer, by 96 * (2^s - 1) samples at full hits (2.15 ms at kp = 8 for one
+slot, 0.27 ms for eight) and more at 7 dB, where fewer samples are hits.
+
+.. list-table:: Lock held from (ms), release 1.0 against 1.1, seed 1 (seed 2)
+   :header-rows: 1
+
+   * - Case and carrier
+     - 1.0
+     - 1.1
+     - Change
+   * - ``fll``, kp = 8, ki = 9, A = 800, kf = 0
+     - 6.21 (5.66)
+     - 8.27 (7.88)
+     - +33% (+39%)
+   * - ``fll``, same, kf = 2
+     - 11.98 (12.18)
+     - 14.19 (14.30)
+     - +18% (+17%)
+   * - ``fll``, same, kf = 4, 6 and 8
+     - 26.5, 57.2, 93.4
+     - 28.7, 59.3, 95.6
+     - +8%, +4%, +2%
+   * - ``fll``, same, A = 2000, kf = 0, 2, 4
+     - 7.23, 5.07, 8.62
+     - 9.66, 6.66, 10.77
+     - +34%, +31%, +25%
+   * - ``fll``, same, A = 2000, kf = 6, 8
+     - 19.76, 43.58
+     - 21.88, 45.73
+     - +11%, +5%
+   * - ``fll``, A = 800, kf = 0 to 8, kp = 5, ki = 3
+     - 0.58 to 0.79
+     - unchanged
+     - 0
+   * - ``fll`` range, kp = 8, ki = 9, 4,000 to 9,700 Hz
+     - 40.4 to 58.5
+     - 42.6 to 60.7
+     - +4% to +5%
+   * - ``ramp``, eight slots, kp = 8, ki = 9, noise 80, aid on and off
+     - 0.46, 0.43
+     - 0.72, 0.70
+     - +57%, +63%
+   * - ``ramp``, same, noise 250
+     - 0.47, 0.55
+     - 1.40, 1.43
+     - +198%, +160%
+   * - ``ramp``, one slot with the beacon, noise 80, aided and unaided
+     - 16.44, 14.88
+     - 19.62, 17.03
+     - +19%, +14%
+   * - ``ramp``, same, noise 250
+     - 21.37, 21.90
+     - 28.22, 29.44
+     - +32%, +34%
+   * - ``reselect``, scale 64 carrier, first lock after its start
+     - 14.47 (15.24)
+     - 16.62 (17.41)
+     - +15% (+14%)
+
+Fault 8 was measured again (``--case fll`` and ``--case ramp`` at A = 200 and
+sigma = 80). No carrier holds its lock, as in 1.0, and with kp = 8 the carrier
+no longer declares a lock at all, where 1.0 declared it and lost it again two
+to four times. The fault stays.
+
 Faults
 ======
 
-The RTL is frozen, so each fault is listed with its figure and run, and none
-is fixed.
+Release 1.0's RTL is frozen, so each fault is listed with its figure and run.
+Release 1.1 removes fault 7 and adds faults 10 and 11.
 
 #. The first R after a selection, and after the beacon's first lock, is one
    rate estimate taken alone. It was 49 to 235 times the true rate in the
@@ -837,10 +1088,11 @@ is fixed.
 #. A fade keeps the beacon locked for 35 to 58 write-backs, all qualified, so
    the average takes up to 20 kHz/s of noise and is back after 60 to 90 ms
    (``--case fade``).
-#. Lock is declared with up to about 480 Hz of residual offset at one slot,
-   and the FLL stops then. Carriers with kp of 8 or more had 351 to 398 Hz
-   left at their first lock, lost lock and relocked up to 15 times, and held
-   lock only 20 to 89 ms after the start (``--case gains``).
+#. Release 1.0 only: lock is declared with up to about 480 Hz of residual
+   offset at one slot, and the FLL stops then. Carriers with kp of 8 or more
+   had 351 to 398 Hz left at their first lock, lost lock and relocked up to
+   15 times, and held lock only 20 to 89 ms after the start
+   (``--case gains``). Release 1.1 removes it (Lock detector of release 1.1).
 #. The lock flag does not hold at 4.9 dB (A = 200, sigma = 80) although the
    loop tracks with 4 degrees rms, because the detector needs more than 75%
    hits (``--case fll`` and ``--case ramp``). The FLL then never stops, and
@@ -848,6 +1100,15 @@ is fixed.
 #. An offset beyond the NCO range of +-9,766 Hz at one slot is not held, and F
    ends 1 to 2.7 kHz off (``--case fll``). This is the documented range limit,
    not a new fault.
+#. Release 1.1 declares lock later on carriers with kp of 6 and above, by
+   96 * (2^s - 1) samples of hits, which the bound on the frequency error
+   needs. Lock came up to 34% later at one slot, and up to three times later
+   for eight-slot carriers at 7 dB (Lock detector of release 1.1).
+#. Release 1.1's narrow loops acquire less often at low SNR, because the FLL
+   runs until the longer run of hits is complete. The design review found, on
+   its own model of the plan, that kp = 10, ki = 13 at 8 dB declared lock in
+   3 of 6 runs against 6 of 6 in 1.0, and at 6 dB in none against 5 of 6
+   (design review, DR-26). The project's model has no such sweep against SNR.
 
 Not measured
 ============

@@ -335,13 +335,57 @@ Lock detector
 -------------
 
 The detector looks for a sample close to the I axis with enough amplitude. The
-absolute values are taken of the 14-bit outputs::
+absolute values are taken of the 14-bit outputs. While the carrier is unlocked
+its steps shrink with its proportional shift kp, the same ``cfg`` field that the
+loop filter reads for the sample::
 
+   s     = lock ? 0 : min(max(kp - 5, 0), 5)
    hit   = (|dm_i| >= 2 * |dm_q|) and (|dm_i| >= 64)
-   A'    = hit ? min(A + 32, 4095) : max(A - 96, 0)
+   A'    = hit ? min(A + (32 >> s), 4095) : max(A - (96 >> s), 0)
    lock' = lock ? (A' >= 1024) : (A' >= 3072)
 
-From A = 0 a carrier needs 96 hits in a row to lock.
+From A = 0 a carrier needs N = 96 * 2^s hits in a row to lock: 96 for kp of 5
+and below, 192, 384, 768 and 1,536 for kp of 6 to 9, and 3,072 for kp of 10 and
+above. The steps keep the ratio 1 to 3, so the detector climbs only above 75%
+hits at every kp. A locked carrier takes the full steps, so from A = 4095 it
+loses its lock after 32 misses in a row at every kp.
+
+Release 1.0 used the full steps (s = 0) at every kp. Lock was then declared
+after 96 hits whatever the loop's bandwidth, and a narrow loop could be
+declared locked with more frequency error than it holds once the FLL stops.
+
+Frequency error at lock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+While the carrier is unlocked, the FLL runs and the phase error e of every hit
+lies within W = atan(1/2) = 0.0738 cycle. With a frequency error D in cycles
+per sample, e moves by D - Kp e per sample, where Kp = 2^-kp is the
+proportional gain. N hits in a row therefore bound the error at which lock is
+declared::
+
+   D_lock <= 2 W / (N - 1) + Kp W
+
+With N = 96 * 2^(kp - 5) this is (0.0493 + 0.0738) * 2^-kp = 0.123 * 2^-kp
+cycle per sample for kp of 6 to 10, or 38,400 * 2^-kp * n Hz for a carrier of n
+slots (150 Hz at kp = 8 and 38 Hz at kp = 10 for one slot). For kp of 5 and
+below it is 2 W / 95 + Kp W, which is 486 Hz plus Kp W per slot at one slot.
+
+After the declaration the FLL stops, and the PLL must take D_lock without its
+phase error leaving the hit window for the 22 misses in a row that end the
+lock. That is the hold-in range that sets N. For a frequency step that starts
+at e = 0, the phase error peaks at p D / wn, with p = 0.546, 0.456 and 0.368
+for damping 0.5, 0.71 and 1.0, which allows 0.135, 0.115 and 0.100 Kp. At the
+declaration the worst case starts at e = W instead, moving outward, so the
+hold-in range is found by search on the linear loop. With N = 96 * 2^(kp - 6),
+the first choice, D_lock reached 0.172 Kp, and a noiseless tone at the
+window's edge lost its lock after the declaration (design review, DR-25). With
+N = 96 * 2^(kp - 5), D_lock is at most 0.123 Kp, and the search found no miss
+after the declaration for damping 0.5 to 1.0. ``model/loop_figures.py --case bound`` sweeps the
+offset and the start phase of noiseless tones for every gain row of the
+interface and checks both the error at the declaration and that no lock is
+lost after it. At kp of 11 and above s stays 5, N = 3,072 is smaller than
+96 * 2^(kp - 5), and the bound no longer holds, so the interface limits the
+gain rows to kp of 10 and below.
 
 Loop filter and NCO
 -------------------
@@ -1044,6 +1088,56 @@ after the falling edge at ss and the hold value is -0.032 ns at ff.
 Every SRAM path keeps positive slack with the SRAM scaled, so no layout change
 was needed for it. The integration notes give the SRAM timing that the layout
 tolerates, which a characterized view must meet.
+
+Release 1.1 ECO
+===============
+
+Release 1.1 changes only the lock detector (Lock detector), as a functional
+ECO of release 1.0's routed layout. Release 1.0's RTL, model, testbench and
+flow scripts stay as they are, so that ``make finish`` still rebuilds its
+database byte for byte. The RTL change and the model and test changes are
+patches in ``eco/``, which ``make eco-source`` applies to a copy in
+``build/eco/src/``.
+
+The patch adds a 3-bit shift s to each lane's lock detector, decoded from the
+registered kp at edge 4 and carried to the hit edge (edge 12) beside the
+accumulator, 27 flip-flops a lane. The update stage takes s to choose its
+steps, so the accumulator's and the lock's next-state logic changes (13
+registers a lane). No pipeline stage is added, and the carrier loop stays at
+17 cycles.
+
+The size of the patch is estimated from the two synthesized netlists by
+``flow/eco_patch.py`` before any layout work, and it sets the goals of the
+ECO's sign-off configuration. The patched netlist has 159 cone cells and 54
+new registers in the changed registers' cones, and the frozen netlist has 75
+cells there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure of the frozen check
+     - Goal
+     - Basis
+   * - Cells added
+     - at most 250
+     - 213 from the netlists, and room for the buffers and diodes of the
+       timing ECO stage and the antenna repair
+   * - Cells removed
+     - at most 75
+     - the frozen netlist's cone
+   * - Cells resized
+     - at most 20
+     - start cells are not touched, so none are expected
+   * - Nets rerouted
+     - at most 700
+     - about three nets a changed cell, with the scan and clock nets of the
+       new registers
+
+The ECO keeps the ports, pins, pin order and outline, moves no start cell and
+keeps the clock tree except for the 54 new registers, which are clocked from
+nearby leaves of their lane's gate. Each new register is stitched into a scan
+chain of its lane, and the chains stay within the floorplan check's balance.
 
 Open points
 ===========
