@@ -128,3 +128,8 @@ eco-spef-check:
 			$(ECO_PNR_DIR)/views/$(DESIGN).$$pvt.spef | tail -2 || status=1; \
 	done; \
 	exit $$status
+
+# README picture of release 1.1's routed layout (committed, made by this rule)
+eco-readme-picture: $(ECO_PNR_DIR)/7_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_PNR_DIR)/7_final.def PICTURE=doc/images/layout.png PICTURE_WIDTH=800 \
+		openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tail -3

@@ -45,12 +45,14 @@ global_route -start_incremental
 
 # Create the new registers on their scan twins
 # The flow swaps every flop for its scan twin after the floorplan, so a new
-# register is made on the twin at once and stitched into a chain below.
+# register is made on the twin at once and stitched into a chain below. The
+# twin of drive 4 is taken, because each new register sits beside its clock
+# leaf and its output crosses to the next register of its pipe and chain.
 set new_cells {}
 set new_flops {}
 foreach entry $eco_flops {
   lassign $entry name master pins
-  set twin [$db findMaster [regsub {__(e?df)} $master {__s\1}]]
+  set twin [$db findMaster [regsub {_\d+$} [regsub {__(e?df)} $master {__s\1}] {_4}]]
   if {$twin eq "NULL"} {
     error "functional_eco: $master has no scan twin"
   }
