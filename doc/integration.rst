@@ -14,6 +14,47 @@ Every figure below names the run that made it, and the runs are recorded in
 ``runs/``. Figures that rest on the SRAM's timing are estimates, because
 the kit gives the SRAM a typical view only.
 
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO of release 1.0's routed layout. Its outline,
+pins, pin order, LEF abstract, grid and supply straps are those of 1.0, so the
+chip top keeps its floorplan (Hand-off views gives the comparison). These
+change for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Change in 1.1
+   * - ``dmK_lock``
+     - A carrier with ``kp`` of 6 to 10 declares lock only after
+       96 * 2^(kp - 5) hits in a row, 192 to 3,072, instead of 96. Lock is
+       then declared with at most 0.123 * 2^-kp cycle per sample of frequency
+       error (150 Hz at ``kp`` = 8 for one slot), and no carrier of the loop
+       figures lost its lock after the declaration. The flag comes later, by
+       up to 2.2 ms at ``kp`` = 8 for a one-slot carrier at full hits, and it
+       drops after 32 misses in a row as before. Carriers with ``kp`` of 5 and
+       below, the beacon of the programming table among them, are unchanged.
+   * - Loop gains
+     - The interface now lists the gain rows (``kp`` 3 to 10, damping 0.5 to
+       1.0) for which the lock bound holds. Use no other row.
+   * - Changing ``kp``
+     - Restart a carrier after changing its ``kp`` while it is unlocked,
+       because its lock accumulator does not record the steps that built it.
+   * - ``MON_PREV``
+     - [31:20] counts in the carrier's steps, so its value for a given number
+       of hits depends on ``kp``.
+   * - Beacon change
+     - Step 4 of the procedure now counts the 8 * 2^w write-backs from the new
+       beacon's first publication (``BEACON_RATE`` nonzero).
+   * - Registers, ports, timing budgets
+     - None changed.
+
+Release 1.0 stays buildable as it was: ``make finish`` rebuilds its routed
+database byte for byte, and ``make eco-finish`` builds 1.1 on it.
+
 Ports and pin edges
 ===================
 
@@ -320,9 +361,13 @@ in parentheses is the same run with a second noise seed.
      - 88.7 (82.5)
      - 7.75 (7.79)
 
-Lock is declared with up to about 480 Hz of residual offset at one slot, and
-the FLL stops then, so a loop with kp of 8 or more can lose and regain lock a
-few times before its lock holds. The FLL gain is 2 pi (1.6468 A / 16)^2
+The table is release 1.0's. In 1.0 lock is declared with up to about 480 Hz
+of residual offset at one slot, and the FLL stops then, so a loop with kp of 8
+or more can lose and regain lock a few times before its lock holds. In 1.1 no
+row loses its lock after the declaration, and lock holds from 1.7, 2.2 and
+4.0 ms for kp = 6, 10.7 and 16.2 ms for kp = 7, 23.4, 29.5 and 38.7 ms for
+kp = 8, 55.7 ms for kp = 9 and 95.5 ms for kp = 10, in the table's order
+(Carrier loop figures, Lock detector of release 1.1). The FLL gain is 2 pi (1.6468 A / 16)^2
 2^(-24 - kf) per sample for amplitude A per rail: choose kf so that it comes to
 about 2.5e-3 to 4e-3 (kf = 0 at A = 800, kf = 2 at A = 2,000). A beacon needs a
 one-slot carrier with a wide loop (kp = 5, ki = 3, kf = 4 served). With the
@@ -474,9 +519,11 @@ run r08).
 Hand-off views
 ==============
 
-``make views`` builds every view from a clean checkout into
-``build/pnr/views/``, and ``make signoff`` builds them too. Each corner's SPEF,
-model and clock figures come from a session that loads that corner alone.
+``make eco-views`` builds every view of release 1.1 from a clean checkout into
+``build/eco/pnr/views/``, and ``make views`` those of release 1.0 into
+``build/pnr/views/``. ``make signoff`` builds both. Each corner's SPEF, model
+and clock figures come from a session that loads that corner alone. The file
+names are the same in both folders.
 
 .. list-table::
    :header-rows: 1
@@ -484,33 +531,33 @@ model and clock figures come from a session that loads that corner alone.
 
    * - File
      - Content
-     - Command
+     - Made by
    * - ``doppler_tracker.gds``
      - Routed layout merged with the cells and SRAM macros
-     - ``make finish``
+     - ``flow/finish.tcl``, ``flow/gds_merge.py``
    * - ``doppler_tracker.lef``
      - Abstract: outline, 184 signal pins, ``VDD`` and ``VSS`` as met5 pins,
        obstructions on nwell, pwell, li1 and met1 to met4
-     - ``make views``
+     - ``flow/views.tcl`` (slow corner session)
    * - ``doppler_tracker.v``
      - Routed netlist without supply ports, for timing
-     - ``make finish``
+     - ``flow/finish.tcl``
    * - ``doppler_tracker.power.v``
      - Routed netlist with ``VDD`` and ``VSS`` ports, for LVS
-     - ``make finish``
+     - ``flow/finish.tcl``
    * - ``doppler_tracker.ss_100C_1v60.lib``,
        ``doppler_tracker.tt_025C_1v80.lib``,
        ``doppler_tracker.ff_n40C_1v95.lib``
      - Timing model at each corner
-     - ``make views``
+     - ``flow/views.tcl``
    * - ``doppler_tracker.ss_100C_1v60.spef``,
        ``doppler_tracker.tt_025C_1v80.spef``,
        ``doppler_tracker.ff_n40C_1v95.spef``
      - Parasitics from the kit's max, nominal and min rules
-     - ``make views``
+     - ``flow/views_extract.tcl`` (OpenROAD's OpenRCX)
    * - ``doppler_tracker.func.sdc``, ``doppler_tracker.shift.sdc``
      - Constraints of each mode as the block was timed
-     - ``make views``
+     - ``flow/views.tcl``
    * - ``doppler_tracker.md5``
      - Checksums of the files above
      - ``make views``
@@ -519,12 +566,19 @@ model and clock figures come from a session that loads that corner alone.
        kit
      - ``make cells``
 
-The SPEF and the models come from the router's own extraction, which gives
-about 8% more wire capacitance at ss than the sign-off command's. The block's
-worst setup slack at ss therefore reads lower in these views than in
-sign-off. The models' clock-to-output arcs are plain cell delays, while their
-setup and hold arcs already hold the block's derates, so time the models with
-your usual 5% cell derate.
+Release 1.1's abstract equals release 1.0's: ``make eco-lef-check`` compares
+the outline, every pin with its shapes and every obstruction, and found all
+186 pins and 7 obstruction shapes equal, with no antenna figure changed (run
+r12). Your floorplan of the chip top therefore stands.
+
+The SPEF files are extracted from the routed DEF with the kit's OpenRCX rules
+and the technology LEF's cut resistances, as the sign-off command extracts, and
+their totals equal sign-off's at each corner (``make eco-spef-check``, run
+r12). Release 1.0's views as released (tag ``v1.0``) came from the router's
+own extraction, with 9.5%, 5.8% and 4.7% more total capacitance at ss, tt and
+ff. The models' clock-to-output arcs are plain cell delays, while their setup
+and hold arcs already hold the block's derates, so time the models with your
+usual 5% cell derate.
 
 ``make views-check`` times the block's ports through each model, as the only
 cell of a wrapper with the same clocks, uncertainty, drivers, loads and port
@@ -532,7 +586,7 @@ budgets, and compares them with the routed block's own timing at the same
 corner. It fails on a difference over 50 ps that the CRPR credit does not
 explain.
 
-.. list-table:: Worst port slack, block and model, run r08 (``make views-check``, ns)
+.. list-table:: Worst port slack of release 1.1, block and model, run r12 (``make eco-checks``, ns)
    :header-rows: 1
 
    * - Group
@@ -541,41 +595,43 @@ explain.
      - Setup ff
      - Hold ff
    * - ``ch0``
-     - 4.586, 4.588
-     - 0.692, 0.690
-     - 5.897, 5.898
-     - 0.162, 0.161
+     - 4.632, 4.634
+     - 0.620, 0.618
+     - 5.917, 5.918
+     - 0.134, 0.133
    * - ``ch1``
-     - 4.666, 4.668
-     - 0.670, 0.669
-     - 5.902, 5.903
-     - 0.158, 0.157
+     - 4.731, 4.733
+     - 0.608, 0.606
+     - 5.925, 5.926
+     - 0.130, 0.129
    * - ``dm0``
-     - 2.616, 2.570
-     - 1.219, 1.174
-     - 4.777, 4.758
-     - 0.367, 0.351
+     - 2.793, 2.711
+     - 1.199, 1.119
+     - 4.810, 4.792
+     - 0.346, 0.330
    * - ``dm1``
-     - 2.724, 2.677
-     - 1.150, 1.105
-     - 4.815, 4.796
-     - 0.337, 0.321
+     - 2.808, 2.727
+     - 1.130, 1.049
+     - 4.809, 4.791
+     - 0.324, 0.308
    * - ``ring_in``
-     - 22.022, 22.021
-     - 1.011, 1.012
-     - 27.418, 27.418
-     - 0.300, 0.300
+     - 22.126, 22.124
+     - 1.012, 1.013
+     - 27.422, 27.422
+     - 0.304, 0.304
    * - ``ring_out``
-     - 27.078, 26.987
-     - 1.326, 1.237
-     - 28.765, 28.730
-     - 0.407, 0.373
+     - 27.081, 26.988
+     - 1.310, 1.219
+     - 28.754, 28.719
+     - 0.405, 0.370
 
 On the inputs the model gives the block's slack within 2 ps. On the outputs
 the model reads lower by the CRPR credit that the block's own timing takes for
 the clock path that the launching register shares with the register its
-output budget counts from (0.043 ns for ``dm`` and 0.089 ns for ``ring_out``
-at ss). One model cell cannot carry that credit, so close the top against the
+output budget counts from (0.078 ns for ``dm`` and 0.090 ns for ``ring_out``
+at ss). The credit for ``dm`` is larger than release 1.0's 0.043 ns, because
+the new parasitics move the mean clock arrival to another reference register,
+which shares less of the tree with the output registers. One model cell cannot carry that credit, so close the top against the
 model's figure. ``make views-check-fault`` shows the check failing on a model
 whose ``ch1_valid`` setup arcs are shifted by 0.2 ns.
 
@@ -619,11 +675,18 @@ Known limitations
    * - Typical-only SRAM view
      - Every SRAM path and the SRAM clock-pin loads are estimates. The SRAM
        budget above is what a characterized view must meet.
-   * - Router's extraction in the views
-     - The SPEF and the models read about 8% more wire capacitance at ss than
-       the sign-off command's extraction, so they are pessimistic for setup.
-       With the sign-off command's parasitics of an earlier layout, the
-       models' hold slack on ``ch1`` read up to 55 ps better than the block.
+   * - Release 1.0's views as released
+     - The views of tag ``v1.0`` came from the router's extraction and read
+       9.5% more wire capacitance at ss than the sign-off command's, and on an
+       earlier layout their hold slack on ``ch1`` read up to 55 ps better than
+       the block. Rebuild them from the current flow, whose views equal
+       sign-off's parasitics, if you still close against release 1.0.
+   * - Lock of narrow loops in release 1.1
+     - Carriers with ``kp`` of 6 and above declare lock later, by up to 34% at
+       one slot and up to three times at eight slots and 7 dB. At low SNR a
+       narrow loop may not declare lock at all where 1.0 did and lost it
+       again (design review, DR-26). Prefer the wider rows where a carrier
+       must lock fast.
    * - Beacon phase step (DR-19)
      - A beacon phase step of 90 degrees, or a gap of 40 beacon samples,
        changes the published rate R by up to 43 kHz/s for one publication and

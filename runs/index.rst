@@ -22,3 +22,6 @@ Records:
 - `r07: 2:1 die and global-route overflow at the SRAM faces <r07_outline_and_congestion.rst>`_
 - `r08: ECO stage, views, SRAM budgets and sign-off <r08_eco_stage_and_signoff.rst>`_
 - `r09: release 1.0 from a clean clone <r09_release.rst>`_
+- `r10: lock detector change of release 1.1 on the model <r10_lock_detector_change.rst>`_
+- `r11: functional ECO of release 1.1 and its sign-off <r11_functional_eco.rst>`_
+- `r12: views of release 1.1 and the views' extraction <r12_views_of_release_1v1.rst>`_

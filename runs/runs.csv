@@ -11,3 +11,6 @@ r07_outline_and_congestion,5ae2bb7,global route,+0.452 (global route),0.000,+0.1
 r08_eco_stage_and_signoff,83dde14,full sign-off (make signoff in the project),+0.497 (sign-off),0.000,+0.065 (sign-off),none,0,"43,021","585,420 (sign-off, no taps)","SIGNOFF PASS with --record; own checks pass; ECO resized 1 cell"
 r09_release,becf7db,full sign-off (make signoff --release from a clean clone),+0.497 (sign-off),0.000,+0.065 (sign-off),none,0,"43,021","585,420 (sign-off, no taps)","SIGNOFF PASS at the release bars, nothing open; own checks pass"
 r09_release,947f3c4,full sign-off (make signoff --release from a clean clone),+0.497 (sign-off),0.000,+0.065 (sign-off),none,0,"43,021","585,420 (sign-off, no taps)","release 1.0: SIGNOFF PASS at the release bars, nothing open; own checks pass"
+r10_lock_detector_change,f4691b5,reference model (loop figures and bound sweep),,,,,,,,"three lock detector rules; kept s = kp - 5 while unlocked: no lock lost after the declaration, error within the bound; lock times up to 198% later (target missed)"
+r11_functional_eco,850c3b1,full sign-off of the 1.1 ECO (--record in the project),+0.159 (sign-off),0.000,+0.065 (sign-off),none,0,"43,182","588,140 (sign-off, no taps)","SIGNOFF PASS; frozen kept; 236 cells added, 75 removed, 580 nets rerouted; earlier layouts failed frozen (a moved start cell) and the patch-size goal (271 added)"
+r12_views_of_release_1v1,850c3b1,views and own checks of the 1.1 ECO,,,,,,,,"views' parasitics equal sign-off's (were +9.46% at ss); abstract equal to 1.0's; views check passes"

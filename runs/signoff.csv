@@ -14,3 +14,18 @@ doppler_tracker,setup_slack_ns,0.497139
 doppler_tracker,synth_cells,33638
 doppler_tracker,timed_endpoints,45648
 doppler_tracker,wire_length_um,2.41502e+06
+doppler_tracker_eco,bench_loop_cycles,17
+doppler_tracker_eco,bench_msps,160
+doppler_tracker_eco,cell_area_um2,588138
+doppler_tracker_eco,core_area_um2,5.34426e+06
+doppler_tracker_eco,die_area_um2,5.4384e+06
+doppler_tracker_eco,excepted_endpoints,852
+doppler_tracker_eco,exceptions,14
+doppler_tracker_eco,hold_slack_ns,0.06469
+doppler_tracker_eco,max_delays_ns,12.5
+doppler_tracker_eco,period_ns,12.5
+doppler_tracker_eco,power_mw,147.427
+doppler_tracker_eco,setup_slack_ns,0.158722
+doppler_tracker_eco,synth_cells,33976
+doppler_tracker_eco,timed_endpoints,45864
+doppler_tracker_eco,wire_length_um,2.45813e+06

@@ -1,4 +1,4 @@
-# doppler_tracker, release 1.0
+# doppler_tracker, release 1.1
 
 `doppler_tracker` is the multicarrier Doppler-tracking front end of a LEO
 gateway demodulator. It sits between the channelizer and the symbol
@@ -10,16 +10,79 @@ error with two pipelined CORDICs, runs a second-order PLL with FLL assist and
 beacon aiding, and writes the state back. A register ring on its own 20 MHz
 clock configures the carriers and reads their status.
 
-The block is one flat level on sky130hd with the yield-approved cell subset,
-about 41,000 placed cells and ten `sky130_sram_1kbyte_1rw1r_32x256_8`, on a
+The block is one flat level on sky130hd with the approved cell subset, about
+41,000 placed cells and ten `sky130_sram_1kbyte_1rw1r_32x256_8`, on a
 die of 3,298 um x 1,649 um.
 
-![Routed layout of release 1.0: lane 0's SRAMs along the north edge, lane 1's along the south edge, the logic band between them](doc/images/layout.png)
+![Routed layout of release 1.1: lane 0's SRAMs along the north edge, lane 1's along the south edge, the logic band between them](doc/images/layout.png)
 
-## Targets and results
+## Release 1.1
+
+Release 1.1 is a functional ECO of release 1.0's routed layout. Its lock
+detector declares lock only after 96 * 2^(kp - 5) hits in a row for loops
+with kp of 6 to 10, so that lock comes within the PLL's hold-in range: the
+frequency error at the declaration is at most 0.123 * 2^-kp cycle per sample
+(150 Hz at kp = 8 for one slot), and no carrier of the loop figures loses its
+lock after the declaration. In release 1.0 narrow loops were declared locked
+with up to 480 Hz left and lost their lock up to 15 times. The interface
+(Carriers, Loop gains) gives the gain rows for which this holds, and the
+integration notes list what changes for the chip top. Ports, registers,
+outline, pins and abstract are those of release 1.0.
+
+The RTL change and the model and test changes are patches in [eco/](eco/),
+which `make eco-source` applies to a copy. `make eco-finish` synthesizes the
+patched RTL with the release's settings, brings the changed registers' cones
+into release 1.0's routed database, places the new cells with every other cell
+fixed, routes incrementally and runs the release's timing ECO stage and
+finish. The sign-off configuration is `signoff/doppler_tracker_eco.toml`, with
+a frozen table against release 1.0's layout.
+
+## Targets and results of release 1.1
+
+The figures come from `signoff run signoff/doppler_tracker_eco.toml --record`
+in the project on commit 850c3b1 (run r11), the own checks of
+`make eco-checks` (runs r11 and r12) and the loop figures (run r10). Slack and
+drop are the sign-off command's, with extracted parasitics, 5% OCV and 10% on
+the SRAMs' typical-only view, so every path through an SRAM is an estimate.
+
+| Target | Limit | Measured | Checked by |
+|---|---|---|---|
+| Setup at 80 MHz, ss 1.60 V 100 C, 0.4 ns uncertainty | slack >= 0 in `func` and `shift` | +0.159 ns worst | sign-off `slack` |
+| Hold at ss and ff, 50 ps uncertainty | slack >= 0 | +0.065 ns worst | sign-off `slack` |
+| Clock insertion delay and skew at ss, SRAM clock pins included | <= 3.5 ns, <= 0.6 ns | clk 2.587 to 2.798 ns, skew 0.211 ns; ring_clk 1.919 ns, 0.021 ns | `scripts/clock_report.tcl` |
+| Clock-pin slew at tt | <= 150 ps | 147.7 ps | sign-off `clocks` |
+| Hold buffers | < 8% of cell area | 0.44% | `scripts/hold_share.tcl` |
+| Static drop, SRAMs at 4 mW | <= 3% per rail | VDD 0.52%, VSS 0.52% | sign-off `ir` |
+| Instances outside the approved list | none | none | `scripts/check_cells.py` |
+| DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
+| Routed netlist equal to the patched RTL's netlist | proved | proved | sign-off `equiv`, `rtl` |
+| Outline, 2:1 die, floorplan and scan targets | as release 1.0 | 3,298 x 1,649 um, all pass | `scripts/check_floorplan.py` |
+| Frozen against release 1.0 | ports, pins, pin order, outline, placement and clock tree kept | kept; 75 removed cells and 54 new registers listed | sign-off `frozen` |
+| Patch size | added <= 250, removed <= 75, resized <= 20, nets rerouted <= 700 | 236, 75, 0, 580 | sign-off `goals` |
+| Scan chains shift | every chain | 8 chains (1,318 to 1,331 on clk, 473 on ring_clk) | `tb/scan_shift_tb.sv` |
+| No unknown control output after reset | none | none, RTL and routed netlist | `tb/reset_xcheck_tb.sv` |
+| Timing models against the routed block | within 50 ps or explained | inputs within 2 ps, outputs lower by the CRPR credit | `flow/views_check.tcl` |
+| Views' parasitics against sign-off's | within 2% per corner | 0.00% at ss, tt and ff | `scripts/compare_spef.py` |
+| Abstract against release 1.0's | pins and obstructions equal | 186 pins and 7 obstruction shapes equal | `scripts/compare_lef.py` |
+| Throughput, sustained workload | >= 160 Msps | 160 Msps | bench `FIGURE msps` |
+| Carrier loop, read to write-back | <= 20 cycles | 17 cycles | bench `FIGURE loop_cycles` |
+| New bench case fails on release 1.0's RTL | fails | fails (`lock` run) | sign-off `faults` |
+| Coverage of lines and branches | >= 90% | 99.7% and 99.6% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
+| Frequency error at lock declaration | within 0.123 * 2^-kp (kp 6 to 10) | at most 0.53 of it, 792 worst cases | `model/loop_figures.py --case bound` |
+| No lock lost after the first declaration, gains case | none | none (1.0: up to 15) | `model/loop_figures.py --case gains` |
+| Lock times of the other loop cases | within 10% of 1.0's | **missed**: up to 34% later at one slot, up to 198% for eight slots at 7 dB | `model/loop_figures.py` |
+| Tracking errors of the other loop cases | within 10% of 1.0's | within 0.03 degrees and 1 Hz | `model/loop_figures.py` |
+
+Power on the sustained workload is 147.4 mW at the typical corner, an estimate
+because the SRAMs are counted at 4 mW each.
+
+## Release 1.0
 
 Release 1.0 is commit 947f3c4, on the RTL frozen at commit 8d32be0 (tag
-`v1.0`; later commits change only the README and run records). `make signoff`
+`v1.0`). Its RTL, model, testbench and flow stages are unchanged in later
+commits, so `make finish` still rebuilds its routed database byte for byte
+(run r11), and `git checkout v1.0` gives the release as it was. `make signoff`
 from a clean clone of that commit, at the sign-off command's release bars,
 gave SIGNOFF PASS with nothing open and every own check passing (run r09 in
 [runs/](runs/index.rst)). The figures below come from that run. They equal
@@ -56,19 +119,21 @@ estimate because the SRAMs are counted at 4 mW each.
 
 ## Hand-off
 
-`make finish views` builds every hand-off file from a clean checkout into
-`build/pnr/views/`, and `make signoff` builds them too. The integration notes
-([doc/integration.rst](doc/integration.rst)) tell the chip team how to place,
-feed, clock, reset, test and program the block, with the SRAM timing budget
-and the measured clock insertion at each corner.
+`make eco-finish eco-views` builds every hand-off file of release 1.1 from a
+clean checkout into `build/eco/pnr/views/`, and `make finish views` those of
+release 1.0 into `build/pnr/views/`; `make signoff` builds both. The
+integration notes ([doc/integration.rst](doc/integration.rst)) tell the chip
+team what changed in 1.1 and how to place, feed, clock, reset, test and
+program the block, with the SRAM timing budget and the measured clock
+insertion at each corner.
 
 | File | Content |
 |---|---|
 | `doppler_tracker.gds` | Routed layout merged with the cells and SRAM macros |
-| `doppler_tracker.lef` | Abstract: outline, pins, met1 to met4 obstructed, met5 supply straps as pins |
+| `doppler_tracker.lef` | Abstract: outline, pins, met1 to met4 obstructed, met5 supply straps as pins; equal in both releases |
 | `doppler_tracker.v`, `doppler_tracker.power.v` | Routed netlist without and with supply ports |
 | `doppler_tracker.{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.lib` | Liberty timing models |
-| `doppler_tracker.{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.spef` | Parasitics |
+| `doppler_tracker.{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.spef` | Parasitics, extracted as the sign-off command extracts |
 | `doppler_tracker.func.sdc`, `doppler_tracker.shift.sdc` | Constraints of each mode as the block was timed |
 | `flow/approved_cells.py` | The script that builds the restricted cell views (`make cells`) |
 
@@ -76,33 +141,41 @@ and the measured clock insertion at each corner.
 
 Closed:
 
-- The block is signed off at the release bars: SIGNOFF PASS in r09 from a
-  clean clone, with nothing open and every own check passing.
-- The die is exactly 2:1 (r07), global routing starts detailed routing with
-  no overflow (r07), a post-route ECO stage repairs what extraction shows
-  (r08), the SRAM timing that the layout tolerates is stated and the SRAM
-  paths keep positive slack with the SRAM scaled to the kit's corner ratios
-  (r08), and the timing models are checked against the block (r08).
+- Release 1.1's layout gives SIGNOFF PASS in the project (run r11), with
+  every own check on its layout passing (runs r11 and r12): the lock error at
+  the declaration lies within the stated bound, no carrier of the loop figures
+  loses its lock after the declaration, the new bench case fails on release
+  1.0's RTL, the abstract equals 1.0's, and the views' parasitics equal
+  sign-off's at every corner.
+- Release 1.0 stays signed off at the release bars (run r09) and rebuilds byte
+  for byte.
 
-Open, none of which the sign-off command judges:
+Open:
 
+- **Release 1.1 is not signed off against all of its targets.** Its targets
+  keep the lock times of the other loop cases within 10% of release 1.0's.
+  Every carrier with kp of 6 and above now needs 96 * (2^s - 1) more hits
+  before its lock, which the bound on the frequency error needs, so lock came
+  up to 34% later at one slot and up to 198% later for eight-slot carriers at
+  7 dB (run r10). Three rules were tried, and each added such a run. The miss
+  stands in `signoff/pending` as `loop_lock_time`.
+- At low SNR a narrow loop of 1.1 may not declare lock where 1.0 declared it
+  and lost it again (design review DR-26, found on the review's own model; the
+  project's model has no sweep against SNR).
 - The SRAM views are typical only, so every SRAM path, the SRAM hold figures
   and the SRAM clock-pin loads are estimates (derated by 10%). The integration
   notes give the budget that a characterized view must meet.
-- The hand-off SPEF and models come from the router's extraction, which gives
-  about 8% more wire capacitance at ss than the sign-off command's. They are
-  pessimistic for setup; on the layout of r06 the models read hold on `ch1`
-  up to 55 ps better than the block on sign-off's parasitics.
-- Four mutants survive (8, 9, 94 and 108 of the default draw). Each is argued
-  to change no output under legal inputs, and none was answered by a test
-  (runs/r06 gives the reason for each).
-- The loop figures measured on the reference model ([doc/loop.rst](doc/loop.rst)) show faults
-  of the frozen RTL, listed there with their figures: the first beacon rate
-  after a selection is one estimate taken alone, R scatters with a weak
-  beacon, a beacon phase step (DR-19) or fade reaches aided carriers for about
-  65 ms, lock is declared with up to about 480 Hz left, and the lock flag does
-  not hold below about 5 dB. The interface's procedure for a new beacon keeps
-  aided carriers unaided until the rate has settled.
+- Four mutants survive in both releases (8, 9, 94 and 108 of the default
+  draw). Each is argued to change no output under legal inputs, and none was
+  answered by a test (runs r06 and r11 give the reasons).
+- The loop figures ([doc/loop.rst](doc/loop.rst)) list the other faults of the
+  loop with their figures: the first beacon rate after a selection is one
+  estimate taken alone, R scatters with a weak beacon, a beacon phase step
+  (DR-19) or fade reaches aided carriers for about 65 ms, and the lock flag
+  does not hold below about 5 dB.
+- Release 1.0's views as released (tag `v1.0`) came from the router's
+  extraction, 9.5% above sign-off's capacitance at ss. The ECO stage and the
+  analyses still extract in the router (run r12).
 
 ## Building and testing
 
@@ -116,10 +189,12 @@ project's sign-off; only its SIGNOFF PASS counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command. Bench, coverage and mutants through the sign-off command, synthesis, placement, the floorplan and placed-design checks, the early sign-off, equivalence of the placed netlist, and the bad-input demonstrations of the project's own checks. `.ci/run` calls it. |
-| `make finish views` | The whole flow to the routed GDS, and the hand-off views (LEF, Liberty and SPEF for each corner, netlist, SDC, GDS) in `build/pnr/views/` |
-| `make signoff` | Rebuilds everything from a clean checkout, runs the full sign-off at its release bars, then the project's own checks on the final layout (floorplan and 2:1 die, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, the timing models against the block) and the SRAM budget and hold-class analyses. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
+| `make finish views` | Release 1.0: the whole flow to the routed GDS, and the hand-off views (LEF, Liberty and SPEF for each corner, netlist, SDC, GDS) in `build/pnr/views/` |
+| `make eco-finish eco-views` | Release 1.1: the patched copy, its synthesis, the functional ECO on release 1.0's routed database, the timing ECO stage, finish and the views in `build/eco/pnr/views/` |
+| `make eco-checks` | The own checks on release 1.1's layout, the abstract against 1.0's and the views' parasitics against sign-off's |
+| `make signoff` | Rebuilds both releases from a clean checkout, runs the full sign-off of each at its release bars, then the project's own checks on each final layout (floorplan and 2:1 die, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, the timing models against the block) and the SRAM budget and hold-class analyses. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
 | `make bench` | The testbench alone, through the sign-off command |
-| `python3 model/loop_figures.py` | Loop figures on the reference model: gains against bandwidth, damping and lock time, FLL pull-in, ramp tracking and beacon events (about 5 minutes) |
+| `python3 model/loop_figures.py` | Loop figures on release 1.0's reference model: gains against bandwidth, damping and lock time, FLL pull-in, ramp tracking and beacon events (about 5 minutes); run the copy in `build/eco/src/model/` for 1.1's, with `--case bound` |
 
 `build/` holds every result and is never committed.
 
@@ -127,12 +202,13 @@ project's sign-off; only its SIGNOFF PASS counts as signed off.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `doppler_tracker.sv` is the top |
+| `rtl/` | SystemVerilog of release 1.0, one module per file; `doppler_tracker.sv` is the top |
+| `eco/` | Release 1.1: the RTL patch, the model and test patch, and the design description of the patched copy |
 | `tb/`, `model/`, `tests/cases/` | Testbench, bit-exact reference model with its loop-figure script, and the cases that the model generates |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Make-driven Tcl stages, Python for floorplan, pins, approved cells and supply feed points |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, the locked limits, the supply feed points, and `pending` |
+| `signoff/` | Sign-off configurations of both releases, the locked limits, the supply feed points, the ECO's frozen table, and `pending` |
 | `doc/` | Specification (`plan.rst`), interface, design review, integration notes, carrier loop figures |
 | `runs/` | Table and records of the runs that decided something |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
