@@ -25,3 +25,4 @@ Records:
 - `r10: lock detector change of release 1.1 on the model <r10_lock_detector_change.rst>`_
 - `r11: functional ECO of release 1.1 and its sign-off <r11_functional_eco.rst>`_
 - `r12: views of release 1.1 and the views' extraction <r12_views_of_release_1v1.rst>`_
+- `r13: both releases from a clean clone <r13_release_1v1.rst>`_

@@ -40,7 +40,8 @@ a frozen table against release 1.0's layout.
 ## Targets and results of release 1.1
 
 The figures come from `signoff run signoff/doppler_tracker_eco.toml --record`
-in the project on commit 850c3b1 (run r11), the own checks of
+in the project on commit 850c3b1 (run r11), repeated at the release bars from
+a clean clone of commit e7b1455 with the same figures (run r13), the own checks of
 `make eco-checks` (runs r11 and r12) and the loop figures (run r10). Slack and
 drop are the sign-off command's, with extracted parasitics, 5% OCV and 10% on
 the SRAMs' typical-only view, so every path through an SRAM is an estimate.
@@ -141,8 +142,10 @@ insertion at each corner.
 
 Closed:
 
-- Release 1.1's layout gives SIGNOFF PASS in the project (run r11), with
-  every own check on its layout passing (runs r11 and r12): the lock error at
+- `make signoff` from a clean clone of commit e7b1455 gave SIGNOFF PASS for
+  both releases at the release bars, with nothing open and every own check
+  passing on both layouts, and both routed databases byte-identical to the
+  project's (run r13). On release 1.1's layout (runs r11 and r12) the lock error at
   the declaration lies within the stated bound, no carrier of the loop figures
   loses its lock after the declaration, the new bench case fails on release
   1.0's RTL, the abstract equals 1.0's, and the views' parasitics equal
