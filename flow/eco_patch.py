@@ -105,7 +105,6 @@ def read_netlist(path, cells):
     widths = {}
     ports = {}
     instances = {}
-    aliases = []
     position = 0
     count = len(tokens)
 
@@ -138,9 +137,7 @@ def read_netlist(path, cells):
                 if direction != "wire":
                     ports[name] = direction
         elif word == "assign":
-            items = statement()
-            equals = items.index("=")
-            aliases.append((bits_of(items[1:equals], widths), bits_of(items[equals + 1:], widths)))
+            raise PatchError(f"{path}: assign statements are not handled")
         elif word == "endmodule":
             position += 1
         else:
@@ -184,8 +181,6 @@ def read_netlist(path, cells):
                 for offset, net in enumerate(reversed(nets)):
                     bits[f"{pin}[{offset}]"] = net
         connections[name] = (master, bits)
-    if aliases:
-        raise PatchError(f"{path}: assign statements are not handled")
     return connections, ports
 
 
@@ -244,7 +239,7 @@ class Netlist:
                 continue
             leaf = self.leaf(current)
             if leaf is not None:
-                memo[current] = leaf_value(leaf, self)
+                memo[current] = leaf_value(leaf)
                 stack.pop()
                 continue
             name, pin = self.driver[current]
@@ -262,6 +257,21 @@ class Netlist:
             memo[current] = eval(function, {}, values) & MASK
             stack.pop()
         return memo[net]
+
+    def leaves(self, net):
+        """Registers, ports and constants that the logic driving a net reads."""
+        found = set()
+        leaf = self.leaf(net)
+        if leaf is not None:
+            return {leaf}
+        for cell in self.cone(net):
+            master, pins = self.instances[cell]
+            for pin, input_net in pins.items():
+                if self.direction(master, pin) != "output":
+                    leaf = self.leaf(input_net)
+                    if leaf is not None:
+                        found.add(leaf)
+        return found
 
     def cone(self, net):
         """Combinational cells that drive a net, up to registers, ports and constants."""
@@ -288,7 +298,7 @@ PATTERNS = 4096
 MASK = (1 << PATTERNS) - 1
 
 
-def leaf_value(leaf, netlist):
+def leaf_value(leaf):
     if leaf.startswith("const:"):
         return MASK if leaf.endswith("1") else 0
     text = leaf
@@ -342,13 +352,10 @@ def main():
         if name in added:
             continue
         # a register that reads a new register has new logic by construction
-        reads_new = any(new.driver.get(net, ("", ""))[0] in added
-                        for pin in data_pins(new, name)
-                        for cell in [None] + new.cone(new.instances[name][1][pin])
-                        for net in ([new.instances[name][1][pin]] if cell is None else
-                                    [input_net for input_pin, input_net in new.instances[cell][1].items()
-                                     if new.direction(new.instances[cell][0], input_pin) != "output"]))
-        if reads_new:
+        leaves = set()
+        for pin in data_pins(new, name):
+            leaves |= new.leaves(new.instances[name][1][pin])
+        if any(leaf.startswith("pin:") and leaf[4:].rsplit(":", 1)[0] in added for leaf in leaves):
             changed.append(name)
             continue
         for pin in data_pins(new, name):
