@@ -15,6 +15,8 @@ CHECK_TIMING_LIBERTY ?= $(or $(LIB_FILES),build/cells/sky130_fd_sc_hd__ss_100C_1
 
 SCAN_NETLIST ?= $(or $(PLACED_NETLIST),build/pnr/3_detail_place.v)
 SCAN_DIR ?= $(CHECKS_DIR)/scan
+# Trace option for layouts with spare flops: --leave-out-tied
+SCAN_SPARES ?=
 RESET_RTL ?= $(sort $(wildcard rtl/*.sv))
 RESET_NETLIST ?= $(or $(NETLIST),build/synth/doppler_tracker.v)
 RESET_DIR ?= $(CHECKS_DIR)/reset
@@ -42,7 +44,7 @@ check-scan:
 	@mkdir -p $(SCAN_DIR)
 	@echo "check-scan: tracing chains in $(SCAN_NETLIST)"
 	timeout $(CHECK_TIMEOUT) python3 scripts/scan_chains.py $(SCAN_NETLIST) --liberty $(CHECK_CELL_LIBERTY) \
-		--liberty $(CHECK_SRAM_LIBERTY) --include $(SCAN_DIR)/scan_chains.svh
+		--liberty $(CHECK_SRAM_LIBERTY) --include $(SCAN_DIR)/scan_chains.svh $(SCAN_SPARES)
 	@echo "check-scan: shifting every chain in the simulator"
 	@$(CHECK_SIM) $(CHECK_SIM_MODELS) $(call check_power_pins,$(SCAN_NETLIST)) +incdir+$(SCAN_DIR) \
 		$(SCAN_NETLIST) tb/scan_shift_tb.sv --top scan_shift_tb > $(SCAN_DIR)/sim.log 2>&1; \
