@@ -3,12 +3,13 @@
 
 import argparse
 import bisect
+import csv
 import json
 import math
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 # Targets of the floorplan and scan plan
@@ -140,13 +141,213 @@ def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def read_spares(plan_path, map_path, masters):
+    """Spare plan, its groups and the rows of the spare map."""
+    # Import the plan reader here, because it imports this script in turn
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+    import spare_plan
+    plan, groups = spare_plan.load_plan(plan_path, masters)
+
+    # Read the map below its comment line
+    lines = Path(map_path).read_text().splitlines()
+    if not lines or not lines[0].startswith("#"):
+        raise ValueError(f"{map_path} does not begin with a comment line")
+    reader = csv.DictReader(lines[1:])
+    if reader.fieldnames != spare_plan.MAP_FIELDS:
+        raise ValueError(f"{map_path} has columns {reader.fieldnames}, not {spare_plan.MAP_FIELDS}")
+    rows = []
+    for row in reader:
+        if None in row or None in row.values():
+            raise ValueError(f"{map_path} line {reader.line_num + 1} does not have {len(spare_plan.MAP_FIELDS)} fields")
+        row["x_um"] = float(row["x_um"])
+        row["y_um"] = float(row["y_um"])
+        rows.append(row)
+    return {"module": spare_plan, "plan": plan, "groups": groups, "rows": rows}
+
+
+def check_spares(spares, layout, masters, pin_nets):
+    """Spare cells of the map against the plan and the layout."""
+    spare_plan = spares["module"]
+    plan = spares["plan"]
+    groups = {group["name"]: group for group in spares["groups"]}
+    rows = spares["rows"]
+    components = layout["components"]
+    nets = layout["nets"]
+    print(f"check_floorplan: checking {len(rows)} spare cells of the map against {len(groups)} planned groups")
+
+    # Count each group's cells and tie cells
+    planned = {}
+    tie_group = {}
+    for name, group in groups.items():
+        cells, ties = spare_plan.spare_names(plan, group)
+        planned[name] = dict(cells + ties)
+        tie_group.update((tie, name) for tie, _ in ties)
+    mapped = defaultdict(Counter)
+    problems = []
+    seen = set()
+    for row in rows:
+        mapped[row["group"]][row["type"]] += 1
+        if row["name"] in seen:
+            problems.append(f"{row['name']} mapped twice")
+        seen.add(row["name"])
+        if row["group"] in planned and planned[row["group"]].get(row["name"], row["type"]) != row["type"]:
+            problems.append(f"{row['name']} mapped as {row['type']}")
+        elif row["group"] in planned and row["name"] not in planned[row["group"]]:
+            problems.append(f"{row['name']} not planned in group {row['group']}")
+    for name in sorted(set(planned) | set(mapped)):
+        if name not in mapped:
+            problems.append(f"group {name} missing")
+            continue
+        if name not in planned:
+            problems.append(f"group {name} not planned")
+            continue
+        want = Counter(planned[name].values())
+        for master in sorted(set(want) | set(mapped[name])):
+            if mapped[name][master] != want[master]:
+                problems.append(f"group {name} has {mapped[name][master]} {master}, plan {want[master]}")
+    cell_count = sum(sum(group["cells"].values()) for group in groups.values())
+    tie_count = sum(group["ties"] for group in groups.values())
+    report("spare counts", not problems,
+           f"{len(mapped)} of {len(groups)} groups mapped, plan {cell_count} cells and {tie_count} tie cells; "
+           f"{'; '.join(problems[:4])}")
+
+    # Match the map against the layout
+    problems = []
+    placed = []
+    for row in rows:
+        component = components.get(row["name"])
+        if component is None or component["x"] is None:
+            problems.append(f"{row['name']} not placed")
+            continue
+        placed.append({"name": row["name"], "group": row["group"], "master": component["master"],
+                       "x": component["x"], "y": component["y"]})
+        if component["master"] != row["type"]:
+            problems.append(f"{row['name']} is {component['master']}")
+        elif (round(component["x"], 3), round(component["y"], 3)) != (round(row["x_um"], 3), round(row["y_um"], 3)):
+            problems.append(f"{row['name']} at {component['x']:.3f} {component['y']:.3f}")
+        elif component["orient"] != row["orient"]:
+            problems.append(f"{row['name']} placed {component['orient']}")
+    unmapped = sorted(name for name in components if name.startswith(plan["prefix"]) and name not in seen)
+    problems += [f"{name} not in the map" for name in unmapped]
+    report("spare map", not problems,
+           f"{len(rows)} rows, {len(placed)} of them placed, {len(problems) - len(unmapped)} differing from the layout, "
+           f"{len(unmapped)} {plan['prefix']}* instances unmapped; {'; '.join(problems[:4])}")
+
+    # Trace every spare input to its tie cell
+    def drives(instance, pin):
+        if instance == "PIN":
+            return layout["pins"].get(pin, {}).get("direction") != "OUTPUT"
+        if instance not in components:
+            return True
+        return masters[components[instance]["master"]]["pins"].get(pin, ("INOUT",))[0] != "INPUT"
+
+    spare_inputs = set()
+    fanout = Counter()
+    loose = []
+    for row in placed:
+        if row["master"] == plan["tie"]:
+            continue
+        for pin in spare_plan.signal_inputs(masters, row["master"]):
+            spare_inputs.add((row["name"], pin))
+            net = pin_nets.get((row["name"], pin))
+            if net is None:
+                loose.append(f"{row['name']}/{pin} open")
+                continue
+            drivers = [terminal for terminal in nets[net] if drives(*terminal)]
+            if (len(drivers) != 1 or drivers[0][1] not in ("LO", "HI") or tie_group.get(drivers[0][0]) != row["group"]
+                    or components[drivers[0][0]]["master"] != plan["tie"]):
+                loose.append(f"{row['name']}/{pin} on {net}")
+                continue
+            fanout[drivers[0]] += 1
+    crowded = [f"{tie}/{pin} drives {count} inputs" for (tie, pin), count in sorted(fanout.items())
+               if count > plan["tie_fanout"]]
+    report("spare ties", not loose and not crowded,
+           f"{len(spare_inputs)} spare inputs, {len(loose)} of them not on a tie cell of their own group, "
+           f"largest tie fanout {max(fanout.values(), default=0)} (limit {plan['tie_fanout']}); "
+           f"{'; '.join((loose + crowded)[:4])}")
+
+    # Keep spare outputs open
+    problems = []
+    outputs = 0
+    for row in placed:
+        for pin, (direction, _) in masters[row["master"]]["pins"].items():
+            if direction != "OUTPUT":
+                continue
+            outputs += 1
+            net = pin_nets.get((row["name"], pin))
+            if net is None:
+                continue
+            others = [terminal for terminal in nets[net] if terminal != (row["name"], pin)]
+            if row["master"] == plan["tie"]:
+                others = [terminal for terminal in others if terminal not in spare_inputs]
+            if others:
+                problems.append(f"{row['name']}/{pin} reaches {others[0][0]}/{others[0][1]}")
+    report("spare outputs", not problems,
+           f"{outputs} outputs of spares, {len(problems)} reaching a pin other than a spare input; {'; '.join(problems[:4])}")
+
+    # Measure the distance to the group's centre and registers
+    layout["sram_height"] = masters[SRAM]["size"][1]
+    try:
+        centres = spare_plan.anchors(plan, list(groups.values()), layout)
+    except ValueError as error:
+        report("spare distance", False, f"no group centres: {error}")
+    else:
+        registers = {name: spare_plan.region_registers(layout, group["registers"])
+                     for name, group in groups.items() if "registers" in group}
+        problems = []
+        far = set()
+        for row in placed:
+            group = groups.get(row["group"])
+            if group is None:
+                continue
+            centre = centres[group["name"]]
+            distance = abs(row["x"] - centre[0]) + abs(row["y"] - centre[1])
+            if distance > 2 * group["radius_um"]:
+                problems.append(f"{row['name']} {distance:.1f} um from its centre")
+                far.add(row["name"])
+            if group["name"] in registers:
+                nearest = min(abs(row["x"] - x) + abs(row["y"] - y) for x, y in registers[group["name"]])
+                if nearest > group["reach_um"]:
+                    problems.append(f"{row['name']} {nearest:.1f} um from the nearest register")
+                    far.add(row["name"])
+        report("spare distance", not problems,
+               f"{len(placed)} spares, {len(far)} of them beyond twice the group's radius from its centre "
+               f"or beyond reach of its registers; {'; '.join(problems[:4])}")
+
+    # Keep spares out of the SRAM face strips
+    # The north row faces the band with its bottom edge, the mirrored south row with its top edge.
+    width, height = masters[SRAM]["size"]
+    depth = plan["face_depth"]
+    die_middle = (layout["die"][1] + layout["die"][3]) / 2
+    strips = []
+    for name, component in components.items():
+        if component["master"] != SRAM or component["x"] is None:
+            continue
+        x, y = component["x"], component["y"]
+        if y >= die_middle:
+            strips.append((name, [x, y - depth, x + width, y]))
+        else:
+            strips.append((name, [x, y + height, x + width, y + height + depth]))
+    problems = []
+    for row in placed:
+        size = masters[row["master"]]["size"]
+        box = [row["x"], row["y"], row["x"] + size[0], row["y"] + size[1]]
+        problems += [f"{row['name']} in the strip of {name}" for name, strip in strips if overlap(box, strip)]
+    report("spare face strips", not problems and strips,
+           f"{len(problems)} spares within {depth} um of the face of {len(strips)} SRAMs; {'; '.join(problems[:4])}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--spare-plan", help="spare plan (TOML), checked with --spare-map")
+    parser.add_argument("--spare-map", help="spare map (CSV) of the layout")
     args = parser.parse_args()
+    if (args.spare_plan is None) != (args.spare_map is None):
+        parser.error("--spare-plan and --spare-map go together")
 
     # Read the layout, the views and the settings
     print(f"check_floorplan: reading {args.def_file}")
@@ -165,6 +366,16 @@ def main():
     if unknown:
         print(f"check_floorplan: FAIL: no LEF for {', '.join(unknown[:5])}")
         return 1
+
+    # Read the spare plan and map
+    spares = None
+    if args.spare_plan:
+        print(f"check_floorplan: reading {args.spare_plan} and {args.spare_map}")
+        try:
+            spares = read_spares(args.spare_plan, args.spare_map, masters)
+        except (OSError, ValueError, KeyError, ImportError) as error:
+            print(f"check_floorplan: FAIL: cannot read the spare plan and map: {error}")
+            return 1
 
     def setting(name):
         if name not in settings:
@@ -391,6 +602,16 @@ def main():
     flops = {name for name, item in components.items() if SCAN_FLOP.match(item["master"])}
     report("flops swapped", not plain and flops, f"{len(flops)} scan flops, {len(plain)} plain flops {' '.join(plain[:3])}")
 
+    # Leave the spare flops out of the scan checks
+    # Their scan and clock pins are tied, so no chain or tree reaches them.
+    if spares:
+        mapped_flops = {row["name"] for row in spares["rows"] if spares["module"].FLOP.search(row["type"])}
+        left_out = flops & mapped_flops
+        flops -= left_out
+        report("spare flops", left_out == mapped_flops,
+               f"{len(left_out)} spare flops of the map left out of the scan checks, "
+               f"{len(mapped_flops - left_out)} mapped flops not scan flops of the layout")
+
     # Trace clocks back to ports
     drivers = {}
     loads = defaultdict(list)
@@ -511,6 +732,10 @@ def main():
     report("scan enable tree", reached == flops and not inverted and max(fanouts, default=0) <= limit,
            f"{len(reached)} of {len(flops)} SCE pins through {len(fanouts)} nets ({len(inverted)} inverted), "
            f"largest fanout {max(fanouts, default=0)} (limit {limit})")
+
+    # Check the spare cells
+    if spares:
+        check_spares(spares, layout, masters, pin_nets)
 
     print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} failed: {', '.join(failures)})"
           if failures else "check_floorplan: PASS")

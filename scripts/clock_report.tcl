@@ -100,11 +100,19 @@ if {$sink_file ne ""} {
 }
 
 # Every sink needs a clock
+# A spare register has its clock pin on a tie cell, so it is no sink of the
+# tree. It is counted apart, and only a tie cell's output excuses it.
+set tied 0
 foreach pin $all_sinks {
-    if {![dict exists $clocked [get_full_name $pin]]} {
-        lappend failures "[get_full_name $pin] is on no clock"
+    if {[dict exists $clocked [get_full_name $pin]]} continue
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] == 1 && [string match *__conb_1 [get_property [get_cells -of_objects $drivers] ref_name]]} {
+        incr tied
+        continue
     }
+    lappend failures "[get_full_name $pin] is on no clock"
 }
+puts "clock_report: $tied register clock pins tied low by a tie cell, left out as spares"
 
 # Both clock pins of every SRAM must be sinks
 set macros [get_cells -quiet -filter "ref_name =~ sky130_sram*"]

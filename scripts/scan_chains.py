@@ -408,6 +408,22 @@ class Design:
         cache[net] = root
         return root
 
+    # Tell whether a flop's scan enable, scan input and clock all come from tie cells
+    def tied(self, instance):
+        library = self.library(instance)
+        pins = self.netlist.instances[instance][1]
+        enable = next((n for n, p in library["pins"].items() if p.get("signal_type") == "test_scan_enable"), None)
+        for pin in (enable, library["scan_in"], library["clock_pin"]):
+            if pin not in pins:
+                return False
+            drivers = self.drivers[self.netlist.find(pins[pin])]
+            if len(drivers) != 1 or drivers[0][0] is None:
+                return False
+            tie = self.library(drivers[0][0])
+            if tie["inputs"] or not all(tie["pins"][output].get("function") in ("0", "1") for output in tie["outputs"]):
+                return False
+        return True
+
 
 def trace_chain(design, index, limit):
     start = f"scan_in[{index}]"
@@ -454,6 +470,8 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--include", help="SystemVerilog include with the chain lengths")
     parser.add_argument("--limit", type=int, default=100000)
+    parser.add_argument("--leave-out-tied", action="store_true",
+                        help="leave out scan flops whose SCE, SCD and CLK are driven by tie cells (spare flops)")
     args = parser.parse_args()
 
     try:
@@ -489,7 +507,11 @@ def main():
         logic = [(n, cells[c]) for n, (c, _) in netlist.instances.items() if c in cells]
         scan_flops = [n for n, cell in logic if cell["scan_in"]]
         plain_flops = [n for n, cell in logic if cell["sequential"] == "ff" and not cell["scan_in"]]
-        unchained = [n for n in scan_flops if n not in chained]
+        spares = set()
+        if args.leave_out_tied:
+            spares = {n for n in scan_flops if n not in chained and design.tied(n)}
+            print(f"scan_chains: {len(spares)} scan flops with SCE, SCD and CLK on tie cells left out", flush=True)
+        unchained = [n for n in scan_flops if n not in chained and n not in spares]
 
         print(f"{'chain':>5}  {'length':>6}  {'inverted':>8}  {'clock':<12}  first and last flop")
         for index, chain in enumerate(chains):
