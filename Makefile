@@ -41,6 +41,7 @@ include flow/late.mk
 include tools/pnr_late.mk
 include flow/analysis.mk
 include flow/eco.mk
+include flow/spare.mk
 
 
 # Content stamps
@@ -162,29 +163,44 @@ verify:
 power-sources: $(PNR_DIR)/7_final.odb
 	$(PYTHON) flow/power_sources.py $(PNR_DIR)/7_final.def --out signoff/$(DESIGN).sources.toml
 
-# Full sign-off of release 1.0 and of the ECO of release 1.1 from a clean
-# checkout at the release bars, then the own checks on each final layout and
-# the analysis reports on release 1.0's
+# Full sign-off of releases 1.0, 1.1 and 1.2 from a clean checkout at the
+# release bars, then the own checks on each final layout and the analysis
+# reports on release 1.0's
+# The three sign-off runs go side by side, each on its own share of the cores.
 # A release run compares its figures with runs/signoff.csv, so the figures of a
 # changed layout are first recorded in a run of their own
 # (SIGNOFF_FLAGS=--record), and the renewed file committed.
 SIGNOFF_FLAGS ?= --release
+SIGNOFF_JOBS ?= 5
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_spare
 OWN_CHECKS := check-floorplan check-scan check-reset check-reset-netlist check-clock check-hold check-cells-final \
 	views-check views-check-fault analysis
-signoff: finish views eco-finish eco-views
+signoff: finish views eco-finish eco-views spare-finish spare-views
+	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR)/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		echo "signoff: $$config started on $(SIGNOFF_JOBS) cores"; \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$config $(SIGNOFF_FLAGS) \
+			> $(SIGNOFF_DIR)/$$config.log 2>&1 & \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		wait -n || status=1; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		echo "signoff: $$config"; cat $(SIGNOFF_DIR)/$$config.log; \
+		tail -1 $(SIGNOFF_DIR)/$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check SCAN_NETLIST=$(PNR_DIR)/7_final.v RESET_NETLIST=$(PNR_DIR)/7_final.v \
 			CLOCK_DB=$(PNR_DIR)/7_final.odb HOLD_DB=$(PNR_DIR)/7_final.odb || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
-	signoff run signoff/$(DESIGN)_eco.toml --out $(SIGNOFF_DIR)/$(DESIGN)_eco $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory spare-checks || { echo "signoff: spare-checks FAILED"; status=1; }; \
 	exit $$status
 
 # Continuous integration
-CI_TARGETS := verify eco-verify cells synth place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault check-floorplan-fault
+CI_TARGETS := verify eco-verify spare-verify cells synth place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault check-floorplan-fault
 ci: $(CI_TARGETS)
 
 clean-pnr:

@@ -23,6 +23,10 @@ scales the lock detector's steps with the carrier's kp. The reviewer had the
 requirements, the plan, the interface and the proposed change, and worked the
 loop cases on a model of the plan's arithmetic written for the review. The
 proposal used s = kp - 6 for every sample. The figures are for one slot.
+DR-34 to DR-40 come from the review of the spare plan of release 1.2. The
+reviewer had the requirements, the specification and the spare plan, and
+worked the cases on the first trial layout of run r14, whose groups sat at the
+centre of each unit's registers.
 
 The last column names what covers each finding: a testbench run by its
 ``+test`` name, with the step of the run where it matters, or a flow run whose
@@ -438,6 +442,76 @@ passes.
      - Low
      - Step 4 now counts from the first publication of the new beacon.
      - Not tested; a change of the procedure only
+   * - DR-34
+     - The lock groups sat at the centre of all 211 lock detector registers,
+       which spread over x = 826 to 2,664 um. In lane 0 the nearest lock
+       spare lay 167 to 248 um from ``accumulator_pipe[12]`` bits 5 to 11,
+       whose drive-1 flops reach the 0.75 ns transition limit at 50.5 fF. A
+       branch to it gave them 0.81 to 1.11 ns. One spare lay 110 um from every
+       lock detector register, beyond the plan's 100 um.
+     - High
+     - A lock group sits at the update stage (``accumulator_pipe[12]``,
+       ``step_shift[11]``, ``step_shift[12]``, ``lock_pipe[12]``,
+       ``accumulator_result[13]``, ``lock_result[13]``), and each of its
+       spares lies within 60 um of one of those registers. Every group sits at
+       the register nearest to its registers' centre.
+     - r14, ``make spare-check-floorplan`` (spare distance)
+   * - DR-35
+     - Lane 1's ``step_shift[12][2]`` starts the layout's worst setup path,
+       0.006 ns at the flow's extraction, through the lock update to
+       ``lock_result[13]``. The candidate's mux2 select pin and 57 um of wire
+       on it gave -0.013 ns, so the claim that the candidate needs no new
+       register was false. The lock group also held the candidate with one
+       ``mux2_2`` and one ``a21oi_2`` to spare, not a quarter.
+     - High
+     - The candidate copies s from ``step_shift[11]`` into three spare flops
+       a lane. A lock group now holds 8 ``mux2_2``, 8 ``a21oi_2`` and 6 flops,
+       at least two of each type that the candidate uses to spare.
+     - Plan only; the candidate is not built in this release
+   * - DR-36
+     - The distance bound took ``nand2_2``'s rise (5.6 kOhm) for every type.
+       ``nor2_2``, ``a21oi_2`` and a drive-1 scan flop drive 12.2, 13.6 and
+       10.3 kOhm, and the candidate's legs of about 200, 377 and 160 um came
+       to about 0.9 ns against the plan's 0.2 ns. 400 um of wire to a grid
+       group is 72 fF, past a drive-1 flop's 50.5 fF limit before any buffer.
+     - Medium
+     - The plan gives each type's drive and the wire that reaches the
+       transition limit (``make spare-drives``). Legs over 100 um are driven
+       by an ``inv_2``, ``buf_2``, ``nand2_2``, ``mux2_2`` or a spare flop, and
+       the plan states which fixes a grid group can serve.
+     - ``make spare-drives``
+   * - DR-37
+     - The OR of the candidate took over every load of the lock bit's net,
+       and that net also drives a scan input (``fll_term[24]`` in lane 0,
+       ``lock_pipe[11]`` in lane 1), so the chain would have shifted the new
+       signal.
+     - Medium
+     - The OR takes over only the functional loads, three cells a lane.
+     - Plan only
+   * - DR-38
+     - The database refuses to connect or disconnect a cell or net that is
+       marked not to be touched, and the plan's fix procedure never cleared
+       the mark. The DEF and Verilog views do not carry it.
+     - Low
+     - A metal-only fix clears the mark on the spares that it uses and on
+       their tie nets, and sets it again on the tie nets that keep other
+       spares.
+     - Not run; found in the database's source
+   * - DR-39
+     - The goal of 1,650 rerouted nets took 2.5 nets for each added cell, but
+       a spare has no output net. The trial rerouted the 75 tie nets and 175
+       start nets, 250 in all, so the goal would have passed six times that
+       disturbance.
+     - Low
+     - The goal is 350 rerouted nets.
+     - r14, sign-off ``goals``
+   * - DR-40
+     - The plan gave a clock leaf only for spare flops of a lane's gated
+       regions. The beacon estimator runs on the ungated ``clk``, the ring
+       stations on ``ring_clk`` and chain 7, and the grid had no rule.
+     - Low
+     - The plan gives the leaf and the chain for each domain.
+     - Plan only
 
 A testbench run is selected by its ``+test`` name. Ring with gaps is the
 ``ring`` run with ``+ring_ns=47.3 +ring_gaps=1``, a ring clock off the

@@ -1139,6 +1139,236 @@ keeps the clock tree except for the 54 new registers, which are clocked from
 nearby leaves of their lane's gate. Each new register is stitched into a scan
 chain of its lane, and the chains stay within the floorplan check's balance.
 
+Release 1.2 spare cells
+=======================
+
+Release 1.2 adds spare cells to release 1.1's routed layout, so that a later
+fix of the loop can be made in the metal and via masks alone. It changes no
+function, register, port or timing budget. Releases 1.0 and 1.1 stay as they
+are, and ``make finish`` and ``make eco-finish`` still rebuild their databases
+byte for byte.
+
+Spare set
+---------
+
+The set is made of the approved cells that build the logic of a loop fix:
+inverters and buffers, nand and nor gates, and-or-invert and or-and-invert
+gates, xor and xnor, mux2, the full and half adders, the drive-4 scan flop
+that release 1.1's new registers use, and the tie cell. The gates are of
+drive 2. ``flow/spares.toml`` holds the set, and ``flow/spare_plan.py``
+places it on the start layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Kind
+     - Groups
+     - Cells of each group
+   * - Lock
+     - 2
+     - 8 ``inv_2``, 2 ``buf_2``, 4 ``nand2_2``, 2 ``nand3_2``, 8 ``nor2_2``,
+       2 ``nor3_2``, 8 ``a21oi_2``, 2 ``a22oi_2``, 4 ``o21ai_2``,
+       2 ``o22ai_2``, 2 ``xor2_2``, 2 ``xnor2_2``, 8 ``mux2_2``, 1 ``fa_2``,
+       1 ``ha_2``, 6 ``sdfxtp_4`` (62 cells)
+   * - Dense
+     - 5
+     - 4 ``inv_2``, 2 ``buf_2``, 4 ``nand2_2``, 2 ``nand3_2``, 4 ``nor2_2``,
+       2 ``nor3_2``, 2 ``a21oi_2``, 2 ``a22oi_2``, 2 ``o21ai_2``,
+       2 ``o22ai_2``, 2 ``xor2_2``, 2 ``xnor2_2``, 2 ``mux2_2``, 1 ``fa_2``,
+       1 ``ha_2``, 4 ``sdfxtp_4`` (38 cells)
+   * - Sparse
+     - 19
+     - 2 ``inv_2``, 1 ``buf_2``, 2 ``nand2_2``, 2 ``nor2_2``, 1 ``a21oi_2``,
+       1 ``o21ai_2``, 1 ``xor2_2``, 1 ``xnor2_2``, 1 ``mux2_2``,
+       2 ``sdfxtp_4`` (14 cells)
+
+Each group also has one ``conb_1`` for every 24 spare inputs, seven for a lock
+group, five for a dense group and two for a sparse group. That makes 580
+spare cells and 77 tie cells in 26 groups.
+
+Groups and places
+-----------------
+
+The fixes of the loop land in each lane's lock detector, loop filter and NCO,
+and in the beacon estimator, so these regions get the lock and dense groups.
+A group sits at the register nearest to the centre of the registers whose
+names begin with its prefixes. A lock group's prefixes are the lock
+detector's update stage (``accumulator_pipe[12]``, ``step_shift[11]``,
+``step_shift[12]``, ``lock_pipe[12]``, ``accumulator_result[13]``,
+``lock_result[13]``), where a fix of the hand-over or of the declaration taps
+the accumulator, the step shift and the lock bit. A dense group's prefix is
+its whole unit (``u_lane0.filter.``, ``u_lane0.oscillator.``,
+``u_beacon_estimator.``). The centre alone is not used, because a unit's
+registers can lie in clusters with none near their centre: lane 0's lock
+detector has registers beside the ``prev`` SRAM and in the band, and none
+within 78 um of their centre. A sparse group sits in the same way among each
+ring station's registers (``u_station_lane0.``, ``u_station_lane1.``,
+``u_station_global.``), and 16 more form a grid over the logic band, in eight
+columns that split the core width evenly and two rows in the middles of lane
+1's and lane 0's halves of the band.
+
+A group's centre is kept far enough from the SRAM rows that no spare reaches
+into the 40 um strip along an SRAM pin face, which global placement keeps at
+35% density for the nets that turn along the face (Channels and gaps). The
+spares of a group are placed in the free sites nearest to its centre, with
+every start cell locked.
+
+Distance
+--------
+
+A spare that a fix puts into a path hangs a wire on the net that feeds it and
+drives another to its loads. The wire costs about 0.18 fF/um, the mean of
+release 1.1's slow-corner extraction (443.9 pF over 2,458 mm of routed wire),
+and the transition limit is 0.75 ns. ``make spare-drives`` takes each type's
+worst output arc at ss at a 0.22 ns input transition, and gives its drive and
+the wire that brings its output edge to the limit with no other load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell
+     - Drive (kOhm)
+     - Delay (ps/um)
+     - Wire to the limit (um)
+   * - ``sdfxtp_4`` (spare flop)
+     - 3.2
+     - 0.57
+     - 933
+   * - ``inv_2``, ``buf_2``, ``nand2_2``, ``mux2_2``, ``fa_2``, ``ha_2``
+     - 5.0 to 6.1
+     - 0.90 to 1.09
+     - 491 to 579
+   * - ``nand3_2``
+     - 9.3
+     - 1.67
+     - 319
+   * - ``sdfxtp_1`` (most registers of the start layout)
+     - 10.2
+     - 1.84
+     - 281
+   * - ``nor2_2``, ``a21oi_2``, ``a22oi_2``, ``o21ai_2``, ``o22ai_2``,
+       ``xor2_2``, ``xnor2_2``
+     - 12.3 to 13.8
+     - 2.21 to 2.49
+     - 195 to 233
+   * - ``nor3_2``
+     - 18.5
+     - 3.33
+     - 142
+
+Most registers of the start layout are drive-1 scan flops, which reach the
+limit at 50.5 fF, and their nets already carry 8 to 33 fF. Every spare of a
+lock group therefore lies within 60 um of a register of the update stage, so
+that such a register takes a 60 um branch (11 fF) and a spare input, and
+every spare of a dense or ring group lies within 100 um of a register of its
+unit. A leg longer than 100 um is driven by an ``inv_2``, ``buf_2``,
+``nand2_2`` or ``mux2_2``, or by a spare flop. At up to 3.3 ps/um (``nor3_2``) a
+gate's own 100 um adds at most 0.33 ns at ss, 3% of the cycle.
+
+The grid puts a spare within about 380 um of any point of the band. A drive-1
+register cannot drive that far, so a grid spare serves a fix whose source is
+a spare or a strong cell, or one that buffers its source with a spare of a
+nearer group. A fix far from every group and fed by a weak register needs the
+base layers.
+
+Basis of the size
+-----------------
+
+The size follows from a candidate fix of DR-26 (design review), which finds
+that a narrow loop of release 1.1 acquires less often at low SNR because the
+FLL runs until the longer run of hits. The candidate hands the FLL over at
+release 1.0's point and keeps release 1.1's declaration::
+
+   fll = (lock or A >= 3072 >> s) ? 0 : ((sext32(e_f) <<< 12) >>> kf)
+
+A and s are the accumulator and step shift that the lock detector holds at
+edge 12, where the filter holds the lock bit that clears ``fll_term`` at
+edge 13. In each lane the comparison takes 22 spares of the lock group: a
+chain of four OR terms (4 ``nor2_2``, 4 ``inv_2``), six AND-OR terms
+(1 ``nand2_2``, 5 ``a21oi_2``) and a 6-to-1 select by s (5 ``mux2_2``). Three
+spare flops copy s from ``step_shift[11]``, because lane 1's
+``step_shift[12][2]`` starts the worst setup path of the layout (0.006 ns at
+the flow's extraction, through the lock update to ``lock_result[13]``), and
+one more load there breaks it. The copies join the clock tree and the scan
+chains as below. An OR of the result with the lock bit in the filter group
+(a ``nor2_2`` and an ``inv_2``) takes over the functional loads of the lock
+bit's net (three cells in each lane), while the lock bit keeps its scan load.
+The legs from the lock group to the filter group, 370 to 450 um, are driven by
+an ``inv_2``.
+
+The lock group holds the candidate with at least two cells of each type used
+to spare (4 ``nor2_2``, 3 ``a21oi_2``, 3 ``mux2_2``, 3 ``nand2_2``, 2 ``inv_2``
+and 3 flops). The lane's filter group and its NCO group hold 68 more gates
+and 8 flops for a second fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cost
+     - Figure (``make spare-summary``, start layout of release 1.1)
+   * - Cell area
+     - 6,902 um2, 1.17% of the 588,138 um2 of cells
+   * - Leakage at ss, from the cells' Liberty values
+     - 3.6 uW, 0.97% of the start layout's 373 uW
+   * - Leakage at tt, from the cells' Liberty values
+     - 2.7 nW, 1.09% of the start layout's 250 nW
+
+The sign-off power figure is taken at tt, where the spares' leakage is
+negligible. Spares with tied inputs do not switch, so they add no dynamic
+power and nothing to the static drop beyond their leakage.
+
+Ties and keep-outs
+------------------
+
+Every signal input of a spare gate is tied to the low output of a tie cell of
+its group, and its output is left open. A spare flop is a scan flop with its
+data, scan data, scan enable and clock inputs tied low, so it is outside the
+clock tree and the scan chains, and release 1.1's tree and chains stay as
+they are. The tie cells' high outputs are left open for a fix that needs a
+constant one. The spares, tie cells and tie nets are marked not to be touched
+in the database, so that no repair of a later stage resizes, buffers or
+removes them. The mark also stops the database from connecting them, so a
+metal-only fix clears it on the spares that it uses and on their tie nets,
+and sets it again on the tie nets that keep other spares.
+
+A metal-only fix cuts a spare's inputs from the tie net and wires them to the
+logic. A spare flop joins the clock tree on the nearest leaf of its domain
+with fewer than ten sinks: a leaf of the lane's clock gate in the lock,
+filter and NCO groups and the grid, a leaf of the ungated ``clk`` tree in the
+beacon group, and a ``ring_clk`` leaf in the ring groups. It joins a scan
+chain between two flops on the same leaf's gate or clock: its scan input takes
+the previous flop's output, its output drives the next flop's scan input, and
+its scan enable joins the neighbours' net. A ``ring_clk`` flop joins the ring
+chain (chain 7). A spare buffer can then serve as a hold buffer on the new scan hop.
+
+Goals of the ECO
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure of the frozen check
+     - Goal
+     - Basis
+   * - Cells added
+     - at most 670
+     - 657 spare and tie cells, and room for antenna diodes and repair
+       buffers
+   * - Cells removed
+     - none
+     - no start cell is removed
+   * - Cells resized
+     - none
+     - start cells are not touched
+   * - Nets rerouted
+     - at most 350
+     - the 77 tie nets, and the start nets that the router moves round the
+       new cells (263 in all in the first trial of run r14)
+
 Open points
 ===========
 
