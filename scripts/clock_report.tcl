@@ -112,7 +112,7 @@ foreach pin $all_sinks {
     }
     lappend failures "[get_full_name $pin] is on no clock"
 }
-puts "clock_report: $tied register clock pins tied low by a tie cell, left out as spares"
+puts "clock_report: $tied register clock pins on a tie cell, left out as spares"
 
 # Both clock pins of every SRAM must be sinks
 set macros [get_cells -quiet -filter "ref_name =~ sky130_sram*"]
