@@ -503,7 +503,8 @@ passes.
        start nets, 250 in all, so the goal would have passed six times that
        disturbance.
      - Low
-     - The goal is 350 rerouted nets.
+     - The goal is 400 rerouted nets: the tie nets and the start nets that
+       the router moves, counted in the first trial.
      - r14, sign-off ``goals``
    * - DR-40
      - The plan gave a clock leaf only for spare flops of a lane's gated

@@ -1323,14 +1323,18 @@ power and nothing to the static drop beyond their leakage.
 Ties and keep-outs
 ------------------
 
-Every signal input of a spare gate is tied to the low output of a tie cell of
-its group, and its output is left open. A spare flop is a scan flop with its
-data, scan data, scan enable and clock inputs tied low, so it is outside the
-clock tree and the scan chains, and release 1.1's tree and chains stay as
-they are. The tie cells' high outputs are left open for a fix that needs a
-constant one. The spares, tie cells and tie nets are marked not to be touched
-in the database, so that no repair of a later stage resizes, buffers or
-removes them. The mark also stops the database from connecting them, so a
+Every signal input of a spare is tied to an output of a tie cell of its
+group, and every output of a spare is left open. The inputs are dealt round
+the low outputs of the group's tie cells and then their high outputs, so the
+inputs of one cell sit on different nets and each output drives at most 12
+inputs. With every input of a full adder or xor on one net, the router put
+contacts on neighbouring pins closer than the contact spacing (run r14). A
+spare flop is a scan flop with its data, scan data, scan enable and clock
+inputs tied, so it is outside the clock tree and the scan chains, and release
+1.1's tree and chains stay as they are. A fix that needs a constant takes
+either output of a tie cell of the group. The spares, tie cells and tie nets
+are marked not to be touched in the database, so that no repair of a later
+stage resizes, buffers or removes them. The mark also stops the database from connecting them, so a
 metal-only fix clears it on the spares that it uses and on their tie nets,
 and sets it again on the tie nets that keep other spares.
 
@@ -1365,9 +1369,10 @@ Goals of the ECO
      - none
      - start cells are not touched
    * - Nets rerouted
-     - at most 350
-     - the 77 tie nets, and the start nets that the router moves round the
-       new cells (263 in all in the first trial of run r14)
+     - at most 400
+     - the 154 tie nets (both outputs of 77 tie cells), and the start nets
+       that the router moves round the new cells (188 in the first trial of
+       run r14)
 
 Open points
 ===========

@@ -17,7 +17,7 @@ $(SPARE_PNR_DIR)/spares.tcl: $(ECO_PNR_DIR)/7_final.odb $(SPARE_PLAN) flow/spare
 
 # Spares placed in free sites, tied and routed
 spare-add: $(SPARE_PNR_DIR)/6_spare.odb
-$(SPARE_PNR_DIR)/6_spare.stamp: $(ECO_PNR_DIR)/7_final.odb $(SPARE_PNR_DIR)/spares.tcl flow/spare_eco.tcl flow/reroute.tcl \
+$(SPARE_PNR_DIR)/6_spare.stamp: $(ECO_PNR_DIR)/7_final.odb $(SPARE_PNR_DIR)/spares.tcl flow/spare_eco.tcl flow/incremental_eco.tcl \
 		$(LATE_SCRIPTS) FORCE
 	$(late_stamp)
 $(SPARE_PNR_DIR)/6_spare.odb: $(SPARE_PNR_DIR)/6_spare.stamp
@@ -57,11 +57,10 @@ $(SPARE_MAP): $(SPARE_PNR_DIR)/7_final.odb $(SPARE_PLAN) flow/spare_plan.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/spare_plan.py map --def $(SPARE_PNR_DIR)/7_final.def --plan $(SPARE_PLAN) $(SPARE_LEFS) --out $@
 
-# Layout picture with the spares marked (committed, made by this rule)
-spare-picture: $(SPARE_PNR_DIR)/7_final.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SPARE_PNR_DIR)/7_final.def PICTURE=doc/images/spares.png PICTURE_WIDTH=800 \
-		PICTURE_MARK="$(SPARE_PREFIX)*" openroad -no_init -no_splash -threads $(THREADS) -exit flow/spare_picture.tcl 2>&1 | tail -3
-SPARE_PREFIX := spare_
+# Placement picture with the spares marked (committed, made by this rule)
+spare-picture: $(SPARE_MAP)
+	$(PYTHON_EXE) flow/spare_picture.py --def $(SPARE_PNR_DIR)/7_final.def $(SPARE_LEFS) --map $(SPARE_MAP) \
+		--plan $(SPARE_PLAN) --out doc/images/spares.png
 
 # README picture of release 1.2's routed layout (committed, made by this rule)
 spare-readme-picture: $(SPARE_PNR_DIR)/7_final.odb
@@ -153,6 +152,6 @@ spare-clock-fault: $(SPARE_PNR_DIR)/7_final.odb
 	@if $(PNR) $(SPARE_CHECKS_DIR)/clock_fault/fault.tcl \
 		> $(SPARE_CHECKS_DIR)/clock_fault/fault.log 2>&1; then \
 		echo "spare-clock-fault: the floating clock pin passed, but it must fail"; exit 1; fi
-	grep -e 'clock_spare_floating' -e 'tied low' -e 'is on no clock' -e 'CLOCK REPORT' $(SPARE_CHECKS_DIR)/clock_fault/fault.log
+	grep -e 'clock_spare_floating' -e 'on a tie cell' -e 'is on no clock' -e 'CLOCK REPORT' $(SPARE_CHECKS_DIR)/clock_fault/fault.log
 	@grep -q 'spare_lane0_lock_sdfxtp_4_0/CLK is on no clock' $(SPARE_CHECKS_DIR)/clock_fault/fault.log
 	@echo "spare-clock-fault: the floating clock pin was found"

@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/corners.tcl
-source flow/reroute.tcl
+source flow/incremental_eco.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
@@ -27,51 +27,41 @@ proc create_spare {name master x y} {
   return $cell
 }
 
-# Tie cells drive the spare inputs from their low output
-# The high output stays open for the metal-only ECO that needs a constant one.
+# Tie cells drive the spare inputs from both outputs
+# Each output of a tie cell is a net of its own, so that a metal-only ECO that
+# needs a constant takes either one.
 set tie_nets {}
 set spare_cells {}
 proc spare_tie {name master x y} {
   global block tie_nets spare_cells
   set cell [create_spare $name $master $x $y]
-  set net [odb::dbNet_create $block ${name}_low]
-  [$cell findITerm LO] connect $net
-  dict set tie_nets $name $net
+  foreach {output level} {LO low HI high} {
+    set net [odb::dbNet_create $block ${name}_$level]
+    [$cell findITerm $output] connect $net
+    dict set tie_nets $name/$output $net
+  }
   lappend spare_cells $cell
 }
 proc spare_cell {name master x y group} {
   global spare_cells
   lappend spare_cells [create_spare $name $master $x $y]
 }
-proc spare_tie_input {name pin tie} {
+proc spare_tie_input {name pin tie output} {
   global block tie_nets
   set iterm [[$block findInst $name] findITerm $pin]
   if {$iterm eq "NULL"} {
     error "spare_eco: $name has no pin $pin"
   }
-  $iterm connect [dict get $tie_nets $tie]
+  $iterm connect [dict get $tie_nets $tie/$output]
 }
 source $::env(SPARE_CELLS)
-puts "spare_eco: [llength $spare_cells] spare cells created, [dict size $tie_nets] of them tie cells"
+puts "spare_eco: [llength $spare_cells] spare cells created, [expr {[dict size $tie_nets] / 2}] of them tie cells"
 
 # Tie the supplies of the spares
 global_connect
 
-# Legalize the spares alone
-# Every start cell is locked, so the spares go to the free sites nearest to
-# their group's centre.
-set locked {}
-foreach inst $start_cells {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Place the spares in the free sites nearest to their group's centre
+legalize_new_cells $start_cells
 
 # Keep the spares and every start cell from optimization
 # The timing ECO stage then repairs with new buffers only, so that no cell of

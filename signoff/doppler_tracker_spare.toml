@@ -32,7 +32,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 350
+max = 400
 
 # Release 1.0's RTL under the tests of release 1.1
 # The lock run must fail there, because release 1.0 declares lock after 96 hits

@@ -1,4 +1,22 @@
-# Incremental routing of changed nets
+# Incremental placement and routing of an ECO
+
+# Legalize the new cells alone
+# Every start cell is locked, so the new cells go to the free sites nearest to
+# where they were put, and no start cell moves.
+proc legalize_new_cells {start_cells} {
+  set locked {}
+  foreach inst $start_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
 
 # Route the nets whose pins changed since global_route -start_incremental
 # The old wires of those nets are removed first, so that the router takes the
