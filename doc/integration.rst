@@ -14,6 +14,61 @@ Every figure below names the run that made it, and the runs are recorded in
 ``runs/``. Figures that rest on the SRAM's timing are estimates, because
 the kit gives the SRAM a typical view only.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with spare cells added to its routed layout, so
+that a later fix can be made in the metal and via masks alone. It changes no
+function, register, port, pin or timing budget, and the LEF abstract is
+release 1.0's (Hand-off views). Use the same models, constraints and
+programming as for 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.2
+   * - Spare cells
+     - 580 cells in 26 groups: inverters, buffers, nand, nor, and-or-invert,
+       or-and-invert, xor, xnor, mux2, full and half adders of drive 2, and 70
+       drive-4 scan flops, with 77 tie cells. The plan (Release 1.2 spare
+       cells) gives the set of each group.
+   * - Where
+     - A dense group at each lane's lock detector update stage, loop filter
+       and NCO, and at the beacon estimator. A sparse group at each ring
+       station, and 16 on a grid over the logic band. None lies within 40 um
+       of an SRAM pin face. ``doppler_tracker.spares.csv`` beside the views
+       gives each spare's name, type, group and place, and
+       ``doc/images/spares.png`` marks them.
+   * - Area
+     - 6,902 um2, 1.17% of the cell area
+   * - Leakage
+     - 2.7 nW at tt and 3.6 uW at ss from the cells' Liberty values, about 1%
+       of the block's cell leakage. The spares do not switch.
+   * - Static drop
+     - VDD 0.52% and VSS 0.52%, as in release 1.1 (sign-off ``ir``, run r14)
+   * - Timing
+     - The spare flops' clock pins are tied, so they are outside the
+       clock tree, and every other sink keeps its insertion delay. One buffer
+       was added on lane 1's lock update path, whose wires the router moved
+       round the spares. Sign-off's worst setup slack is +0.174 ns (1.1:
+       +0.159 ns) and hold +0.065 ns (run r14).
+
+Every input of a spare is tied to an output of a tie cell of its group, with
+the inputs of one cell on different tie nets, and every output is left open.
+A fix that needs a constant takes either output of a tie cell of the group. The spares, tie cells and tie nets are marked not
+to be touched in the database.
+
+To ask for a metal-only fix, send the change as RTL against release 1.1's
+patched RTL with the registers it taps. The fix is mapped onto the spares of
+the nearest group, whose names the spare map gives, and delivered as a new
+routed database with the base layers of release 1.2 unchanged. A fix that
+needs new registers takes the spare flops, each clocked from the nearest
+leaf of its domain and stitched into a scan chain of that domain, so the
+chain lengths can change by a few flops. Expect the views of such a release
+to change only in timing, and the LEF to stay equal.
+
 Release 1.1
 ===========
 
@@ -519,11 +574,13 @@ run r08).
 Hand-off views
 ==============
 
-``make eco-views`` builds every view of release 1.1 from a clean checkout into
+``make spare-views`` builds every view of release 1.2 from a clean checkout
+into ``build/spare/pnr/views/``, ``make eco-views`` those of release 1.1 into
 ``build/eco/pnr/views/``, and ``make views`` those of release 1.0 into
-``build/pnr/views/``. ``make signoff`` builds both. Each corner's SPEF, model
-and clock figures come from a session that loads that corner alone. The file
-names are the same in both folders.
+``build/pnr/views/``. ``make signoff`` builds all three. Each corner's SPEF,
+model and clock figures come from a session that loads that corner alone. The
+file names are the same in the three folders, and release 1.2's folder also
+holds the spare map, ``doppler_tracker.spares.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -566,15 +623,16 @@ names are the same in both folders.
        kit
      - ``make cells``
 
-Release 1.1's abstract equals release 1.0's: ``make eco-lef-check`` compares
-the outline, every pin with its shapes and every obstruction, and found all
-186 pins and 7 obstruction shapes equal, with no antenna figure changed (run
-r12). Your floorplan of the chip top therefore stands.
+The abstracts of releases 1.1 and 1.2 equal release 1.0's: ``make
+eco-lef-check`` and ``make spare-lef-check`` compare the outline, every pin
+with its shapes and every obstruction, and found all 186 pins and 7
+obstruction shapes equal, with no antenna figure changed (runs r12 and r14).
+Your floorplan of the chip top therefore stands.
 
 The SPEF files are extracted from the routed DEF with the kit's OpenRCX rules
 and the technology LEF's cut resistances, as the sign-off command extracts, and
 their totals equal sign-off's at each corner (``make eco-spef-check``, run
-r12). Release 1.0's views as released (tag ``v1.0``) came from the router's
+r12, and ``make spare-spef-check``, run r14). Release 1.0's views as released (tag ``v1.0``) came from the router's
 own extraction, with 9.5%, 5.8% and 4.7% more total capacitance at ss, tt and
 ff. The models' clock-to-output arcs are plain cell delays, while their setup
 and hold arcs already hold the block's derates, so time the models with your
@@ -634,6 +692,50 @@ the new parasitics move the mean clock arrival to another reference register,
 which shares less of the tree with the output registers. One model cell cannot carry that credit, so close the top against the
 model's figure. ``make views-check-fault`` shows the check failing on a model
 whose ``ch1_valid`` setup arcs are shifted by 0.2 ns.
+
+
+.. list-table:: Worst port slack of release 1.2, block and model, run r14 (``make spare-checks``, ns)
+   :header-rows: 1
+
+   * - Group
+     - Setup ss
+     - Hold ss
+     - Setup ff
+     - Hold ff
+   * - ``ch0``
+     - 4.630, 4.632
+     - 0.621, 0.619
+     - 5.916, 5.917
+     - 0.134, 0.133
+   * - ``ch1``
+     - 4.730, 4.732
+     - 0.609, 0.608
+     - 5.925, 5.926
+     - 0.131, 0.130
+   * - ``dm0``
+     - 2.788, 2.706
+     - 1.198, 1.118
+     - 4.875, 4.791
+     - 0.373, 0.330
+   * - ``dm1``
+     - 2.809, 2.728
+     - 1.129, 1.049
+     - 4.850, 4.792
+     - 0.351, 0.308
+   * - ``ring_in``
+     - 22.119, 22.118
+     - 1.011, 1.012
+     - 27.420, 27.420
+     - 0.304, 0.304
+   * - ``ring_out``
+     - 27.081, 26.988
+     - 1.309, 1.219
+     - 28.755, 28.719
+     - 0.405, 0.370
+
+Release 1.2's models give release 1.1's slack within 5 ps on every port
+group. The check passes at ss and ff, with the outputs lower in the model by
+the CRPR credit, as in release 1.1.
 
 Scan ports and test mode
 ========================

@@ -26,3 +26,4 @@ Records:
 - `r11: functional ECO of release 1.1 and its sign-off <r11_functional_eco.rst>`_
 - `r12: views of release 1.1 and the views' extraction <r12_views_of_release_1v1.rst>`_
 - `r13: both releases from a clean clone <r13_release_1v1.rst>`_
+- `r14: spare cells of release 1.2 <r14_spare_cells.rst>`_

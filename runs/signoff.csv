@@ -29,3 +29,18 @@ doppler_tracker_eco,setup_slack_ns,0.158722
 doppler_tracker_eco,synth_cells,33976
 doppler_tracker_eco,timed_endpoints,45864
 doppler_tracker_eco,wire_length_um,2.45813e+06
+doppler_tracker_spare,bench_loop_cycles,17
+doppler_tracker_spare,bench_msps,160
+doppler_tracker_spare,cell_area_um2,595043
+doppler_tracker_spare,core_area_um2,5.34426e+06
+doppler_tracker_spare,die_area_um2,5.4384e+06
+doppler_tracker_spare,excepted_endpoints,852
+doppler_tracker_spare,exceptions,14
+doppler_tracker_spare,hold_slack_ns,0.064841
+doppler_tracker_spare,max_delays_ns,12.5
+doppler_tracker_spare,period_ns,12.5
+doppler_tracker_spare,power_mw,147.443
+doppler_tracker_spare,setup_slack_ns,0.173599
+doppler_tracker_spare,synth_cells,33976
+doppler_tracker_spare,timed_endpoints,45864
+doppler_tracker_spare,wire_length_um,2.46922e+06

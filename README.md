@@ -1,4 +1,4 @@
-# doppler_tracker, release 1.1
+# doppler_tracker, release 1.2
 
 `doppler_tracker` is the multicarrier Doppler-tracking front end of a LEO
 gateway demodulator. It sits between the channelizer and the symbol
@@ -11,10 +11,67 @@ beacon aiding, and writes the state back. A register ring on its own 20 MHz
 clock configures the carriers and reads their status.
 
 The block is one flat level on sky130hd with the approved cell subset, about
-41,000 placed cells and ten `sky130_sram_1kbyte_1rw1r_32x256_8`, on a
+43,000 placed cells and ten `sky130_sram_1kbyte_1rw1r_32x256_8`, on a
 die of 3,298 um x 1,649 um.
 
-![Routed layout of release 1.1: lane 0's SRAMs along the north edge, lane 1's along the south edge, the logic band between them](doc/images/layout.png)
+![Routed layout of release 1.2: lane 0's SRAMs along the north edge, lane 1's along the south edge, the logic band between them](doc/images/layout.png)
+
+## Release 1.2
+
+Release 1.2 is release 1.1 with 580 spare cells and 77 tie cells added to its
+routed layout, so that a later fix of the loop can be made in the metal and
+via masks alone. It changes no function, register, port, pin or timing
+budget. The spares sit in 26 groups: the densest at each lane's lock detector
+update stage, loop filter and NCO and at the beacon estimator, sparser ones at
+the ring stations and on a grid over the logic band
+([placement picture with the spares marked](doc/images/spares.png)). Every
+spare input is tied to a tie cell of its group and every output is open. The
+plan (Release 1.2 spare cells) derives the set from a candidate fix of the
+lock hand-over (design review DR-26), and the integration notes say how to
+ask for a metal-only fix.
+
+`make spare-finish` places the spares in free sites of release 1.1's routed
+database with every start cell locked, routes the tie nets incrementally, and
+runs the release's timing ECO stage and finish. The build writes the spare
+map beside the views (`doppler_tracker.spares.csv`). The sign-off
+configuration is `signoff/doppler_tracker_spare.toml`, with a frozen table
+against release 1.1's layout.
+
+## Targets and results of release 1.2
+
+The figures come from `signoff run signoff/doppler_tracker_spare.toml
+--record` in the project on commit 6086ef3 (run r14) and the own checks of
+`make spare-checks` on the same layout (run r14). Slack and drop are the sign-off command's, with
+extracted parasitics, 5% OCV and 10% on the SRAMs' typical-only view, so every
+path through an SRAM is an estimate.
+
+| Target | Limit | Measured | Checked by |
+|---|---|---|---|
+| Setup at 80 MHz, ss 1.60 V 100 C, 0.4 ns uncertainty | slack >= 0 in `func` and `shift` | +0.174 ns worst (1.1: +0.159 ns) | sign-off `slack` |
+| Hold at ss and ff, 50 ps uncertainty | slack >= 0 | +0.065 ns worst | sign-off `slack` |
+| Clock insertion delay and skew at ss, SRAM clock pins included | <= 3.5 ns, <= 0.6 ns | clk 2.587 to 2.798 ns, skew 0.211 ns; ring_clk 1.919 ns, 0.021 ns; 70 spare flops on tie cells | `scripts/clock_report.tcl` |
+| Clock-pin slew at tt | <= 150 ps | 147.7 ps | sign-off `clocks` |
+| Hold buffers | < 8% of cell area | 0.44% | `scripts/hold_share.tcl` |
+| Static drop, SRAMs at 4 mW | <= 3% per rail | VDD 0.52%, VSS 0.52% (as 1.1) | sign-off `ir` |
+| Instances outside the approved list | none | none | `scripts/check_cells.py` |
+| DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
+| Routed netlist equal to release 1.1's patched RTL and netlist | proved | proved | sign-off `equiv`, `rtl` |
+| Frozen against release 1.1 | ports, pins, pin order, outline, placement, logic and clock tree kept | kept; spares and ties listed as `spare_*` | sign-off `frozen` |
+| Size of the change (plan) | added <= 670, removed 0, resized 0, nets rerouted <= 400 | 658 added (657 spare and tie cells, 1 buffer), 0 removed, 0 resized, 368 nets rerouted | sign-off `goals` |
+| Spare set against the plan | counts, ties, open outputs, reach, no spare in an SRAM face strip | 26 groups, 657 cells, 1,411 tied inputs, all pass | `scripts/check_floorplan.py` |
+| Outline, 2:1 die, floorplan and scan targets | as release 1.0 | 3,298 x 1,649 um, all pass | `scripts/check_floorplan.py` |
+| Scan chains shift | every chain | 8 chains (1,318 to 1,331 on clk, 473 on ring_clk), 70 spare flops outside | `tb/scan_shift_tb.sv` |
+| No unknown control output after reset | none | none, RTL and routed netlist | `tb/reset_xcheck_tb.sv` |
+| Timing models against the routed block | within 50 ps or explained | inputs within 2 ps, outputs lower by the CRPR credit | `flow/views_check.tcl` |
+| Views' parasitics against sign-off's | within 2% per corner | 0.00% at ss, tt and ff | `scripts/compare_spef.py` |
+| Abstract against release 1.0's | pins and obstructions equal | 186 pins and 7 obstruction shapes equal | `scripts/compare_lef.py` |
+| Spare area and leakage (plan) | stated | 6,902 um2 (1.17% of cells); 2.7 nW at tt, 3.6 uW at ss (about 1%) | `make spare-summary` |
+
+Power on the sustained workload is 147.4 mW at the typical corner, as in
+release 1.1, an estimate because the SRAMs are counted at 4 mW each.
+
+Release 1.2 keeps release 1.1's function, so release 1.1's loop figures and
+its listed miss (below) hold for it unchanged.
 
 ## Release 1.1
 
@@ -120,42 +177,46 @@ estimate because the SRAMs are counted at 4 mW each.
 
 ## Hand-off
 
-`make eco-finish eco-views` builds every hand-off file of release 1.1 from a
-clean checkout into `build/eco/pnr/views/`, and `make finish views` those of
-release 1.0 into `build/pnr/views/`; `make signoff` builds both. The
-integration notes ([doc/integration.rst](doc/integration.rst)) tell the chip
-team what changed in 1.1 and how to place, feed, clock, reset, test and
-program the block, with the SRAM timing budget and the measured clock
-insertion at each corner.
+`make spare-finish spare-views` builds every hand-off file of release 1.2 from
+a clean checkout into `build/spare/pnr/views/`, with the spare map beside
+them. `make eco-finish eco-views` builds those of release 1.1 into
+`build/eco/pnr/views/`, and `make finish views` those of release 1.0 into
+`build/pnr/views/`; `make signoff` builds all three. The integration notes
+([doc/integration.rst](doc/integration.rst)) tell the chip team what changed
+in 1.1 and 1.2, where the spares are and how to ask for a metal-only fix, and
+how to place, feed, clock, reset, test and program the block, with the SRAM
+timing budget and the measured clock insertion at each corner.
 
 | File | Content |
 |---|---|
 | `doppler_tracker.gds` | Routed layout merged with the cells and SRAM macros |
-| `doppler_tracker.lef` | Abstract: outline, pins, met1 to met4 obstructed, met5 supply straps as pins; equal in both releases |
+| `doppler_tracker.lef` | Abstract: outline, pins, met1 to met4 obstructed, met5 supply straps as pins; equal in all three releases |
 | `doppler_tracker.v`, `doppler_tracker.power.v` | Routed netlist without and with supply ports |
 | `doppler_tracker.{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.lib` | Liberty timing models |
 | `doppler_tracker.{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.spef` | Parasitics, extracted as the sign-off command extracts |
 | `doppler_tracker.func.sdc`, `doppler_tracker.shift.sdc` | Constraints of each mode as the block was timed |
+| `doppler_tracker.spares.csv` | Release 1.2 only: each spare's name, type, group and place |
 | `flow/approved_cells.py` | The script that builds the restricted cell views (`make cells`) |
 
 ## Status
 
 Closed:
 
-- `make signoff` from a clean clone of commit e7b1455 gave SIGNOFF PASS for
-  both releases at the release bars, with nothing open and every own check
-  passing on both layouts, and both routed databases byte-identical to the
-  project's (run r13). On release 1.1's layout (runs r11 and r12) the lock error at
-  the declaration lies within the stated bound, no carrier of the loop figures
-  loses its lock after the declaration, the new bench case fails on release
-  1.0's RTL, the abstract equals 1.0's, and the views' parasitics equal
-  sign-off's at every corner.
-- Release 1.0 stays signed off at the release bars (run r09) and rebuilds byte
-  for byte.
+- Release 1.2: CLEANRUN The sign-off in the project (run r14) gave SIGNOFF
+  PASS with every own check passing on its layout, the spare set held to the
+  plan, the abstract equal to 1.0's and the views' parasitics equal to
+  sign-off's at every corner. Releases 1.0 and 1.1 rebuild byte for byte
+  (runs r13 and r14).
+- Release 1.1 stays signed off at the release bars (runs r13 and r14), apart
+  from the target listed below. On its layout (runs r11 and r12) the lock
+  error at the declaration lies within the stated bound, no carrier of the
+  loop figures loses its lock after the declaration, and the new bench case
+  fails on release 1.0's RTL.
+- Release 1.0 stays signed off at the release bars (runs r09, r13 and r14).
 
 Open:
 
-- **Release 1.1 is not signed off against all of its targets.** Its targets
+- **Releases 1.1 and 1.2 are not signed off against all of 1.1's targets.** Its targets
   keep the lock times of the other loop cases within 10% of release 1.0's.
   Every carrier with kp of 6 and above now needs 96 * (2^s - 1) more hits
   before its lock, which the bound on the frequency error needs, so lock came
@@ -164,11 +225,16 @@ Open:
   stands in `signoff/pending` as `loop_lock_time`.
 - At low SNR a narrow loop of 1.1 may not declare lock where 1.0 declared it
   and lost it again (design review DR-26, found on the review's own model; the
-  project's model has no sweep against SNR).
+  project's model has no sweep against SNR). Release 1.2 carries spares for a
+  metal-only fix, but the fix is only a candidate in the plan: it has not
+  been written, mapped onto the spares or tested.
+- A spare of the grid lies up to about 380 um from a point of the band, which
+  a drive-1 register cannot drive, so a fix away from the spare groups that is
+  fed by such a register needs the base layers (plan, Distance).
 - The SRAM views are typical only, so every SRAM path, the SRAM hold figures
   and the SRAM clock-pin loads are estimates (derated by 10%). The integration
   notes give the budget that a characterized view must meet.
-- Four mutants survive in both releases (8, 9, 94 and 108 of the default
+- Four mutants survive in every release (8, 9, 94 and 108 of the default
   draw). Each is argued to change no output under legal inputs, and none was
   answered by a test (runs r06 and r11 give the reasons).
 - The loop figures ([doc/loop.rst](doc/loop.rst)) list the other faults of the
@@ -195,7 +261,10 @@ project's sign-off; only its SIGNOFF PASS counts as signed off.
 | `make finish views` | Release 1.0: the whole flow to the routed GDS, and the hand-off views (LEF, Liberty and SPEF for each corner, netlist, SDC, GDS) in `build/pnr/views/` |
 | `make eco-finish eco-views` | Release 1.1: the patched copy, its synthesis, the functional ECO on release 1.0's routed database, the timing ECO stage, finish and the views in `build/eco/pnr/views/` |
 | `make eco-checks` | The own checks on release 1.1's layout, the abstract against 1.0's and the views' parasitics against sign-off's |
-| `make signoff` | Rebuilds both releases from a clean checkout, runs the full sign-off of each at its release bars, then the project's own checks on each final layout (floorplan and 2:1 die, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, the timing models against the block) and the SRAM budget and hold-class analyses. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
+| `make spare-finish spare-views` | Release 1.2: the spare plan on release 1.1's layout, the spare ECO, the timing ECO stage, finish, the views and the spare map in `build/spare/pnr/views/` |
+| `make spare-checks` | The own checks on release 1.2's layout, with the spare set held to the plan, the abstract against 1.0's and the views' parasitics against sign-off's |
+| `make spare-summary`, `make spare-drives` | The spare set's size, area and leakage, and each spare type's drive at ss, on release 1.1's layout |
+| `make signoff` | Rebuilds the three releases from a clean checkout, runs their full sign-offs side by side at the release bars (`SIGNOFF_JOBS=5` cores each), then the project's own checks on each final layout (floorplan and 2:1 die, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, the timing models against the block) and the SRAM budget and hold-class analyses. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
 | `make bench` | The testbench alone, through the sign-off command |
 | `python3 model/loop_figures.py` | Loop figures on release 1.0's reference model: gains against bandwidth, damping and lock time, FLL pull-in, ramp tracking and beacon events (about 5 minutes); run the copy in `build/eco/src/model/` for 1.1's, with `--case bound` |
 
@@ -206,12 +275,12 @@ project's sign-off; only its SIGNOFF PASS counts as signed off.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, one module per file; `doppler_tracker.sv` is the top |
-| `eco/` | Release 1.1: the RTL patch, the model and test patch, and the design description of the patched copy |
+| `eco/` | Release 1.1: the RTL patch, the model and test patch, and the design description of the patched copy; release 1.2 builds on the same copy |
 | `tb/`, `model/`, `tests/cases/` | Testbench, bit-exact reference model with its loop-figure script, and the cases that the model generates |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | Make-driven Tcl stages, Python for floorplan, pins, approved cells and supply feed points |
+| `flow/` | Make-driven Tcl stages, Python for floorplan, pins, approved cells, supply feed points and the spare plan (`spares.toml`, `spare_plan.py`) |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configurations of both releases, the locked limits, the supply feed points, the ECO's frozen table, and `pending` |
+| `signoff/` | Sign-off configurations of the three releases, the locked limits, the supply feed points, release 1.1's frozen table, and `pending` |
 | `doc/` | Specification (`plan.rst`), interface, design review, integration notes, carrier loop figures |
 | `runs/` | Table and records of the runs that decided something |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
