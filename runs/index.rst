@@ -27,3 +27,4 @@ Records:
 - `r12: views of release 1.1 and the views' extraction <r12_views_of_release_1v1.rst>`_
 - `r13: both releases from a clean clone <r13_release_1v1.rst>`_
 - `r14: spare cells of release 1.2 <r14_spare_cells.rst>`_
+- `r15: three releases from a clean clone <r15_three_releases.rst>`_

@@ -16,3 +16,4 @@ r11_functional_eco,850c3b1,full sign-off of the 1.1 ECO (--record in the project
 r12_views_of_release_1v1,850c3b1,views and own checks of the 1.1 ECO,,,,,,,,"views' parasitics equal sign-off's (were +9.46% at ss); abstract equal to 1.0's; views check passes"
 r13_release_1v1,e7b1455,full sign-off of both releases (make signoff --release from a clean clone),+0.159 (1.1) / +0.497 (1.0),0.000,+0.065 / +0.065,none,0,"43,182 / 43,021","588,140 / 585,420 (sign-off, no taps)","SIGNOFF PASS for both at the release bars, nothing open; own checks pass on both layouts; databases byte-identical to the project's"
 r14_spare_cells,6086ef3,full sign-off of the 1.2 spare ECO (--record in the project),+0.174 (sign-off),0.000,+0.065 (sign-off),none,0,"43,840","595,043 (sign-off, no taps)","SIGNOFF PASS; 580 spares and 77 tie cells; 658 added, 0 removed, 0 resized, 368 nets rerouted; the third trial failed drc (6 contacts closer than ct.2 in spares with all inputs on one tie net)"
+r15_three_releases,9ae1b58,full sign-off of the three releases (make signoff --release from a clean clone),+0.174 (1.2) / +0.159 (1.1) / +0.497 (1.0),0.000,+0.065 / +0.065 / +0.065,none,0,"43,840 / 43,182 / 43,021","595,043 / 588,140 / 585,420 (sign-off, no taps)","SIGNOFF PASS for all three at the release bars, nothing open; own checks pass on every layout; databases byte-identical to the project's; 40.9 minutes in all"

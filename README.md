@@ -40,10 +40,12 @@ against release 1.1's layout.
 ## Targets and results of release 1.2
 
 The figures come from `signoff run signoff/doppler_tracker_spare.toml
---record` in the project on commit 6086ef3 (run r14) and the own checks of
-`make spare-checks` on the same layout (run r14). Slack and drop are the sign-off command's, with
-extracted parasitics, 5% OCV and 10% on the SRAMs' typical-only view, so every
-path through an SRAM is an estimate.
+--record` in the project on commit 6086ef3 and the own checks of `make
+spare-checks` on the same layout (run r14). `make signoff` from a clean clone
+of commit 9ae1b58 repeated them at the release bars with the same layout and
+figures (run r15). Slack and drop are the sign-off command's, with extracted
+parasitics, 5% OCV and 10% on the SRAMs' typical-only view, so every path
+through an SRAM is an estimate.
 
 | Target | Limit | Measured | Checked by |
 |---|---|---|---|
@@ -202,17 +204,20 @@ timing budget and the measured clock insertion at each corner.
 
 Closed:
 
-- Release 1.2: CLEANRUN The sign-off in the project (run r14) gave SIGNOFF
-  PASS with every own check passing on its layout, the spare set held to the
-  plan, the abstract equal to 1.0's and the views' parasitics equal to
-  sign-off's at every corner. Releases 1.0 and 1.1 rebuild byte for byte
-  (runs r13 and r14).
-- Release 1.1 stays signed off at the release bars (runs r13 and r14), apart
+- `make signoff` from a clean clone of commit 9ae1b58 gave SIGNOFF PASS for
+  releases 1.0, 1.1 and 1.2 at the release bars, with nothing open, every own
+  check passing on the three layouts, and the three routed databases
+  byte-identical to the project's (run r15). The three sign-offs ran side by
+  side on 5 cores each, and the whole run took 41 minutes (2,452 s).
+- Release 1.2 (runs r14 and r15): the spare set is held to the plan, the
+  abstract equals 1.0's and the views' parasitics equal sign-off's at every
+  corner. Releases 1.0 and 1.1 rebuild byte for byte.
+- Release 1.1 stays signed off at the release bars (runs r13 and r15), apart
   from the target listed below. On its layout (runs r11 and r12) the lock
   error at the declaration lies within the stated bound, no carrier of the
   loop figures loses its lock after the declaration, and the new bench case
   fails on release 1.0's RTL.
-- Release 1.0 stays signed off at the release bars (runs r09, r13 and r14).
+- Release 1.0 stays signed off at the release bars (runs r09, r13 and r15).
 
 Open:
 
@@ -264,7 +269,7 @@ project's sign-off; only its SIGNOFF PASS counts as signed off.
 | `make spare-finish spare-views` | Release 1.2: the spare plan on release 1.1's layout, the spare ECO, the timing ECO stage, finish, the views and the spare map in `build/spare/pnr/views/` |
 | `make spare-checks` | The own checks on release 1.2's layout, with the spare set held to the plan, the abstract against 1.0's and the views' parasitics against sign-off's |
 | `make spare-summary`, `make spare-drives` | The spare set's size, area and leakage, and each spare type's drive at ss, on release 1.1's layout |
-| `make signoff` | Rebuilds the three releases from a clean checkout, runs their full sign-offs side by side at the release bars (`SIGNOFF_JOBS=5` cores each), then the project's own checks on each final layout (floorplan and 2:1 die, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, the timing models against the block) and the SRAM budget and hold-class analyses. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
+| `make signoff` | Rebuilds the three releases from a clean checkout, runs their full sign-offs side by side at the release bars (`SIGNOFF_JOBS=5` cores each, 41 minutes in all from a clean clone in run r15), then the project's own checks on each final layout (floorplan and 2:1 die, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, the timing models against the block) and the SRAM budget and hold-class analyses. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
 | `make bench` | The testbench alone, through the sign-off command |
 | `python3 model/loop_figures.py` | Loop figures on release 1.0's reference model: gains against bandwidth, damping and lock time, FLL pull-in, ramp tracking and beacon events (about 5 minutes); run the copy in `build/eco/src/model/` for 1.1's, with `--case bound` |
 
