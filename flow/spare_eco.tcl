@@ -74,7 +74,7 @@ foreach net [dict values $tie_nets] {
 }
 
 # Route the tie nets
-set violations [reroute_changed_nets [lmap net [dict values $tie_nets] { $net getName }]]
+reroute_changed_nets [lmap net [dict values $tie_nets] { $net getName }]
 
 write_db $::env(STAGE_OUT).odb
 write_def $::env(STAGE_OUT).def

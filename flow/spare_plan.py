@@ -36,7 +36,6 @@ def load_plan(path, masters):
         cells = {LIBRARY + short: count for short, count in kind["cells"].items()}
         inputs = sum(count * len(signal_inputs(masters, master)) for master, count in cells.items())
         group["cells"] = cells
-        group["inputs"] = inputs
         group["ties"] = math.ceil(inputs / plan["tie_fanout"])
         group["radius_um"] = kind["radius_um"]
     return plan, groups
