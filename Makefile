@@ -42,6 +42,7 @@ include tools/pnr_late.mk
 include flow/analysis.mk
 include flow/eco.mk
 include flow/spare.mk
+include flow/metal.mk
 
 
 # Content stamps
@@ -163,19 +164,19 @@ verify:
 power-sources: $(PNR_DIR)/7_final.odb
 	$(PYTHON) flow/power_sources.py $(PNR_DIR)/7_final.def --out signoff/$(DESIGN).sources.toml
 
-# Full sign-off of releases 1.0, 1.1 and 1.2 from a clean checkout at the
-# release bars, then the own checks on each final layout and the analysis
-# reports on release 1.0's
-# The three sign-off runs go side by side, each on its own share of the cores.
+# Full sign-off of releases 1.0 to 1.3 from a clean checkout at the release
+# bars, then the own checks on each final layout and the analysis reports on
+# release 1.0's
+# The four sign-off runs go side by side, each on a quarter of the cores.
 # A release run compares its figures with runs/signoff.csv, so the figures of a
 # changed layout are first recorded in a run of their own
 # (SIGNOFF_FLAGS=--record), and the renewed file committed.
 SIGNOFF_FLAGS ?= --release
-SIGNOFF_JOBS ?= 5
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_spare
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_spare $(DESIGN)_metal
+SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / 4 )))
 OWN_CHECKS := check-floorplan check-scan check-reset check-reset-netlist check-clock check-hold check-cells-final \
 	views-check views-check-fault analysis
-signoff: finish views eco-finish eco-views spare-finish spare-views
+signoff: finish views eco-finish eco-views spare-finish spare-views metal-synth metal-finish metal-views
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -197,10 +198,11 @@ signoff: finish views eco-finish eco-views spare-finish spare-views
 	done; \
 	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory spare-checks || { echo "signoff: spare-checks FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory metal-checks || { echo "signoff: metal-checks FAILED"; status=1; }; \
 	exit $$status
 
 # Continuous integration
-CI_TARGETS := verify eco-verify spare-verify cells synth place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault check-floorplan-fault
+CI_TARGETS := verify eco-verify spare-verify metal-verify cells synth place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault check-floorplan-fault
 ci: $(CI_TARGETS)
 
 clean-pnr:

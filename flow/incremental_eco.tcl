@@ -22,8 +22,9 @@ proc legalize_new_cells {start_cells} {
 # The old wires of those nets are removed first, so that the router takes the
 # changed pins from the new guides. Rerouted long nets can break the antenna
 # rules again, so diodes are added and the new wires routed again, a few
-# rounds at most.
-proc reroute_changed_nets {names} {
+# rounds at most. A metal-only change adds no diode, and only counts the
+# antenna violations.
+proc reroute_changed_nets {names {diodes 1}} {
   set block [ord::get_db_block]
   foreach name $names {
     set wire [[$block findNet $name] getWire]
@@ -39,9 +40,13 @@ proc reroute_changed_nets {names} {
     -top_routing_layer [lindex $layers 1] -verbose 1 {*}$::env(DETAILED_ROUTE_OPTIONS)]
   detailed_route {*}$route_options
 
-  for {set round 1} {[check_antennas] > 0 && $round <= $::env(ANTENNA_ITERATIONS)} {incr round} {
-    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
-    detailed_route {*}$route_options
+  if {$diodes} {
+    for {set round 1} {[check_antennas] > 0 && $round <= $::env(ANTENNA_ITERATIONS)} {incr round} {
+      repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+      detailed_route {*}$route_options
+    }
+  } else {
+    puts "figure antenna_violations [check_antennas]"
   }
 
   # Count what the router left

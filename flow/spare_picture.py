@@ -14,10 +14,12 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_floorplan import read_def, read_lef  # noqa: E402
 from spare_plan import load_plan  # noqa: E402
 
-# Colours of the picture: cells, SRAMs, die, and the spare groups by kind
+# Colours of the picture: cells, SRAMs, die, the spare groups by kind, and the
+# spares that a metal-only fix uses
 COLOURS = {"cells": 0x505050, "srams": 0x8c8c8c, "die": 0xc8c8c8,
-           "lock": 0xff3030, "dense": 0xffb000, "sparse": 0x30c8ff}
+           "lock": 0xff3030, "dense": 0xffb000, "sparse": 0x30c8ff, "used": 0xffffff}
 SPARE_MARK_UM = 6.0
+USED_MARK_UM = 10.0
 
 
 def main():
@@ -37,7 +39,7 @@ def main():
         rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
     _, groups = load_plan(arguments.plan, masters)
     kinds = {group["name"]: group["kind"] for group in groups}
-    spares = {row["name"]: kinds[row["group"]] for row in rows}
+    spares = {row["name"]: "used" if row.get("use") else kinds[row["group"]] for row in rows}
 
     # Draw every placed instance as its outline box
     layout = db.Layout()
@@ -53,8 +55,9 @@ def main():
             width, height = height, width
         if name in spares:
             layer = spares[name]
-            box = db.DBox(component["x"] + width / 2 - SPARE_MARK_UM / 2, component["y"] + height / 2 - SPARE_MARK_UM / 2,
-                          component["x"] + width / 2 + SPARE_MARK_UM / 2, component["y"] + height / 2 + SPARE_MARK_UM / 2)
+            mark = USED_MARK_UM if layer == "used" else SPARE_MARK_UM
+            box = db.DBox(component["x"] + width / 2 - mark / 2, component["y"] + height / 2 - mark / 2,
+                          component["x"] + width / 2 + mark / 2, component["y"] + height / 2 + mark / 2)
         else:
             layer = "srams" if masters[component["master"]]["class"] == "BLOCK" else "cells"
             box = db.DBox(component["x"], component["y"], component["x"] + width, component["y"] + height)
@@ -71,7 +74,7 @@ def main():
     view.set_config("grid-visible", "false")
     view.show_layout(layout, False)
     view.clear_layers()
-    for name in ["die", "cells", "srams", "dense", "sparse", "lock"]:
+    for name in ["die", "cells", "srams", "dense", "sparse", "lock", "used"]:
         properties = lay.LayerPropertiesNode()
         properties.source = f"{list(COLOURS).index(name)}/0@1"
         properties.fill_color = COLOURS[name]
@@ -82,7 +85,8 @@ def main():
     view.zoom_fit()
     height = round(arguments.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(arguments.out, arguments.width, height)
-    print(f"spare_picture: {len(spares)} spares marked in {arguments.out}")
+    used = sum(kind == "used" for kind in spares.values())
+    print(f"spare_picture: {len(spares)} spares marked in {arguments.out}, {used} of them used")
 
 
 if __name__ == "__main__":

@@ -29,6 +29,7 @@ PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__e?df")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df")
 CLOCK_PASS = re.compile(r"__(clkbuf|clkinv|clkinvlp|buf|inv|sdlclkp|dlclkp)_")
 TAP = re.compile(r"__tap")
+FILL = re.compile(r"__fill_[0-9]+$")
 
 failures = []
 
@@ -152,15 +153,17 @@ def read_spares(plan_path, map_path, masters):
     lines = Path(map_path).read_text().splitlines()
     if not lines or not lines[0].startswith("#"):
         raise ValueError(f"{map_path} does not begin with a comment line")
+    # A map of a metal-only fix adds the output nets of each used spare.
     reader = csv.DictReader(lines[1:])
-    if reader.fieldnames != spare_plan.MAP_FIELDS:
-        raise ValueError(f"{map_path} has columns {reader.fieldnames}, not {spare_plan.MAP_FIELDS}")
+    if reader.fieldnames not in (spare_plan.MAP_FIELDS, spare_plan.MAP_FIELDS + ["use"]):
+        raise ValueError(f"{map_path} has columns {reader.fieldnames}, not {spare_plan.MAP_FIELDS} and maybe use")
     rows = []
     for row in reader:
         if None in row or None in row.values():
-            raise ValueError(f"{map_path} line {reader.line_num + 1} does not have {len(spare_plan.MAP_FIELDS)} fields")
+            raise ValueError(f"{map_path} line {reader.line_num + 1} does not have {len(reader.fieldnames)} fields")
         row["x_um"] = float(row["x_um"])
         row["y_um"] = float(row["y_um"])
+        row["use"] = row.get("use", "").split()
         rows.append(row)
     return {"module": spare_plan, "plan": plan, "groups": groups, "rows": rows}
 
@@ -244,16 +247,19 @@ def check_spares(spares, layout, masters, pin_nets):
     spare_inputs = set()
     fanout = Counter()
     loose = []
+    used = {row["name"]: row["use"] for row in rows if row["use"]}
     for row in placed:
         if row["master"] == plan["tie"]:
             continue
         for pin in spare_plan.signal_inputs(masters, row["master"]):
-            spare_inputs.add((row["name"], pin))
             net = pin_nets.get((row["name"], pin))
+            drivers = [terminal for terminal in nets.get(net, []) if drives(*terminal)]
+            if row["name"] in used and not (len(drivers) == 1 and drivers[0][0] in tie_group):
+                continue
+            spare_inputs.add((row["name"], pin))
             if net is None:
                 loose.append(f"{row['name']}/{pin} open")
                 continue
-            drivers = [terminal for terminal in nets[net] if drives(*terminal)]
             if (len(drivers) != 1 or drivers[0][1] not in ("LO", "HI") or tie_group.get(drivers[0][0]) != row["group"]
                     or components[drivers[0][0]]["master"] != plan["tie"]):
                 loose.append(f"{row['name']}/{pin} on {net}")
@@ -266,10 +272,39 @@ def check_spares(spares, layout, masters, pin_nets):
            f"largest tie fanout {max(fanout.values(), default=0)} (limit {plan['tie_fanout']}); "
            f"{'; '.join((loose + crowded)[:4])}")
 
+    # Hold each used spare to its use
+    # Its outputs drive the nets of the map, each with a load, and at least one
+    # input leaves the tie cells.
+    problems = []
+    for row in placed:
+        if row["name"] not in used:
+            continue
+        tied = []
+        for pin in spare_plan.signal_inputs(masters, row["master"]):
+            net = pin_nets.get((row["name"], pin))
+            drivers = [terminal for terminal in nets.get(net, []) if drives(*terminal)]
+            tied.append(len(drivers) == 1 and components.get(drivers[0][0], {}).get("master") == plan["tie"])
+        if all(tied):
+            problems.append(f"{row['name']} left tied")
+            continue
+        outputs = [pin for pin, (direction, _) in masters[row["master"]]["pins"].items() if direction == "OUTPUT"]
+        driven = [pin_nets.get((row["name"], pin)) for pin in outputs]
+        if driven != used[row["name"]]:
+            problems.append(f"{row['name']} drives {driven}, map {used[row['name']]}")
+        elif any(len(nets[net]) < 2 for net in driven):
+            problems.append(f"{row['name']} output without load")
+    missing = sorted(set(used) - {row["name"] for row in placed})
+    problems += [f"{name} not placed" for name in missing]
+    if used:
+        report("spare use", not problems,
+               f"{len(used)} spares used by the map; {'; '.join(problems[:4])}")
+
     # Keep spare outputs open
     problems = []
     outputs = 0
     for row in placed:
+        if row["name"] in used:
+            continue
         for pin, (direction, _) in masters[row["master"]]["pins"].items():
             if direction != "OUTPUT":
                 continue
@@ -361,6 +396,13 @@ def main():
         return 1
     components = layout["components"]
     pins = layout["pins"]
+
+    # Leave out the fill of a finished layout, which counts as no cell area
+    fill = [name for name, item in components.items() if FILL.search(item["master"])]
+    for name in fill:
+        del components[name]
+    if fill:
+        print(f"check_floorplan: {len(fill)} fill cells left out")
     nets = layout["nets"]
     unknown = sorted({component["master"] for component in components.values()} - set(masters))
     if unknown:
@@ -604,12 +646,14 @@ def main():
 
     # Leave the spare flops out of the scan checks
     # Their scan and clock pins are tied, so no chain or tree reaches them.
+    # A used spare flop is held to the chains like any other.
     if spares:
-        mapped_flops = {row["name"] for row in spares["rows"] if spares["module"].FLOP.search(row["type"])}
+        mapped_flops = {row["name"] for row in spares["rows"]
+                        if spares["module"].FLOP.search(row["type"]) and not row["use"]}
         left_out = flops & mapped_flops
         flops -= left_out
         report("spare flops", left_out == mapped_flops,
-               f"{len(left_out)} spare flops of the map left out of the scan checks, "
+               f"{len(left_out)} free spare flops of the map left out of the scan checks, "
                f"{len(mapped_flops - left_out)} mapped flops not scan flops of the layout")
 
     # Trace clocks back to ports
