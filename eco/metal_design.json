@@ -72,7 +72,7 @@
       "+test=ring +ring_ns=47.3 +ring_gaps=1 +cases=build/metal/src/tests/cases",
       "+test=monitor +cases=build/metal/src/tests/cases",
       "+test=beacon +cases=build/metal/src/tests/cases",
-      "+test=lock,acquire +cases=build/metal/src/tests/cases"
+      "+test=acquire,lock +cases=build/metal/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -32,18 +32,22 @@ figure = "nets_rerouted"
 max = 250
 
 # Release 1.1's RTL under the tests of release 1.3
-# The run of lock and acquire must fail there, because release 1.1 keeps the
+# The run of acquire and lock must fail there, because release 1.1 keeps the
 # FLL on until the declaration.
+# The copies of a large project leave out built files over 1 MB, and the
+# acquire and beacon traffic files are larger, so each fault names them.
 [[fault]]
 name = "release_1v1_rtl"
 build = "make metal-source METAL_RTL_PATCH="
 fails = "bench"
+needs = ["build/metal/src/tests/cases/acquire.traffic.hex", "build/metal/src/tests/cases/beacon.traffic.hex"]
 
 # Release 1.0's RTL under the tests of release 1.3
 [[fault]]
 name = "release_1v0_rtl"
 build = "make metal-source ECO_RTL_PATCH= METAL_RTL_PATCH="
 fails = "bench"
+needs = ["build/metal/src/tests/cases/acquire.traffic.hex", "build/metal/src/tests/cases/beacon.traffic.hex"]
 
 # Modes
 [[mode]]
