@@ -26,7 +26,10 @@ proposal used s = kp - 6 for every sample. The figures are for one slot.
 DR-34 to DR-40 come from the review of the spare plan of release 1.2. The
 reviewer had the requirements, the specification and the spare plan, and
 worked the cases on the first trial layout of run r14, whose groups sat at the
-centre of each unit's registers.
+centre of each unit's registers. DR-41 to DR-43 come from the review of
+release 1.3's fix. The reviewer had the requirements, the specification with
+the fix, the mapping, release 1.2's spare map and netlists, and the routed
+fix of run r17, and evaluated the routed gate network for every A and s.
 
 The last column names what covers each finding: a testbench run by its
 ``+test`` name, with the step of the run where it matters, or a flow run whose
@@ -383,11 +386,12 @@ passes.
        until the longer run of hits and its noise moves F further than the
        loop holds.
      - High
-     - None in 1.1. The FLL has no state to stop earlier without a new field,
-       and an SNR floor for each gain row is not yet set. Listed in the loop
-       figures as a fault of 1.1 with its figures.
-     - ``--case fll`` and ``--case ramp`` at 7 dB measure the lock times; no
-       sweep against SNR
+     - None in 1.1. Release 1.3 stops the FLL at A >= 3072 >> s, release
+       1.0's point, with no new field (plan, Release 1.3 FLL hand-over). On
+       the project's sweep, release 1.3 holds lock as release 1.0 does from
+       6 dB up, except kp = 10 at 6 dB and one slot (listed as
+       ``loop_acquisition``).
+     - r16, ``--case acquire``; ``acquire`` bench case (r17)
    * - DR-27
      - The lock flag outlived a lost tone 2^s times longer: 1,024 samples of
        silence at kp of 11 and above (3.3 ms at one slot), and about 1,650
@@ -512,6 +516,38 @@ passes.
        stations on ``ring_clk`` and chain 7, and the grid had no rule.
      - Low
      - The plan gives the leaf and the chain for each domain.
+     - Plan only
+   * - DR-41
+     - The fix cost lane 1's worst setup path, ``lock_pipe[12]`` to
+       ``lock_result[13]``, 22 ps: -0.009 ns at the flow's extraction against
+       +0.013 ns in release 1.2, and +0.150 ns at sign-off against +0.174 ns.
+       The router moved one of its nets and the new sink loaded its clock
+       branch. The plan gave no figure for the path.
+     - Medium
+     - The plan and run r17 give both figures. Sign-off's extraction is the
+       criterion, and ``make metal-report`` prints the worst path at each
+       corner.
+     - r17, sign-off ``slack``
+   * - DR-42
+     - After a carrier loses lock, A' lies between 928 and 1023 and s returns
+       to kp - 5, so h stays set and the FLL stays off until A falls below
+       3072 >> s: 278 to 310 misses in a row at kp = 10, 123 to 139 at kp = 9,
+       46 to 54 at kp = 8 and 7 to 11 at kp = 7. Releases 1.0 and 1.1 restart
+       the FLL on the first sample after the loss. No case covered loss and
+       relock.
+     - Low
+     - The plan and the integration notes state it, and ``--case relock``
+       measures relock after a frequency step. Release 1.3 relocks in every
+       run, and release 1.1 in 23 to 38 of 100 at kp = 10 and 8 dB, but at
+       17 dB release 1.3 relocks 10 to 13% later than 1.1 at kp = 10. No RTL
+       change; the stretch is listed in the loop figures.
+     - r16, ``--case relock``
+   * - DR-43
+     - The plan said four inputs of used spares stay tied. Lane 0 has seven
+       and lane 1 eight, and lane 1's ``nand2_2_3`` input B on
+       ``tie_1_high`` was not named.
+     - Low
+     - The plan lists every input left on a tie.
      - Plan only
 
 A testbench run is selected by its ``+test`` name. Ring with gaps is the

@@ -14,6 +14,66 @@ Every figure below names the run that made it, and the runs are recorded in
 ``runs/``. Figures that rest on the SRAM's timing are estimates, because
 the kit gives the SRAM a typical view only.
 
+Release 1.3
+===========
+
+Release 1.3 changes when a carrier's FLL stops. In releases 1.1 and 1.2 the
+FLL runs until the carrier is declared locked. In release 1.3 it stops as
+soon as the carrier's lock accumulator reaches 3072 >> s, which is the point
+where release 1.0 declared lock, about 96 hits in a row from a restart at
+every kp, and it runs again whenever the accumulator falls below that level.
+The declaration, the lock flag and the loss of lock are release 1.1's. For kp
+of 5 and below nothing changes. For a narrow loop (kp 6 to 10) the PLL pulls
+in alone between the hand-over and the declaration, so a weak carrier
+acquires as often as in release 1.0 instead of losing its pull-in to FLL
+noise (plan, Release 1.3 FLL hand-over; loop figures, FLL hand-over of release
+1.3). What you see at the ports is the lock flag as before. It comes at
+about the same time as in release 1.1 from 7 dB up, and earlier below. After
+a carrier with kp of 7 or more loses its lock, the FLL stays off until the
+accumulator has fallen below the level again, up to about 300 samples at
+kp = 10, where releases 1.0 and 1.1 restart it at once.
+
+The fix is metal-only. Release 1.2's spares, every other cell, the base
+layers and the fill are unchanged, and no port, register of the interface,
+pin, timing budget or programming step changes. The LEF abstract is release
+1.0's. Use the same models, constraints and programming as for 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.3
+   * - Masks that change
+     - li1, mcon, met1, via, met2, via2, met3, via3 and met4
+       (``make metal-masks``, run r17). The router reaches the cells' li1
+       pins through mcon, so li1 and mcon change with the metal. met5, via4
+       and every base layer (well, diffusion, poly, implants, licon) keep
+       their shapes, and so does every cell.
+   * - Spares used
+     - 60 of 580. Lane 0 takes 27 of the 62 spares of its lock group (2
+       ``buf_2``, 8 ``mux2_2``, 5 ``nor2_2``, 5 ``inv_2``, 1 ``nand2_2``,
+       5 ``a21oi_2`` and 1 ``sdfxtp_4``), and lane 1 the same and one more
+       ``nand2_2`` and ``inv_2``. Each lane also takes a ``nor2_2`` and an
+       ``inv_2`` of a grid group (``grid_5_1`` for lane 0, ``grid_5_0`` for
+       lane 1). ``make metal-summary`` lists the spares used
+       and left in each group, and the spare map beside the views has each
+       used spare's nets.
+   * - Spares left
+     - 520. The lock groups keep 35 and 33 cells, with at least two of every
+       type but ``buf_2`` and ``mux2_2``, and five flops each. The two grid
+       groups keep 12 cells each, and every other group is untouched.
+   * - New registers
+     - One spare flop in each lane holds the hand-over bit. It is clocked from
+       a leaf of the lane's clock gate and stitched into a scan chain of the
+       lane, which grows by one flop.
+   * - Timing
+     - See the targets table of the README for sign-off's slack (run r17).
+
+The spare map of release 1.3 (``doppler_tracker.spares.csv`` beside the
+views) adds a column ``use`` with the output nets of each used spare, and
+``doc/images/spares_used.png`` marks the used spares in white.
+
 Release 1.2
 ===========
 

@@ -11,7 +11,8 @@ scale to F at every sample. All figures below were measured on the bit-exact
 reference model of release 1.0 (``model/doppler_model.py``, unchanged since
 commit f21aee5) by ``model/loop_figures.py``, except those of the section Lock
 detector of release 1.1, which come from the model with ``eco/tests.patch``
-applied (``build/eco/src/model/`` after ``make eco-source``). The script
+applied (``build/eco/src/model/`` after ``make eco-source``), and those of the
+section FLL hand-over of release 1.3. The script
 drives the model's per-carrier update and
 its cycle model with synthetic tones. A tone has a Doppler offset and ramp, an
 amplitude A per rail and Gaussian noise of sigma rms per rail, and N = 14. The
@@ -21,7 +22,8 @@ SNR quoted is A^2 / (2 sigma^2), so 800 and 80 give 17 dB and 800 and 250 give
 Each table names its run. ``--seed 1`` is the reference, and a figure in
 parentheses is the same run with ``--seed 2``. Release 1.0's script takes 4.5 to
 5 minutes on one core, and ``--quick`` takes 2 minutes. Release 1.1's script
-adds ``--case bound``, about 4 minutes more.
+adds ``--case bound``, about 4 minutes more, and release 1.3's adds
+``--case acquire``, about 5.5 minutes on 8 processes (``--jobs``).
 
 Loop gains
 ==========
@@ -1050,11 +1052,240 @@ sigma = 80). No carrier holds its lock, as in 1.0, and with kp = 8 the carrier
 no longer declares a lock at all, where 1.0 declared it and lost it again two
 to four times. The fault stays.
 
+FLL hand-over of release 1.3
+============================
+
+Release 1.3 stops the FLL once the accumulator reaches 3072 >> s, release
+1.0's point, and keeps release 1.1's declaration (plan, Release 1.3 FLL
+hand-over). Its figures come from the model with ``eco/metal_tests.patch``
+applied after ``eco/tests.patch`` (``build/metal/src/model/`` after
+``make metal-source``), run r16.
+
+Acquisition against SNR
+-----------------------
+
+``--case acquire`` runs the rules of releases 1.0, 1.1 and 1.3 on the same
+noise. The tone starts 2 kHz off on a 1 kHz/s ramp at A = 800, with kf = 4 and
+the gain rows of damping 0.71. Each point has 100 runs of 125,000 samples
+(0.4 s at one slot, 50 ms at eight). Held is the share of runs whose lock flag
+is set at the last sample, with its 95% Wilson interval (about +-10 points at
+50%). Lost counts the runs that lost lock after their first declaration. Two
+rules are compared on the paired runs by an exact McNemar test. The sweep took
+324 s on 8 processes. The table gives the points where the rules differ; at
+every other point of kp 5 to 10 and 4 to 12 dB they hold alike.
+
+.. list-table:: Run: ``--case acquire --seed 1``, held % (interval), runs lost after declaring
+   :header-rows: 1
+
+   * - Slots, kp, SNR
+     - 1.0
+     - 1.1
+     - 1.3
+   * - 1, kp 6, 5 dB
+     - 9 (5-16), 100 lost
+     - 0 (0-4)
+     - 0 (0-4)
+   * - 1, kp 7, 5 dB
+     - 6 (3-12), 100 lost
+     - 0 (0-4)
+     - 0 (0-4)
+   * - 1, kp 9, 6 dB
+     - 100, 48 lost
+     - 0 (0-4)
+     - 100, 2 lost
+   * - 1, kp 10, 6 dB
+     - 34 (25-44), 100 lost
+     - 0 (0-4)
+     - 14 (9-22), 46 lost
+   * - 1, kp 10, 7 dB
+     - 99 (95-100), 86 lost
+     - 0 (0-4)
+     - 99 (95-100), 0 lost
+   * - 1, kp 10, 8 dB
+     - 100, 97 lost
+     - 22 (15-31), 11 lost
+     - 100, 0 lost
+   * - 8, kp 6, 5 dB
+     - 9 (5-16), 100 lost
+     - 0 (0-4)
+     - 0 (0-4)
+   * - 8, kp 9, 6 dB
+     - 100, 32 lost
+     - 1 (0-5)
+     - 100, 1 lost
+   * - 8, kp 10, 6 dB
+     - 90 (83-94), 71 lost
+     - 0 (0-4)
+     - 81 (72-87), 0 lost
+   * - 8, kp 10, 8 dB
+     - 100, 97 lost
+     - 34 (25-44), 7 lost
+     - 100, 0 lost
+
+The model reproduces DR-26 beyond the interval at eleven points, the worst
+being kp = 10 at 7 dB and kp = 9 at 6 dB, where release 1.1 holds lock in no
+run and release 1.0 in 99 to 100. Release 1.3 holds as release 1.0 does at
+every point from 6 dB up, except kp = 10 at 6 dB and one slot (14% against
+34%, p = 0.0008), and at 5 dB for kp 6 and 7, where release 1.0 holds 6 to 9%.
+At all three points every run of release 1.0 lost lock again after declaring
+it, and its held share is a flag that keeps switching. Only about three
+quarters of the samples are hits there, the level at which the detector stops
+climbing. Counted as locked without a break through the last 100 ms, every
+rule, 1.0 included, holds none of the runs at kp = 10, 6 dB and one slot.
+Release 1.3 loses lock after its declaration only at 6 dB and below (kp 9 and
+10) and in the rows of kp 5 to 7 at 5 and 6 dB that lose it under every rule.
+
+Hand-over levels of 2048, 1536 and 1024 in place of 3072 were swept at kp 8
+to 10 and 5 to 12 dB on the same runs. None differs from 3072 at p < 0.05 in
+held share at any point, each is below release 1.0 at the same three points,
+and each lower level declares lock later at one slot (1 to 3 ms at kp 9 and 10
+for 2048, 5 to 8 ms for 1024). The bound case holds at every level. The
+specification keeps 3072, and the points below release 1.0 are listed in
+``signoff/pending`` as ``loop_acquisition``.
+
+Relock after a loss
+-------------------
+
+After a loss of lock, A lies between 928 and 1023 and the FLL of release 1.3
+stays off until A falls below 3072 >> s (plan, Release 1.3 FLL hand-over).
+``--case relock`` measures what that costs. Each carrier starts as in
+``acquire`` and runs under release 1.3 until every run has held lock for 8
+loop time constants. It then takes a frequency step of 300 Hz or 1 kHz times
+its slot count, and every rule continues from that same state on the same
+noise for 125,000 samples. Every run of every point lost its lock at the
+step. The run took 157 s on 6 processes (run r16).
+
+.. list-table:: Run: ``--case relock --seed 1``, one slot, median time from the step to the held declaration (ms), runs relocked of 100
+   :header-rows: 1
+
+   * - kp, SNR, step
+     - 1.0
+     - 1.1
+     - 1.3
+     - FLL off after the loss (1.3, samples)
+   * - 8, 17 dB, 300 Hz
+     - 3.73
+     - 5.90
+     - 5.90
+     - 52
+   * - 9, 17 dB, 1 kHz
+     - 38.15
+     - 41.22
+     - 43.38
+     - 195
+   * - 10, 17 dB, 300 Hz
+     - 46.18
+     - 52.80
+     - 58.90
+     - 299
+   * - 10, 17 dB, 1 kHz
+     - 72.01
+     - 76.01
+     - 83.95
+     - 483
+   * - 10, 8 dB, 300 Hz
+     - 66.53
+     - 26 relocked
+     - 89.02
+     - 465
+   * - 10, 8 dB, 1 kHz
+     - 87.68
+     - 23 relocked
+     - 110.96
+     - 482
+
+Release 1.3 relocks in every run, as release 1.0 does, where release 1.1
+relocks in only 23 to 38 of 100 at kp = 10 and 8 dB. It relocks 10 to 13%
+later than release 1.1 at kp = 10 and 17 dB, and 5 to 6% later at kp = 9 with
+the larger step, because of the stretch with the FLL off. Against release 1.0
+it is 13 to 88% later at every point, mostly from release 1.1's longer run of
+hits, which release 1.1 shows as well. Eight slots give the same shares and
+proportions.
+
+Bound, losses and lock times
+----------------------------
+
+``--case bound`` gives the same figures as release 1.1: every one of the 792
+cases declares lock within 0.53 of D_lock (kp 10, ki 14) and none loses it. No
+carrier of ``--case gains``, ``fll``, ``ramp`` or ``reselect`` with kp of 6 and
+above loses lock after its first declaration. The carriers that lose it are
+the kp = 5 carriers at A = 200, the pull-in from beyond the NCO range, and the
+reselection event, as in releases 1.0 and 1.1.
+
+Lock times stay close to release 1.1's, because the longer run of hits before
+the declaration sets them, not the FLL. Release 1.3 is earlier than 1.1 only
+at low SNR, where 1.1's FLL noise delayed the pull-in.
+
+.. list-table:: Lock held from (ms), seed 1 (seed 2 in parentheses)
+   :header-rows: 1
+
+   * - Case and carrier
+     - 1.0
+     - 1.1
+     - 1.3
+     - 1.3 against 1.0
+   * - ``gains``, kp 6, ki 4 to 6
+     - 1.4, 1.9, 3.6
+     - 1.7, 2.2, 4.0
+     - 1.7, 2.2, 4.0
+     - +21%, +16%, +11%
+   * - ``gains``, kp 7 and 8, ki 7 to 10
+     - 9.7 to 36.5
+     - 10.7 to 38.7
+     - 10.7 to 38.7
+     - +6% to +10%
+   * - ``gains``, kp 9, ki 11
+     - 50.6 (52.5)
+     - 55.7 (54.3)
+     - 55.3 (57.2)
+     - +9% (+9%)
+   * - ``gains``, kp 10, ki 13
+     - 88.7 (82.5)
+     - 95.5 (87.4)
+     - 98.7 (91.1)
+     - +11% (+10%)
+   * - ``fll``, kp 8, A = 800, kf = 0 to 8
+     - 6.21 to 93.43
+     - 8.27 to 95.60
+     - 8.54 to 95.60
+     - +38% to +2%
+   * - ``fll``, kp 8, A = 2000, kf = 0 to 8
+     - 7.23 to 43.58
+     - 9.66 to 45.73
+     - 9.50 to 45.73
+     - +43% to +5%
+   * - ``ramp``, eight slots, kp 8, noise 80, aid on and off
+     - 0.46, 0.43
+     - 0.72, 0.70
+     - 0.73, 0.70
+     - +59%, +63%
+   * - ``ramp``, same, noise 250
+     - 0.47, 0.55
+     - 1.40, 1.43
+     - 1.29, 1.40
+     - +174%, +155%
+   * - ``ramp``, one slot with the beacon, noise 80 and 250
+     - 14.88 to 21.90
+     - 17.03 to 29.44
+     - 17.05 to 27.56
+     - +15% to +27%
+   * - ``reselect``, scale 64 carrier
+     - 14.47
+     - 16.62
+     - 16.62
+     - +15%
+
+The lock times therefore still miss the 10% target of ``loop_lock_time``, by
+up to 43% at one slot and 174% at eight slots at 7 dB, and the row stays in
+``signoff/pending`` with these figures. Rows with kp of 5 and below are
+unchanged in every release.
+
 Faults
 ======
 
 Release 1.0's RTL is frozen, so each fault is listed with its figure and run.
-Release 1.1 removes fault 7 and adds faults 10 and 11.
+Release 1.1 removes fault 7 and adds faults 10 and 11. Release 1.3 removes
+most of fault 11 and keeps fault 10.
 
 #. The first R after a selection, and after the beacon's first lock, is one
    rate estimate taken alone. It was 49 to 235 times the true rate in the
@@ -1103,12 +1334,24 @@ Release 1.1 removes fault 7 and adds faults 10 and 11.
 #. Release 1.1 declares lock later on carriers with kp of 6 and above, by
    96 * (2^s - 1) samples of hits, which the bound on the frequency error
    needs. Lock came up to 34% later at one slot, and up to three times later
-   for eight-slot carriers at 7 dB (Lock detector of release 1.1).
+   for eight-slot carriers at 7 dB (Lock detector of release 1.1). In release
+   1.3 it comes up to 43% later at one slot and 174% later at eight slots
+   (FLL hand-over of release 1.3).
 #. Release 1.1's narrow loops acquire less often at low SNR, because the FLL
    runs until the longer run of hits is complete. The design review found, on
    its own model of the plan, that kp = 10, ki = 13 at 8 dB declared lock in
    3 of 6 runs against 6 of 6 in 1.0, and at 6 dB in none against 5 of 6
-   (design review, DR-26). The project's model has no such sweep against SNR.
+   (design review, DR-26). The acquisition sweep of run r16 reproduces it at
+   eleven points. Release 1.3 hands the FLL over at release 1.0's point and
+   holds lock as release 1.0 does from 6 dB up, except kp = 10 at 6 dB and one
+   slot (14% against 34%), and at 5 dB for kp 6 and 7 (0 against 6 to 9%),
+   where every run of release 1.0 loses its lock again (FLL hand-over of
+   release 1.3).
+#. Release 1.3 only: after a loss of lock the FLL stays off until the
+   accumulator falls below the hand-over level, about 300 to 480 samples at
+   kp = 10, so a carrier relocks 10 to 13% later than in release 1.1 at kp =
+   10 and 17 dB (``--case relock``). At 8 dB it relocks in every run, where
+   release 1.1 relocks in 23 to 38 of 100.
 
 Not measured
 ============

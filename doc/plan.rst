@@ -1374,6 +1374,217 @@ Goals of the ECO
        that the router moves round the new cells (188 in the first trial of
        run r14)
 
+Release 1.3 FLL hand-over
+=========================
+
+Release 1.3 fixes DR-26 (design review) in the metal and via layers of release
+1.2's routed layout. Release 1.1's longer run of hits before the declaration
+keeps the FLL running longer, and at low SNR its noise moves F further than a
+narrow loop holds. In release 1.3 the FLL stops at release 1.0's point, while
+the declaration keeps release 1.1's run and bound. The spares, every other cell
+and the fill stay where they are, and releases 1.0, 1.1 and 1.2 still rebuild
+byte for byte.
+
+Rule
+----
+
+The loop filter's FLL term becomes::
+
+   h   = A >= 3072 >> s
+   fll = (lock or h) ? 0 : ((sext32(e_f) <<< 12) >>> kf)
+
+A is the accumulator as read and s is the carrier's step shift (Lock
+detector), so h is set once the carrier has climbed as far as release 1.0
+needed to declare lock, 96 hits in a row from A = 0 at every kp. h needs no new
+field, because A is stored. While A stays at or above the level the FLL is off
+and the PLL pulls in alone, and the FLL runs again as soon as A falls below it.
+The declaration, the steps and the loss of lock are release 1.1's, so
+``--case bound`` and the bound D_lock hold as before. For kp of 5 and below the
+level is the declaration's own, and nothing changes.
+
+A carrier that loses its lock leaves A between 928 and 1023, and s returns to
+kp - 5, so for kp of 7 and above h stays set and the FLL stays off until A
+falls below the level: after 278 to 310 misses in a row at kp = 10, 123 to 139
+at kp = 9, 46 to 54 at kp = 8 and 7 to 11 at kp = 7 (DR-42). Releases 1.0 and
+1.1 restart the FLL on the first sample after the loss. The PLL alone then
+holds F where it was, and ``--case relock`` measures the relock after a
+frequency step against releases 1.0 and 1.1 (loop figures).
+
+h is registered at edge 12 beside the hit edge, from the edge-11 values of A and
+s, and the filter takes ``lock_pipe[12] or h`` in place of ``lock_pipe[12]``
+for ``fll_term`` at edge 13. s is at most 5, so the level is
+``s[2] ? 192 >> s[0] : 3072 >> s[1:0]`` and bit 1 of s is not read while bit 2
+is set. The carrier loop stays at 17 cycles.
+
+The hand-over register has no reset, like the other registers of the lane's
+pipeline. It is loaded on every edge of the lane's gated clock from the edge-11
+registers, which advance on the same clock, so it always holds the value that
+belongs to the sample at the hit edge. After a reset the lane's valid flags hold
+off every write-back until a sample has passed the whole pipeline, and by then
+h was loaded from that sample's A and s.
+
+Acquisition against SNR
+-----------------------
+
+``model/loop_figures.py --case acquire`` runs release 1.0's, 1.1's and 1.3's
+rules side by side on the same noise, for the gain rows of damping 0.71 from
+kp 5 to 10 with kf = 4, one-slot and eight-slot carriers, and SNR of 4 to
+12 dB. The tone starts 2 kHz off on a 1 kHz/s ramp at A = 800. Each point has
+100 runs of 125,000 samples (0.4 s at one slot, 50 ms at eight), so a share has
+a 95% interval of about +-10 points. A run counts as held when its lock flag is
+set at its last sample, and two rules are compared on the paired runs by an
+exact McNemar test. The sweep takes about 5.5 minutes on 8 processes. Its
+batch model is compared bit for bit with ``step_carrier`` before each sweep.
+
+The model reproduces DR-26 well beyond the interval. Release 1.1 holds lock in
+no run at kp = 10 and 7 dB and in 22% at 8 dB at one slot, where release 1.0
+holds it in 99% and 100%, and kp = 9 at 6 dB falls from 100% to none at both
+widths. Release 1.3 holds lock at every point of kp 6 to 10 from 7 dB up in
+100% of the runs (99% at kp 10 and 7 dB), as release 1.0 does. The figures are
+in the loop figures (Acquisition against SNR).
+
+.. list-table:: Targets of release 1.3
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Target
+     - Basis
+   * - Share held at every point of the sweep no lower than release 1.0's
+       beyond the 95% interval
+     - ``--case acquire``
+   * - Error at the declaration within D_lock and no lock lost after it, for
+       every case of every gain row
+     - ``--case bound``, as release 1.1
+   * - No carrier of the loop figures loses lock after its first declaration
+     - ``--case gains``, ``fll``, ``ramp`` and ``reselect``
+   * - Lock times of the loop figures within 10% of release 1.0's
+     - the specification's ``loop_lock_time`` target, measured again
+
+Mapping onto the spares
+-----------------------
+
+Lane 0 takes 27 spares of its lock group and lane 1 takes 29, and each lane
+takes two of a grid group beside its filter, 60 cells in all. ``flow/metal_fix.toml`` holds the mapping: each used
+spare with the net on every pin, the pins that move, the clock leaf and the
+scan neighbours. ``flow/metal_fix.py`` checks it against release 1.2's spare
+map (type, group, used once, every pin of the type named) and writes the
+commands of the fix. The fix stage checks again on the database that every
+spare is still free, with every input on a tie cell of its group and every
+output open.
+
+.. list-table:: Spares of one lane
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Function
+     - Group
+     - Cells
+   * - Input buffers of A[11:7]
+     - lock
+     - 2 ``buf_2``, 3 ``mux2_2`` with their select left on its tie cell; in
+       lane 1 also a ``nand2_2`` and an ``inv_2`` for A[6]
+   * - Inverter of s[0]
+     - lock
+     - 1 ``nor2_2`` with one input left on a low tie output
+   * - OR chain p_k = A[11] | ... | A[12-k]
+     - lock
+     - 4 ``nor2_2``, 4 ``inv_2``
+   * - Level tests t_s = p_s | (A[11-s] & A[10-s]), inverted
+     - lock
+     - 1 ``nand2_2`` (s = 0), 5 ``a21oi_2``
+   * - Select by s
+     - lock
+     - 5 ``mux2_2``, then 1 ``inv_2``
+   * - Hand-over register h
+     - lock
+     - 1 ``sdfxtp_4``
+   * - ``lock_pipe[12] or h``
+     - grid_5_1 (lane 0), grid_5_0 (lane 1)
+     - 1 ``nor2_2``, 1 ``inv_2``
+
+Lane 0 takes A[6] ahead of the hold buffer on its D pin, and so needs no
+buffer for it. The gate of a fanout of three would hang three inputs and up to
+150 um of wire on a drive-1 register, so each bit of A that feeds three gates
+takes one buffer input. ``make metal-summary`` lists the spares used and left in
+each group. Each lock group keeps at least two cells of every type but
+``buf_2`` and ``mux2_2``, and its five other flops.
+
+The inputs that the fix connects leave their tie nets, and the remaining
+inputs of those nets stay tied. Seven inputs of used spares stay on a tie on
+purpose in lane 0 and eight in lane 1: the select and the other data input of
+each of the three ``mux2_2`` buffers (a high select passes A1 for A[9] and
+A[8], a low one passes A0 for A[7]), input B of the ``nor2_2`` inverter on a
+low tie output, and in lane 1 input B of the ``nand2_2`` on ``tie_1_high``. The moved pins are the scan input of the register
+after h in its chain, and the three functional loads of each lane's
+``filter.lock_pipe[12]``, which move to ``lock_pipe[12] or h``. The lock bit
+keeps its scan load.
+
+.. list-table:: Changed nets, routed (``make metal-report``, run r17)
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Nets
+     - Wire of the whole net
+     - Driver and worst slew at ss
+   * - A[11:5] at edge 11, to the lock group
+     - 99 to 213 um
+     - the edge-11 registers (``sdfxtp_1``), 0.40 to 0.71 ns
+   * - s at edge 11, to the lock group
+     - 621 to 884 um
+     - the ``step_shift[11]`` registers (``sdfxtp_4``), or a ``buf_4``
+       repeater for s[0] of lane 0, 0.50 to 0.73 ns
+   * - h, to the OR in the grid group and the next scan input
+     - 226 and 267 um
+     - the spare flop (``sdfxtp_4``), 0.25 ns
+   * - ``filter.lock_pipe[12]``, to the OR and its scan load
+     - 157 and 177 um
+     - its register (``sdfxtp_1``), 0.53 and 0.64 ns
+   * - ``lock_pipe[12] or h``, to the three gates
+     - 171 and 190 um
+     - ``inv_2``, 0.29 and 0.31 ns
+
+The edge-11 registers of A lie 60 to 150 um east of their lock group, beyond
+the plan's 100 um for a drive-1 source in lane 1. Their slew stays under the
+0.75 ns limit because each leg ends on a single input. The three
+``step_shift[11]`` nets already crossed 800 um and were at 0.58 to 0.68 ns at
+their drivers before the fix, so each takes one input, from the free cell
+nearest to its D pin. Five nets end within 0.06 ns of the limit (s[1] and s[2]
+and A[6] of lane 0, s[0] and A[8] of lane 1), so no further load may go on
+them.
+
+h joins the clock tree on a leaf of its lane's clock gate that drove eight
+flops (gate clone 148 in lane 0, clone 165 in lane 1), and it joins the scan
+chain between two flops of that leaf: after ``accumulator_pipe[11][3]`` in
+lane 0 and after ``write_prev[10]`` in lane 1. Its scan enable is its
+neighbours' net. The clock-pin slew of those leaves at tt is 106 and 111 ps
+with the new sink, against the 150 ps limit. Hold at ff on the new scan hops
+is 0.23 to 0.28 ns with the flow's extraction, so no hold buffer is needed.
+
+Goals of the ECO
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure of the frozen check
+     - Goal
+     - Basis
+   * - Cells added, removed, resized and moved
+     - none
+     - a metal-only change
+   * - Nets rerouted
+     - at most 250
+     - the 122 nets that the fix changes and the start nets that the router
+       moves round them (134 in all in run r17)
+
+The configuration keeps ports, pins, pin order, outline, placement, base layers
+and clock tree against release 1.2's routed layout, and holds met5 and via4,
+which the chip's grid shares. The two spare flops are excepted from the clock
+tree, since each is a new sink. The sign-off command fails an excepted name
+that matches no change, so the other used spares and the changed nets are
+listed in the generated frozen table as comments.
+
 Open points
 ===========
 

@@ -28,3 +28,5 @@ Records:
 - `r13: both releases from a clean clone <r13_release_1v1.rst>`_
 - `r14: spare cells of release 1.2 <r14_spare_cells.rst>`_
 - `r15: three releases from a clean clone <r15_three_releases.rst>`_
+- `r16: acquisition against SNR and the hand-over <r16_acquisition_sweep.rst>`_
+- `r17: metal-only fix of release 1.3 <r17_metal_fix.rst>`_

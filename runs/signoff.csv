@@ -29,6 +29,21 @@ doppler_tracker_eco,setup_slack_ns,0.158722
 doppler_tracker_eco,synth_cells,33976
 doppler_tracker_eco,timed_endpoints,45864
 doppler_tracker_eco,wire_length_um,2.45813e+06
+doppler_tracker_metal,bench_loop_cycles,17
+doppler_tracker_metal,bench_msps,160
+doppler_tracker_metal,cell_area_um2,595043
+doppler_tracker_metal,core_area_um2,5.34426e+06
+doppler_tracker_metal,die_area_um2,5.4384e+06
+doppler_tracker_metal,excepted_endpoints,852
+doppler_tracker_metal,exceptions,14
+doppler_tracker_metal,hold_slack_ns,0.064841
+doppler_tracker_metal,max_delays_ns,12.5
+doppler_tracker_metal,period_ns,12.5
+doppler_tracker_metal,power_mw,147.476
+doppler_tracker_metal,setup_slack_ns,0.150489
+doppler_tracker_metal,synth_cells,33961
+doppler_tracker_metal,timed_endpoints,45872
+doppler_tracker_metal,wire_length_um,2.47401e+06
 doppler_tracker_spare,bench_loop_cycles,17
 doppler_tracker_spare,bench_msps,160
 doppler_tracker_spare,cell_area_um2,595043

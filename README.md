@@ -1,4 +1,4 @@
-# doppler_tracker, release 1.2
+# doppler_tracker, release 1.3
 
 `doppler_tracker` is the multicarrier Doppler-tracking front end of a LEO
 gateway demodulator. It sits between the channelizer and the symbol
@@ -14,7 +14,72 @@ The block is one flat level on sky130hd with the approved cell subset, about
 43,000 placed cells and ten `sky130_sram_1kbyte_1rw1r_32x256_8`, on a
 die of 3,298 um x 1,649 um.
 
-![Routed layout of release 1.2: lane 0's SRAMs along the north edge, lane 1's along the south edge, the logic band between them](doc/images/layout.png)
+![Routed layout of release 1.3: lane 0's SRAMs along the north edge, lane 1's along the south edge, the logic band between them](doc/images/layout.png)
+
+## Release 1.3
+
+Release 1.3 fixes how a narrow loop acquires at low SNR (design review DR-26)
+as a metal-only change of release 1.2's routed layout. In releases 1.1 and
+1.2 a carrier's FLL runs until its lock is declared, after the longer run of
+hits that the bound on the frequency error needs, and at low SNR its noise
+moves the NCO frequency further than a narrow PLL holds. In release 1.3 the
+FLL stops once the lock accumulator reaches 3072 >> s, release 1.0's point,
+and runs again whenever it falls below. The declaration is release 1.1's. The
+sweep of run r16 (`model/loop_figures.py --case acquire`) reproduced DR-26 on
+the project's model. At kp = 10 and 8 dB one-slot carriers held lock in 22%
+of runs under release 1.1 and in 100% under 1.0 and 1.3.
+
+The fix uses 60 of release 1.2's spares, 29 or 31 a lane
+([spares used, in white](doc/images/spares_used.png)). It moves, adds,
+removes or resizes no cell and keeps the fill. Only li1, mcon and met1 to
+met4 with their vias change, so the chip team orders those masks. `make
+metal-finish` connects the spares on release 1.2's routed database from the
+mapping in `flow/metal_fix.toml`, routes the 122 changed nets incrementally
+and writes the GDS. The sign-off configuration is
+`signoff/doppler_tracker_metal.toml`, with a frozen table against release
+1.2's layout that keeps ports, pins, pin order, outline, placement, base
+layers and clock tree and holds met5 and via4.
+
+## Targets and results of release 1.3
+
+The figures come from `signoff run signoff/doppler_tracker_metal.toml
+--record` in the project on commit 2e0024e, with its faults run again after
+the copies were given the large case files, and the own checks of `make
+metal-checks` on the same layout (run r17). Slack and drop are the sign-off
+command's, with extracted parasitics, 5% OCV and 10% on the SRAMs'
+typical-only view, so every path through an SRAM is an estimate.
+
+| Target | Limit | Measured | Checked by |
+|---|---|---|---|
+| Setup at 80 MHz, ss 1.60 V 100 C, 0.4 ns uncertainty | slack >= 0 in `func` and `shift` | +0.150 ns worst (1.2: +0.174 ns) | sign-off `slack` |
+| Hold at ss and ff, 50 ps uncertainty | slack >= 0 | +0.065 ns worst | sign-off `slack` |
+| Clock insertion delay and skew at ss, SRAM clock pins included | <= 3.5 ns, <= 0.6 ns | clk 2.587 to 2.798 ns, skew 0.211 ns; ring_clk 1.919 ns, 0.021 ns; 68 free spare flops on tie cells | `scripts/clock_report.tcl` |
+| Clock-pin slew at tt | <= 150 ps | 147.7 ps, as 1.2; the two leaves that take a spare flop 106 and 111 ps | sign-off `clocks`, `make metal-report` |
+| Hold buffers | < 8% of cell area | 0.44% | `scripts/hold_share.tcl` |
+| Static drop, SRAMs at 4 mW | <= 3% per rail | VDD 0.52%, VSS 0.52% (as 1.2) | sign-off `ir` |
+| Instances outside the approved list | none | none | `scripts/check_cells.py` |
+| DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
+| Routed netlist equal to release 1.3's RTL and resynthesized netlist | proved | proved | sign-off `equiv`, `rtl` |
+| Frozen against release 1.2 | ports, pins, pin order, outline, placement, base layers and clock tree kept; met5 and via4 held | kept and held; the two spare flops excepted as new clock sinks | sign-off `frozen` |
+| Size of the change (plan) | no cell added, removed, resized or moved; nets rerouted <= 250 | 0, 0, 0, 0; 134 nets rerouted | sign-off `goals` |
+| Masks that change | listed | li1, mcon, met1, via, met2, via2, met3, via3, met4 | `make metal-masks` |
+| Spare set against the plan, used spares against the mapping | counts, ties, open outputs of free spares, each used spare driving its nets | 26 groups, 60 spares used, all pass; fails on release 1.2's layout, where they are still tied | `scripts/check_floorplan.py` |
+| Outline, 2:1 die, floorplan and scan targets | as release 1.0 | 3,298 x 1,649 um, all pass | `scripts/check_floorplan.py` |
+| Scan chains shift | every chain, with the new flops | 8 chains (1,318 to 1,331 on clk, 473 on ring_clk), the two used spare flops in chains 5 and 6, 68 free spare flops outside | `tb/scan_shift_tb.sv` |
+| No unknown control output after reset | none | none, RTL and routed netlist | `tb/reset_xcheck_tb.sv` |
+| Timing models against the routed block | within 50 ps or explained | within 0.05 ns at ss and ff; the shifted-arc fault fails | `flow/views_check.tcl` |
+| Views' parasitics against sign-off's | within 2% per corner | 0.00% at ss, tt and ff | `scripts/compare_spef.py` |
+| Abstract against release 1.0's | pins and obstructions equal | 186 pins and 7 obstruction shapes equal | `scripts/compare_lef.py` |
+| New bench case fails on release 1.1's and 1.0's RTL | fails | fails in the `acquire` part of the `acquire,lock` run (lock tally 12 and 10 of 27 and 26 on 1.1's RTL, 28 and 29 on 1.0's) | sign-off `faults` |
+| Coverage of lines and branches | >= 90% | 99.7% and 99.6% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
+| Acquisition against SNR, kp 5 to 10, 4 to 12 dB | no point below 1.0 beyond the 95% interval | **missed** at kp 10, 6 dB, one slot (14% against 34%) and kp 6 and 7 at 5 dB (0 against 6 to 9%), where every 1.0 run loses its lock again; equal elsewhere; 1.1 was below at eleven points | `model/loop_figures.py --case acquire` |
+| Frequency error at lock declaration | within 0.123 * 2^-kp (kp 6 to 10) | at most 0.53 of it, 792 worst cases | `model/loop_figures.py --case bound` |
+| No lock lost after the first declaration, loop figures | none | none with kp of 6 and above | `model/loop_figures.py` |
+| Lock times of the loop figures | within 10% of 1.0's | **missed**: up to 43% later at one slot, up to 174% for eight slots at 7 dB | `model/loop_figures.py` |
+
+Power on the sustained workload is 147.5 mW at the typical corner, an
+estimate because the SRAMs are counted at 4 mW each.
 
 ## Release 1.2
 
@@ -73,7 +138,8 @@ Power on the sustained workload is 147.4 mW at the typical corner, as in
 release 1.1, an estimate because the SRAMs are counted at 4 mW each.
 
 Release 1.2 keeps release 1.1's function, so release 1.1's loop figures and
-its listed miss (below) hold for it unchanged.
+its listed miss (below) hold for it unchanged. Build it with `make
+spare-finish`.
 
 ## Release 1.1
 
@@ -179,60 +245,70 @@ estimate because the SRAMs are counted at 4 mW each.
 
 ## Hand-off
 
-`make spare-finish spare-views` builds every hand-off file of release 1.2 from
-a clean checkout into `build/spare/pnr/views/`, with the spare map beside
-them. `make eco-finish eco-views` builds those of release 1.1 into
-`build/eco/pnr/views/`, and `make finish views` those of release 1.0 into
-`build/pnr/views/`; `make signoff` builds all three. The integration notes
-([doc/integration.rst](doc/integration.rst)) tell the chip team what changed
-in 1.1 and 1.2, where the spares are and how to ask for a metal-only fix, and
+`make metal-finish metal-views` builds every hand-off file of release 1.3
+from a clean checkout into `build/metal/pnr/views/`, with the spare map of
+the used spares beside them, and `make metal-masks` lists the masks that
+change from release 1.2. `make spare-finish spare-views` builds those of
+release 1.2 into `build/spare/pnr/views/`, `make eco-finish eco-views` those
+of release 1.1 into `build/eco/pnr/views/`, and `make finish views` those of
+release 1.0 into `build/pnr/views/`; `make signoff` builds all four. The
+integration notes ([doc/integration.rst](doc/integration.rst)) tell the chip
+team what changed in 1.1, 1.2 and 1.3, where the spares are, which masks
+1.3 changes and how to ask for a metal-only fix, and
 how to place, feed, clock, reset, test and program the block, with the SRAM
 timing budget and the measured clock insertion at each corner.
 
 | File | Content |
 |---|---|
 | `doppler_tracker.gds` | Routed layout merged with the cells and SRAM macros |
-| `doppler_tracker.lef` | Abstract: outline, pins, met1 to met4 obstructed, met5 supply straps as pins; equal in all three releases |
+| `doppler_tracker.lef` | Abstract: outline, pins, met1 to met4 obstructed, met5 supply straps as pins; equal in all four releases |
 | `doppler_tracker.v`, `doppler_tracker.power.v` | Routed netlist without and with supply ports |
 | `doppler_tracker.{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.lib` | Liberty timing models |
 | `doppler_tracker.{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.spef` | Parasitics, extracted as the sign-off command extracts |
 | `doppler_tracker.func.sdc`, `doppler_tracker.shift.sdc` | Constraints of each mode as the block was timed |
-| `doppler_tracker.spares.csv` | Release 1.2 only: each spare's name, type, group and place |
+| `doppler_tracker.spares.csv` | Releases 1.2 and 1.3: each spare's name, type, group and place, and in 1.3 the output nets of each used spare |
 | `flow/approved_cells.py` | The script that builds the restricted cell views (`make cells`) |
 
 ## Status
 
 Closed:
 
-- `make signoff` from a clean clone of commit 9ae1b58 gave SIGNOFF PASS for
-  releases 1.0, 1.1 and 1.2 at the release bars, with nothing open, every own
-  check passing on the three layouts, and the three routed databases
-  byte-identical to the project's (run r15). The three sign-offs ran side by
-  side on 5 cores each, and the whole run took 41 minutes (2,452 s).
-- Release 1.2 (runs r14 and r15): the spare set is held to the plan, the
-  abstract equals 1.0's and the views' parasitics equal sign-off's at every
-  corner. Releases 1.0 and 1.1 rebuild byte for byte.
-- Release 1.1 stays signed off at the release bars (runs r13 and r15), apart
-  from the target listed below. On its layout (runs r11 and r12) the lock
-  error at the declaration lies within the stated bound, no carrier of the
-  loop figures loses its lock after the declaration, and the new bench case
-  fails on release 1.0's RTL.
-- Release 1.0 stays signed off at the release bars (runs r09, r13 and r15).
+- Release 1.3 (run r17): SIGNOFF_R17. The hand-over is specified, measured
+  on the model against releases 1.0 and 1.1 (run r16), reviewed (DR-41 to
+  DR-43), mapped onto 60 spares and built as a metal-only ECO: no cell added,
+  removed, resized or moved, the fill kept, and only li1, mcon and met1 to
+  met4 with their vias changed. The new `acquire` bench case fails on release
+  1.1's and 1.0's RTL and passes on 1.3's, and release 1.1's `lock` case still
+  passes. The used spares are held to the mapping, the abstract equals 1.0's
+  and the views' parasitics equal sign-off's at every corner.
+- `make signoff` from a clean clone: CLEAN_CLONE_R18.
+- Releases 1.0, 1.1 and 1.2 rebuild byte for byte (`make finish`,
+  `eco-finish`, `spare-finish`), with the SHA-256 of run r15.
+- Release 1.2 stays signed off at the release bars (runs r14 and r15), and so
+  do release 1.1, apart from the target listed below (runs r13 and r15), and
+  release 1.0 (runs r09, r13 and r15).
 
 Open:
 
-- **Releases 1.1 and 1.2 are not signed off against all of 1.1's targets.** Its targets
-  keep the lock times of the other loop cases within 10% of release 1.0's.
-  Every carrier with kp of 6 and above now needs 96 * (2^s - 1) more hits
-  before its lock, which the bound on the frequency error needs, so lock came
-  up to 34% later at one slot and up to 198% later for eight-slot carriers at
-  7 dB (run r10). Three rules were tried, and each added such a run. The miss
-  stands in `signoff/pending` as `loop_lock_time`.
-- At low SNR a narrow loop of 1.1 may not declare lock where 1.0 declared it
-  and lost it again (design review DR-26, found on the review's own model; the
-  project's model has no sweep against SNR). Release 1.2 carries spares for a
-  metal-only fix, but the fix is only a candidate in the plan: it has not
-  been written, mapped onto the spares or tested.
+- **Release 1.3 is not signed off against two of its loop targets**, which
+  stand in `signoff/pending`:
+  - `loop_acquisition`: at kp = 10, 6 dB and one slot release 1.3 holds lock
+    at 0.4 s in 14% of runs against release 1.0's 34%, and at 5 dB for kp 6
+    and 7 in none against 6 to 9% (run r16). Every run of release 1.0 loses
+    its lock again at those points. Hand-over levels of 3072, 2048, 1536 and
+    1024 gave the same shares, because the lock detector's 75% hit threshold
+    at that SNR sets them.
+  - `loop_lock_time`: lock is still declared up to 43% later than in release
+    1.0 at one slot and 174% later for eight-slot carriers at 7 dB, since the
+    bound on the frequency error at the declaration needs the longer run of
+    hits. Releases 1.1 and 1.2 miss the same target (34% and 198%, run r10).
+- After a loss of lock the FLL of release 1.3 stays off until the
+  accumulator falls below the hand-over level, so a carrier at kp = 10 and
+  17 dB relocks 10 to 13% later than in release 1.1 (DR-42, run r16).
+- The fix cost lane 1's worst setup path 22 ps (+0.150 ns at sign-off against
+  +0.174 ns, DR-41), and five changed nets end within 0.06 ns of the 0.75 ns
+  transition limit, so no further load may go on them (plan, Release 1.3 FLL
+  hand-over).
 - A spare of the grid lies up to about 380 um from a point of the band, which
   a drive-1 register cannot drive, so a fix away from the spare groups that is
   fed by such a register needs the base layers (plan, Distance).
@@ -248,7 +324,7 @@ Open:
   (DR-19) or fade reaches aided carriers for about 65 ms, and the lock flag
   does not hold below about 5 dB.
 - Release 1.0's views as released (tag `v1.0`) came from the router's
-  extraction, 9.5% above sign-off's capacitance at ss. The ECO stage and the
+  extraction, 9.5% above sign-off's capacitance at ss. The ECO stages and the
   analyses still extract in the router (run r12).
 
 ## Building and testing
@@ -269,9 +345,12 @@ project's sign-off; only its SIGNOFF PASS counts as signed off.
 | `make spare-finish spare-views` | Release 1.2: the spare plan on release 1.1's layout, the spare ECO, the timing ECO stage, finish, the views and the spare map in `build/spare/pnr/views/` |
 | `make spare-checks` | The own checks on release 1.2's layout, with the spare set held to the plan, the abstract against 1.0's and the views' parasitics against sign-off's |
 | `make spare-summary`, `make spare-drives` | The spare set's size, area and leakage, and each spare type's drive at ss, on release 1.1's layout |
-| `make signoff` | Rebuilds the three releases from a clean checkout, runs their full sign-offs side by side at the release bars (`SIGNOFF_JOBS=5` cores each, 41 minutes in all from a clean clone in run r15), then the project's own checks on each final layout (floorplan and 2:1 die, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, the timing models against the block) and the SRAM budget and hold-class analyses. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
+| `make metal-finish metal-views` | Release 1.3: the patched copy and its synthesis (the equivalence reference), the metal-only fix on release 1.2's routed database from `flow/metal_fix.toml`, netlists, GDS, the views and the spare map with the used spares in `build/metal/pnr/views/` |
+| `make metal-checks` | The own checks on release 1.3's layout, with the used spares held to the mapping, the masks that change, the abstract against 1.0's and the views' parasitics against sign-off's |
+| `make metal-summary`, `make metal-report` | The spares used and left in each group, and each changed net's wire, driver and slew, the new clock leaves and the spare flops' slack at each corner |
+| `make signoff` | Rebuilds the four releases from a clean checkout, runs their full sign-offs side by side at the release bars (a quarter of the cores each, SIGNOFF_WALL), then the project's own checks on each final layout (floorplan and 2:1 die, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, the timing models against the block) and the SRAM budget and hold-class analyses. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
 | `make bench` | The testbench alone, through the sign-off command |
-| `python3 model/loop_figures.py` | Loop figures on release 1.0's reference model: gains against bandwidth, damping and lock time, FLL pull-in, ramp tracking and beacon events (about 5 minutes); run the copy in `build/eco/src/model/` for 1.1's, with `--case bound` |
+| `python3 model/loop_figures.py` | Loop figures on release 1.0's reference model: gains against bandwidth, damping and lock time, FLL pull-in, ramp tracking and beacon events (about 5 minutes); run the copy in `build/eco/src/model/` for 1.1's, with `--case bound`, and the one in `build/metal/src/model/` for 1.3's, with `--case acquire` and `--case relock` (about 8 minutes on 8 processes) |
 
 `build/` holds every result and is never committed.
 
@@ -280,12 +359,12 @@ project's sign-off; only its SIGNOFF PASS counts as signed off.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, one module per file; `doppler_tracker.sv` is the top |
-| `eco/` | Release 1.1: the RTL patch, the model and test patch, and the design description of the patched copy; release 1.2 builds on the same copy |
+| `eco/` | Release 1.1: the RTL patch, the model and test patch, and the design description of the patched copy, on which release 1.2 builds; release 1.3: its RTL and test patches (`metal_*.patch`), applied after 1.1's, and its design description |
 | `tb/`, `model/`, `tests/cases/` | Testbench, bit-exact reference model with its loop-figure script, and the cases that the model generates |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | Make-driven Tcl stages, Python for floorplan, pins, approved cells, supply feed points and the spare plan (`spares.toml`, `spare_plan.py`) |
+| `flow/` | Make-driven Tcl stages, Python for floorplan, pins, approved cells, supply feed points, the spare plan (`spares.toml`, `spare_plan.py`) and the metal-only fix (`metal_fix.toml`, `metal_fix.py`, `metal_eco.tcl`) |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configurations of the three releases, the locked limits, the supply feed points, release 1.1's frozen table, and `pending` |
+| `signoff/` | Sign-off configurations of the four releases, the locked limits, the supply feed points, the frozen tables of releases 1.1 and 1.3, and `pending` |
 | `doc/` | Specification (`plan.rst`), interface, design review, integration notes, carrier loop figures |
 | `runs/` | Table and records of the runs that decided something |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
