@@ -239,7 +239,10 @@ carrier is idle takes effect at its first sample after you activate it.
      - Integral shift of the phase error
    * - [15:12]
      - ``kf``
-     - Shift of the FLL assist
+     - Shift of the FLL assist. The FLL acts while the carrier is unlocked
+       and its lock accumulator is below 3072 >> s, about the first 96 hits
+       in a row at every ``kp`` (plan, Release 1.3 FLL hand-over). Releases
+       1.0 to 1.2 keep it on until the lock.
    * - [23:16]
      - ``m``
      - Beacon scale mantissa, value m/128
@@ -302,8 +305,10 @@ frequency error at which it declares lock only for these rows (damping 0.5 to
 
 A carrier's lock accumulator does not record the ``kp`` that built it. If you
 change ``kp`` of a carrier that is not locked, write the ``cfg`` word and then
-restart the carrier, so that the accumulator starts again from 0. A locked carrier keeps the full
-steps, so its ``kp`` can change without a restart.
+restart the carrier, so that the accumulator starts again from 0. The restart
+also sets the FLL going again, since the hand-over level follows ``kp`` too. A
+locked carrier keeps the full steps, so its ``kp`` can change without a
+restart.
 
 Lane enable
 ===========
