@@ -167,26 +167,29 @@ power-sources: $(PNR_DIR)/7_final.odb
 # Full sign-off of releases 1.0 to 1.3 from a clean checkout at the release
 # bars, then the own checks on each final layout and the analysis reports on
 # release 1.0's
-# The four sign-off runs go side by side, each on a quarter of the cores.
+# Three sign-offs run side by side, each on a third of the cores, and the
+# fourth starts when one ends. Four at once ran out of the machine's 47 GB
+# in their DRC and routing checks.
 # A release run compares its figures with runs/signoff.csv, so the figures of a
 # changed layout are first recorded in a run of their own
 # (SIGNOFF_FLAGS=--record), and the renewed file committed.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_spare $(DESIGN)_metal
-SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / 4 )))
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / 3 )))
 OWN_CHECKS := check-floorplan check-scan check-reset check-reset-netlist check-clock check-hold check-cells-final \
 	views-check views-check-fault analysis
 signoff: finish views eco-finish eco-views spare-finish spare-views metal-synth metal-finish metal-views
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-		echo "signoff: $$config started on $(SIGNOFF_JOBS) cores"; \
+		while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_PARALLEL) ]; do wait -n; done; \
+		echo "signoff: $$config started on $(SIGNOFF_JOBS) cores at $$(date +%T)"; \
 		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$config $(SIGNOFF_FLAGS) \
 			> $(SIGNOFF_DIR)/$$config.log 2>&1 & \
 	done; \
-	for config in $(SIGNOFF_CONFIGS); do \
-		wait -n || status=1; \
-	done; \
+	wait; \
+	echo "signoff: sign-offs ended at $$(date +%T)"; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		echo "signoff: $$config"; cat $(SIGNOFF_DIR)/$$config.log; \
 		tail -1 $(SIGNOFF_DIR)/$$config.log | grep -q '^SIGNOFF PASS' || status=1; \

@@ -1470,7 +1470,11 @@ scan neighbours. ``flow/metal_fix.py`` checks it against release 1.2's spare
 map (type, group, used once, every pin of the type named) and writes the
 commands of the fix. The fix stage checks again on the database that every
 spare is still free, with every input on a tie cell of its group and every
-output open.
+output open. It clears the not-to-touch mark on the spares that it uses, on
+their tie nets and on the start cells and nets whose pins move, connects the
+pins, and sets the mark again on all of them and on the new nets. It then
+routes the changed nets through ``flow/incremental_eco.tcl`` with every other
+wire in place, adds no antenna diode, and fails if the cell count changes.
 
 .. list-table:: Spares of one lane
    :header-rows: 1

@@ -348,7 +348,7 @@ project's sign-off; only its SIGNOFF PASS counts as signed off.
 | `make metal-finish metal-views` | Release 1.3: the patched copy and its synthesis (the equivalence reference), the metal-only fix on release 1.2's routed database from `flow/metal_fix.toml`, netlists, GDS, the views and the spare map with the used spares in `build/metal/pnr/views/` |
 | `make metal-checks` | The own checks on release 1.3's layout, with the used spares held to the mapping, the masks that change, the abstract against 1.0's and the views' parasitics against sign-off's |
 | `make metal-summary`, `make metal-report` | The spares used and left in each group, and each changed net's wire, driver and slew, the new clock leaves and the spare flops' slack at each corner |
-| `make signoff` | Rebuilds the four releases from a clean checkout, runs their full sign-offs side by side at the release bars (a quarter of the cores each, SIGNOFF_WALL), then the project's own checks on each final layout (floorplan and 2:1 die, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, the timing models against the block) and the SRAM budget and hold-class analyses. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
+| `make signoff` | Rebuilds the four releases from a clean checkout, runs their full sign-offs at the release bars, three side by side on a third of the cores each and the fourth when one ends (four at once ran out of memory), SIGNOFF_WALL, then the project's own checks on each final layout (floorplan and 2:1 die, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, the timing models against the block) and the SRAM budget and hold-class analyses. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
 | `make bench` | The testbench alone, through the sign-off command |
 | `python3 model/loop_figures.py` | Loop figures on release 1.0's reference model: gains against bandwidth, damping and lock time, FLL pull-in, ramp tracking and beacon events (about 5 minutes); run the copy in `build/eco/src/model/` for 1.1's, with `--case bound`, and the one in `build/metal/src/model/` for 1.3's, with `--case acquire` and `--case relock` (about 8 minutes on 8 processes) |
 
