@@ -86,7 +86,7 @@ proc net_of {kind args} {
 }
 
 set connections {}
-proc fix_pin {name pin direction kind args} {
+proc fix_pin {name pin kind args} {
   global connections
   if {$kind eq "tie"} {
     return

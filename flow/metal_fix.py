@@ -100,8 +100,7 @@ def write_tcl(cells, moves, path):
         lines.append(f"fix_spare {tcl_word(cell['name'])} {cell['master']}")
     for cell in cells:
         for pin, net in cell["pins"].items():
-            direction = cell["directions"][pin]
-            lines.append(f"fix_pin {tcl_word(cell['name'])} {pin} {direction} {tcl_net(net)}")
+            lines.append(f"fix_pin {tcl_word(cell['name'])} {pin} {tcl_net(net)}")
     for move in moves:
         lines.append(f"fix_move {tcl_word(move['instance'])} {move['pin']} {tcl_net(move['net'])}")
     Path(path).write_text("\n".join(lines) + "\n")
