@@ -30,3 +30,4 @@ Records:
 - `r15: three releases from a clean clone <r15_three_releases.rst>`_
 - `r16: acquisition against SNR and the hand-over <r16_acquisition_sweep.rst>`_
 - `r17: metal-only fix of release 1.3 <r17_metal_fix.rst>`_
+- `r18: four releases from a clean clone <r18_four_releases.rst>`_

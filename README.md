@@ -45,7 +45,9 @@ layers and clock tree and holds met5 and via4.
 The figures come from `signoff run signoff/doppler_tracker_metal.toml
 --record` in the project on commit 2e0024e, with its faults run again after
 the copies were given the large case files, and the own checks of `make
-metal-checks` on the same layout (run r17). Slack and drop are the sign-off
+metal-checks` on the same layout (run r17). `make signoff` from a clean clone
+of commit 3256294 repeated them at the release bars with the same layout and
+figures, and gave SIGNOFF PASS (run r18). Slack and drop are the sign-off
 command's, with extracted parasitics, 5% OCV and 10% on the SRAMs'
 typical-only view, so every path through an SRAM is an estimate.
 
@@ -273,7 +275,15 @@ timing budget and the measured clock insertion at each corner.
 
 Closed:
 
-- Release 1.3 (run r17): SIGNOFF_R17. The hand-over is specified, measured
+- `make signoff` from a clean clone of commit 3256294 gave SIGNOFF PASS for
+  releases 1.0, 1.1, 1.2 and 1.3 at the release bars, with nothing open in
+  the sign-off command (the loop targets of the model are listed below),
+  every own check passing on the four layouts, and the four routed databases
+  byte-identical to the project's, those of 1.0 to 1.2 also to run r15's (run
+  r18). It took 90 minutes (5,387 s): three sign-offs side by side on 5 cores
+  each and the fourth after them, because four at once ran out of the
+  machine's 47 GB.
+- Release 1.3 (runs r16 to r18). The hand-over is specified, measured
   on the model against releases 1.0 and 1.1 (run r16), reviewed (DR-41 to
   DR-43), mapped onto 60 spares and built as a metal-only ECO: no cell added,
   removed, resized or moved, the fill kept, and only li1, mcon and met1 to
@@ -281,9 +291,6 @@ Closed:
   1.1's and 1.0's RTL and passes on 1.3's, and release 1.1's `lock` case still
   passes. The used spares are held to the mapping, the abstract equals 1.0's
   and the views' parasitics equal sign-off's at every corner.
-- `make signoff` from a clean clone: CLEAN_CLONE_R18.
-- Releases 1.0, 1.1 and 1.2 rebuild byte for byte (`make finish`,
-  `eco-finish`, `spare-finish`), with the SHA-256 of run r15.
 - Release 1.2 stays signed off at the release bars (runs r14 and r15), and so
   do release 1.1, apart from the target listed below (runs r13 and r15), and
   release 1.0 (runs r09, r13 and r15).
@@ -338,7 +345,7 @@ project's sign-off; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Bench, coverage and mutants through the sign-off command, synthesis, placement, the floorplan and placed-design checks, the early sign-off, equivalence of the placed netlist, and the bad-input demonstrations of the project's own checks. `.ci/run` calls it. |
+| `make ci` | The test command (7 minutes from a clean clone in run r18). Bench, coverage and mutants through the sign-off command, synthesis, placement, the floorplan and placed-design checks, the early sign-off, equivalence of the placed netlist, and the bad-input demonstrations of the project's own checks. `.ci/run` calls it. |
 | `make finish views` | Release 1.0: the whole flow to the routed GDS, and the hand-off views (LEF, Liberty and SPEF for each corner, netlist, SDC, GDS) in `build/pnr/views/` |
 | `make eco-finish eco-views` | Release 1.1: the patched copy, its synthesis, the functional ECO on release 1.0's routed database, the timing ECO stage, finish and the views in `build/eco/pnr/views/` |
 | `make eco-checks` | The own checks on release 1.1's layout, the abstract against 1.0's and the views' parasitics against sign-off's |
@@ -348,7 +355,7 @@ project's sign-off; only its SIGNOFF PASS counts as signed off.
 | `make metal-finish metal-views` | Release 1.3: the patched copy and its synthesis (the equivalence reference), the metal-only fix on release 1.2's routed database from `flow/metal_fix.toml`, netlists, GDS, the views and the spare map with the used spares in `build/metal/pnr/views/` |
 | `make metal-checks` | The own checks on release 1.3's layout, with the used spares held to the mapping, the masks that change, the abstract against 1.0's and the views' parasitics against sign-off's |
 | `make metal-summary`, `make metal-report` | The spares used and left in each group, and each changed net's wire, driver and slew, the new clock leaves and the spare flops' slack at each corner |
-| `make signoff` | Rebuilds the four releases from a clean checkout, runs their full sign-offs at the release bars, three side by side on a third of the cores each and the fourth when one ends (four at once ran out of memory), SIGNOFF_WALL, then the project's own checks on each final layout (floorplan and 2:1 die, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, the timing models against the block) and the SRAM budget and hold-class analyses. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
+| `make signoff` | Rebuilds the four releases from a clean checkout, runs their full sign-offs at the release bars, three side by side on a third of the cores each and the fourth when one ends (four at once ran out of memory; 90 minutes in all from a clean clone in run r18), then the project's own checks on each final layout (floorplan and 2:1 die, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, the timing models against the block) and the SRAM budget and hold-class analyses. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
 | `make bench` | The testbench alone, through the sign-off command |
 | `python3 model/loop_figures.py` | Loop figures on release 1.0's reference model: gains against bandwidth, damping and lock time, FLL pull-in, ramp tracking and beacon events (about 5 minutes); run the copy in `build/eco/src/model/` for 1.1's, with `--case bound`, and the one in `build/metal/src/model/` for 1.3's, with `--case acquire` and `--case relock` (about 8 minutes on 8 processes) |
 
