@@ -111,3 +111,7 @@ met2, via2, met3, via3, met4).
 ``.ci/run`` on a clean clone of commit 3256294 with an empty ``HOME`` ran
 ``make ci`` in 432 s, with release 1.3's lock and design checks
 (``metal-verify``), and every target passed.
+
+After this run, commit 502e919 dropped an unused argument from the fix's
+connect command. ``make metal-finish`` in the project then rebuilt release
+1.3's database byte-identical (``03550584bf34d494``).
