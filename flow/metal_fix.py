@@ -14,6 +14,7 @@ from check_floorplan import read_lef  # noqa: E402
 from spare_plan import FLOP, LIBRARY, MAP_FIELDS  # noqa: E402
 
 USE_FIELD = "use"
+TIE = LIBRARY + "conb_1"
 SPARE_NAME = re.compile(r"^spare_(?P<group>.+)_(?P<short>[a-z0-9]+_[0-9]+)_(?P<index>[0-9]+)$")
 
 
@@ -49,9 +50,7 @@ def expand(fix_path, map_path, masters):
 
         # Name each net of the lane
         def net_of(name):
-            if name == "tie":
-                return ("tie",)
-            if name.startswith("pin:"):
+            if name == "tie" or name.startswith("pin:"):
                 return resolve(name, lane, values)
             if name in fix["net"]:
                 return resolve(fix["net"][name], lane, values)
@@ -124,7 +123,7 @@ def write_map(cells, spares, path):
 
 def summary(cells, spares):
     used = Counter((cell["group"], spares[cell["name"]]["type"]) for cell in cells)
-    total = Counter((row["group"], row["type"]) for row in spares.values() if not row["name"].split("_")[-2] == "tie")
+    total = Counter((row["group"], row["type"]) for row in spares.values() if row["type"] != TIE)
     groups = sorted({group for group, _ in used})
     print("group            type                 used  left")
     for group in groups:

@@ -244,6 +244,9 @@ def check_spares(spares, layout, masters, pin_nets):
             return True
         return masters[components[instance]["master"]]["pins"].get(pin, ("INOUT",))[0] != "INPUT"
 
+    def tied(drivers):
+        return len(drivers) == 1 and components.get(drivers[0][0], {}).get("master") == plan["tie"]
+
     spare_inputs = set()
     fanout = Counter()
     loose = []
@@ -254,7 +257,7 @@ def check_spares(spares, layout, masters, pin_nets):
         for pin in spare_plan.signal_inputs(masters, row["master"]):
             net = pin_nets.get((row["name"], pin))
             drivers = [terminal for terminal in nets.get(net, []) if drives(*terminal)]
-            if row["name"] in used and not (len(drivers) == 1 and drivers[0][0] in tie_group):
+            if row["name"] in used and not tied(drivers):
                 continue
             spare_inputs.add((row["name"], pin))
             if net is None:
@@ -279,12 +282,8 @@ def check_spares(spares, layout, masters, pin_nets):
     for row in placed:
         if row["name"] not in used:
             continue
-        tied = []
-        for pin in spare_plan.signal_inputs(masters, row["master"]):
-            net = pin_nets.get((row["name"], pin))
-            drivers = [terminal for terminal in nets.get(net, []) if drives(*terminal)]
-            tied.append(len(drivers) == 1 and components.get(drivers[0][0], {}).get("master") == plan["tie"])
-        if all(tied):
+        inputs = [pin_nets.get((row["name"], pin)) for pin in spare_plan.signal_inputs(masters, row["master"])]
+        if all(tied([terminal for terminal in nets.get(net, []) if drives(*terminal)]) for net in inputs):
             problems.append(f"{row['name']} left tied")
             continue
         outputs = [pin for pin, (direction, _) in masters[row["master"]]["pins"].items() if direction == "OUTPUT"]
