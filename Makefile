@@ -43,6 +43,7 @@ include flow/analysis.mk
 include flow/eco.mk
 include flow/spare.mk
 include flow/metal.mk
+include flow/power.mk
 
 
 # Content stamps
