@@ -42,6 +42,25 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+
+# Tell the lane gates from the gates of register groups
+# A group's registers hold most of the time, so its gate stands at a leaf of
+# the ungated branch like a leaf buffer, because a branch of its own would cost
+# more clock power than the gate saves. With CLOCK_LANE_GATES empty every
+# gate on the clock net is a lane gate.
+set group_gates {}
+if {$::env(CLOCK_LANE_GATES) ne ""} {
+  set lane_gates {}
+  foreach gate $gates {
+    if {[string match $::env(CLOCK_LANE_GATES) [$gate getName]]} {
+      lappend lane_gates $gate
+    } else {
+      lappend group_gates $gate
+    }
+  }
+  set gates $lane_gates
+  puts "cts: [llength $group_gates] group gates at the leaves of the ungated branch"
+}
 puts "cts: [llength $gates] lane gates, [llength $ungated_sinks] ungated sinks, band [ord::dbu_to_microns $band_low] to [ord::dbu_to_microns $band_high] um"
 if {[llength $gates] == 0} {
   error "cts: no $::env(CLOCK_GATE_CELL) on $::env(CLOCK_PORT)"
@@ -89,6 +108,14 @@ proc output_net {inst} {
     if {[$iterm isOutputSignal]} {
       return [$iterm getNet]
     }
+  }
+}
+
+# Sinks on a gate's output
+proc gate_sinks {gate} {
+  lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
   }
 }
 
@@ -248,15 +275,12 @@ set inverters [expr {$segments + 1 + [llength $::env(CLOCK_TREE_FANOUTS)]}]
 set branch_master [expr {$inverters % 2 ? $buffer_master : $tree_master}]
 set branches {}
 set inst [add_tree_cell $branch_master clock_ungated $trunk_net $port_x $band_middle]
-lappend branches [list ungated "" [output_net $inst] $ungated_sinks]
+lappend branches [list ungated "" [output_net $inst] $ungated_sinks $group_gates]
 foreach gate $gates {
   set index [expr {[llength $branches] - 1}]
   set inst [add_tree_cell $branch_master clock_lane$index $trunk_net $port_x $band_middle]
-  set sinks [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set iterm
-  }]
-  lappend branches [list lane$index $gate [output_net $inst] $sinks]
+  set sinks [gate_sinks $gate]
+  lappend branches [list lane$index $gate [output_net $inst] $sinks {}]
   puts "cts: [$gate getName] on clock_lane$index"
 }
 
@@ -279,13 +303,37 @@ proc row_opening {zone x} {
 # Keep the cell at an opening clear of the mouth blockage
 set opening_inset [ord::microns_to_dbu 30]
 
+# Make the head of a gate's leaf cluster
+# The first cluster keeps the gate itself, and each other one gets a copy that
+# shares the gate's enable and test enable. The clock input is returned.
+proc gate_head {gate index cluster} {
+  global block gate_master
+  if {$index == 0} {
+    set head $gate
+    set head_net [[$gate findITerm GCLK] getNet]
+    set input [$gate findITerm CLK]
+    $input disconnect
+  } else {
+    set head [odb::dbInst_create $block $gate_master [$gate getName]_clone$index]
+    set head_net [odb::dbNet_create $block [$gate getName]_clone${index}_out]
+    [$head findITerm GATE] connect [[$gate findITerm GATE] getNet]
+    [$head findITerm SCE] connect [[$gate findITerm SCE] getNet]
+    [$head findITerm GCLK] connect $head_net
+    set input [$head findITerm CLK]
+    move_sinks $cluster $head_net
+  }
+  $head_net setSigType CLOCK
+  return [list $head $input]
+}
+
+
 # Give every leaf cluster its head
 # A lane's clusters each get a copy of the lane gate, which drives the
 # cluster directly and shares the lane's enable. Ungated clusters get a
 # buffer, about 0.08 ns faster than a gate, and the padding below makes up
 # the difference.
 foreach branch $branches {
-  lassign $branch label gate branch_net sinks
+  lassign $branch label gate branch_net sinks group
   set clusters [leaf_clusters $sinks $::env(CLOCK_LEAF_SINKS) [ord::microns_to_dbu $::env(CLOCK_LEAF_SPAN)]]
   set heads {}
   set index 0
@@ -298,21 +346,10 @@ foreach branch $branches {
       [$head findITerm X] connect $head_net
       set input [$head findITerm A]
       move_sinks $cluster $head_net
-    } elseif {$index == 0} {
-      set head $gate
-      set head_net [[$gate findITerm GCLK] getNet]
-      set input [$gate findITerm CLK]
-      $input disconnect
+      $head_net setSigType CLOCK
     } else {
-      set head [odb::dbInst_create $block $gate_master [$gate getName]_clone$index]
-      set head_net [odb::dbNet_create $block [$gate getName]_clone${index}_out]
-      [$head findITerm GATE] connect [[$gate findITerm GATE] getNet]
-      [$head findITerm SCE] connect [[$gate findITerm SCE] getNet]
-      [$head findITerm GCLK] connect $head_net
-      set input [$head findITerm CLK]
-      move_sinks $cluster $head_net
+      lassign [gate_head $gate $index $cluster] head input
     }
-    $head_net setSigType CLOCK
     place_tree_cell $head $x $y
     lappend heads_built $head
     dict lappend heads $zone [list $input $x $y]
@@ -320,6 +357,23 @@ foreach branch $branches {
   }
   set sizes [lmap entry $clusters {llength [lindex $entry 1]}]
   puts "cts: $label: [llength $sinks] sinks in [llength $clusters] leaf clusters of [tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes]"
+
+  # Add the group gates' clusters to the branch's heads
+  foreach group_gate $group {
+    set group_sinks [gate_sinks $group_gate]
+    set group_clusters [leaf_clusters $group_sinks $::env(CLOCK_LEAF_SINKS) [ord::microns_to_dbu $::env(CLOCK_LEAF_SPAN)]]
+    set group_index 0
+    foreach entry $group_clusters {
+      lassign $entry zone cluster
+      lassign [centre $cluster] x y
+      lassign [gate_head $group_gate $group_index $cluster] head input
+      place_tree_cell $head $x $y
+      lappend heads_built $head
+      dict lappend heads $zone [list $input $x $y]
+      incr group_index
+    }
+    puts "cts: $label: [$group_gate getName] with [llength $group_sinks] sinks in [llength $group_clusters] leaf clusters"
+  }
 
   # Hang each channel's heads on a subtree of its own
   # Mixed with band heads, a channel head pulls a tree net across the SRAM
@@ -476,6 +530,14 @@ set node_pins {}
 set roots [lmap branch $branches {[[lindex $branch 2] getFirstOutput] getInst}]
 set all_pins [concat {*}[lmap root $roots {node_sinks $root}]]
 set target [latest $all_pins]
+
+# Pad towards a given arrival instead
+# A drop-in layout keeps the arrival at its port registers, so its branches are
+# padded towards that arrival even where later sinks stay later.
+if {$::env(CLOCK_PAD_TARGET) ne ""} {
+  puts "cts: latest sink at [format %.3f $target] ns, padding towards the set $::env(CLOCK_PAD_TARGET) ns"
+  set target $::env(CLOCK_PAD_TARGET)
+}
 set changes {buffer 0 size 0}
 puts "cts: padding [llength $heads_built] heads towards [format %.3f $target] ns"
 

@@ -14,6 +14,8 @@ export TYPICAL_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.
 export CLOCK_PORT ?= clk
 export OTHER_CLOCK_PORTS ?= ring_clk
 export CLOCK_GATE_CELL ?= sky130_fd_sc_hd__sdlclkp_4
+# Gates that get a branch of their own, every gate on the clock net when empty
+export CLOCK_LANE_GATES ?=
 export CLOCK_TREE_INVERTER ?= sky130_fd_sc_hd__clkinv_16
 export CLOCK_TREE_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 export CLOCK_LEAF_BUFFER ?= sky130_fd_sc_hd__clkbuf_4
@@ -28,6 +30,8 @@ export CLOCK_LEAF_SIZES ?= sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 s
 export CLOCK_LEAF_SLEW ?= 0.2
 export CLOCK_DELAY_BUFFERS ?= sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
 	sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# Arrival that the tree is padded towards, the latest sink's when empty
+export CLOCK_PAD_TARGET ?=
 export CLOCK_BALANCE_STEP ?= 0.03
 export CLOCK_BALANCE_PASSES ?= 4
 export CTS_OPTIONS ?= -apply_ndr none
@@ -74,11 +78,13 @@ LATE_SCRIPTS := flow/corners.tcl flow/stage_report.tcl scripts/clock_report.tcl 
 .PHONY: cts route detail-route finish views check-cells-final
 
 # Clock tree and repair
+# A release that adds a stage after placement names that stage's database.
+CTS_START ?= $(PNR_DIR)/3_detail_place.odb
 cts: $(PNR_DIR)/4_cts.odb
-$(PNR_DIR)/4_cts.stamp: $(PNR_DIR)/3_detail_place.odb flow/cts.tcl $(LATE_SCRIPTS) FORCE
+$(PNR_DIR)/4_cts.stamp: $(CTS_START) flow/cts.tcl $(LATE_SCRIPTS) FORCE
 	$(late_stamp)
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.stamp
-	$(call run_stage,4_cts,$(PNR_DIR)/3_detail_place.odb,cts.tcl)
+	$(call run_stage,4_cts,$(CTS_START),cts.tcl)
 
 # Global route and antennas
 route: $(PNR_DIR)/5_global_route.odb
