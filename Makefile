@@ -44,6 +44,8 @@ include flow/eco.mk
 include flow/spare.mk
 include flow/metal.mk
 include flow/power.mk
+include flow/power_modes.mk
+include flow/power_breakdown.mk
 
 
 # Content stamps
@@ -165,22 +167,22 @@ verify:
 power-sources: $(PNR_DIR)/7_final.odb
 	$(PYTHON) flow/power_sources.py $(PNR_DIR)/7_final.def --out signoff/$(DESIGN).sources.toml
 
-# Full sign-off of releases 1.0 to 1.3 from a clean checkout at the release
+# Full sign-off of releases 1.0 to 1.4 from a clean checkout at the release
 # bars, then the own checks on each final layout and the analysis reports on
 # release 1.0's
 # Three sign-offs run side by side, each on a third of the cores, and the
-# fourth starts when one ends. Four at once ran out of the machine's 47 GB
+# next starts when one ends. Four at once ran out of the machine's 47 GB
 # in their DRC and routing checks.
 # A release run compares its figures with runs/signoff.csv, so the figures of a
 # changed layout are first recorded in a run of their own
 # (SIGNOFF_FLAGS=--record), and the renewed file committed.
 SIGNOFF_FLAGS ?= --release
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_spare $(DESIGN)_metal
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_spare $(DESIGN)_metal $(DESIGN)_power
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / 3 )))
 OWN_CHECKS := check-floorplan check-scan check-reset check-reset-netlist check-clock check-hold check-cells-final \
-	views-check views-check-fault analysis
-signoff: finish views eco-finish eco-views spare-finish spare-views metal-synth metal-finish metal-views
+	views-check views-check-fault analysis equivalence-routed
+signoff: finish views eco-finish eco-views spare-finish spare-views metal-synth metal-finish metal-views power-views
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -203,10 +205,12 @@ signoff: finish views eco-finish eco-views spare-finish spare-views metal-synth 
 	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory spare-checks || { echo "signoff: spare-checks FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory metal-checks || { echo "signoff: metal-checks FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory power-checks || { echo "signoff: power-checks FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory power-spef-check || { echo "signoff: power-spef-check FAILED"; status=1; }; \
 	exit $$status
 
 # Continuous integration
-CI_TARGETS := verify eco-verify spare-verify metal-verify cells synth place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault check-floorplan-fault
+CI_TARGETS := verify eco-verify spare-verify metal-verify power-verify cells synth place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault check-floorplan-fault
 ci: $(CI_TARGETS)
 
 clean-pnr:
