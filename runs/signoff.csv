@@ -44,6 +44,21 @@ doppler_tracker_metal,setup_slack_ns,0.150489
 doppler_tracker_metal,synth_cells,33961
 doppler_tracker_metal,timed_endpoints,45872
 doppler_tracker_metal,wire_length_um,2.47401e+06
+doppler_tracker_power,bench_loop_cycles,17
+doppler_tracker_power,bench_msps,160
+doppler_tracker_power,cell_area_um2,595920
+doppler_tracker_power,core_area_um2,5.34426e+06
+doppler_tracker_power,die_area_um2,5.4384e+06
+doppler_tracker_power,excepted_endpoints,852
+doppler_tracker_power,exceptions,14
+doppler_tracker_power,hold_slack_ns,0.040838
+doppler_tracker_power,max_delays_ns,12.5
+doppler_tracker_power,period_ns,12.5
+doppler_tracker_power,power_mw,109.995
+doppler_tracker_power,setup_slack_ns,0.619201
+doppler_tracker_power,synth_cells,33533
+doppler_tracker_power,timed_endpoints,45872
+doppler_tracker_power,wire_length_um,2.427e+06
 doppler_tracker_spare,bench_loop_cycles,17
 doppler_tracker_spare,bench_msps,160
 doppler_tracker_spare,cell_area_um2,595043
