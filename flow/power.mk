@@ -46,8 +46,8 @@ POWER_LANE_GATES := u_lane*.lane_gate.gate_cell
 # Pad the tree towards the arrival of the layout without the group gates
 # Their clones are the latest sinks, 67 ps after the rest, and padding towards
 # them put the port registers 129 ps after release 1.3's at ss. Padding towards
-# 2.791 ns, the latest sink of the tree without them, left its port registers
-# 11 ps after release 1.3's at ss and 5 ps at ff.
+# 2.791 ns, the latest sink of the tree without them, puts them 36 ps after
+# release 1.3's at ss and 19 ps at ff.
 POWER_PAD_TARGET := 2.791
 POWER_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(POWER_PNR_DIR) SYNTH_DIR=$(POWER_SYNTH_DIR) \
 	NETLIST=$(POWER_SYNTH_DIR)/$(DESIGN).v AREA_JSON=$(POWER_SYNTH_DIR)/area.json RTL_FILES="$(POWER_RTL_FILES)" \

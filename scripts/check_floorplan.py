@@ -772,9 +772,12 @@ def main():
     reached = {instance for instance, pin, parity in sinks if pin == "SCE" and parity == 0}
     inverted = {instance for instance, pin, parity in sinks if pin == "SCE" and parity == 1}
     limit = 2 * int(setting("SCAN_ENABLE_FANOUT"))
-    report("scan enable tree", reached == flops and not inverted and max(fanouts, default=0) <= limit,
-           f"{len(reached)} of {len(flops)} SCE pins through {len(fanouts)} nets ({len(inverted)} inverted), "
-           f"largest fanout {max(fanouts, default=0)} (limit {limit})")
+
+    # Count the register-group gates that scan_en opens apart
+    gates = {instance for instance in reached - flops if "sdlclkp" in components[instance]["master"]}
+    report("scan enable tree", reached - gates == flops and not inverted and max(fanouts, default=0) <= limit,
+           f"{len(reached - gates)} of {len(flops)} SCE pins through {len(fanouts)} nets ({len(inverted)} inverted), "
+           f"{len(gates)} clock gates, largest fanout {max(fanouts, default=0)} (limit {limit})")
 
     # Check the spare cells
     if spares:
