@@ -30,6 +30,12 @@ centre of each unit's registers. DR-41 to DR-43 come from the review of
 release 1.3's fix. The reviewer had the requirements, the specification with
 the fix, the mapping, release 1.2's spare map and netlists, and the routed
 fix of run r17, and evaluated the routed gate network for every A and s.
+P-1 to P-5 come from the review of the order for release 1.4 (power
+recovery), which had the requirements, the order, the plan's clock section
+and the locked limits, and were fixed in the order before the plan was
+written. R14-1 to R14-5 come from the review of release 1.4's plan, which had
+the requirements, the specification with the breakdown and the measures, the
+patch and its RTL, the clock tree script and the first layouts of run r19.
 
 The last column names what covers each finding: a testbench run by its
 ``+test`` name, with the step of the run where it matters, or a flow run whose
@@ -549,6 +555,86 @@ passes.
      - Low
      - The plan lists every input left on a tie.
      - Plan only
+   * - P-1
+     - The locked ``gate`` case runs functional traffic in test mode. A
+       register that holds only through a new gate, with its test enable on
+       ``test_mode``, would be clocked on every edge there (the collision
+       counter would count through ring writes), and the locked bench fails.
+     - high
+     - New gates open on ``scan_en`` in shift. In test mode each gated
+       register holds exactly as its enable says.
+     - ``gate`` (test mode) on release 1.4's RTL and netlists, r19
+   * - P-2
+     - Power by mode from the flow's own analysis has no SRAM adder and
+       extracts 9.5% more capacitance than sign-off, so a table on that basis
+       shows 40 mW of lane-gate saving that is only counting.
+     - medium
+     - Every mode from sign-off's own power check, with its workload and
+       window on bench runs.
+     - ``make power-modes``, r19
+   * - P-3
+     - Clock cells grouped by name include the ``clkinv_16`` drivers of the
+       SRAM address pins (DR-11) and the repair buffers, which overstates the
+       clock tree, and resizing inverters across the SRAM field would reach
+       address drivers that cannot shrink (0.0385 ns against 0.04 ns).
+     - medium
+     - The clock network is traced in the timing graph, and the address
+       drivers stay out of any sizing measure.
+     - ``make power-breakdown``, r19
+   * - P-4
+     - Gating the beacon estimator or the ring side is not per lane, as the
+       specification's clock gating is, and the 473 ring flops at 20 MHz draw
+       about 0.4 mW even stopped, with crossing and reset hazards.
+     - medium
+     - New gates only inside a lane. The shared units and the ring side stay
+       ungated.
+     - Plan (Register groups)
+   * - P-5
+     - One more gate level moves the mean clock arrival by about 0.43 ns at ss
+       and 0.16 ns at ff, so with the chip's tree balanced to release 1.3's
+       the ``dm*`` outputs leave later and the ``ch*`` inputs lose hold.
+     - medium
+     - The mean arrival at the port registers stays within 50 ps of release
+       1.3's at ss and ff. The group gates stand at the leaves, and the tree
+       is padded towards release 1.3's arrival.
+     - ``make power-port-arrival``, r19
+   * - R14-1
+     - The first power-by-mode rows of release 1.4 came from the layout
+       without the register groups, and its whole run was compared with no
+       sign-off figure.
+     - high
+     - The modes are run again on the signed-off layout and its whole run is
+       compared with that sign-off's ``power_mw``.
+     - ``make power-modes``, r19
+   * - R14-2
+     - The saving is on the workload, whose lanes get no samples for 59.8% of
+       the run. At full load the first layout drew 175.6 mW against release
+       1.3's 175.0 mW, and the statement of work describes a fixed-rate
+       sample stream.
+     - medium
+     - The plan, the integration notes and the README give the power of each
+       mode for both releases and name full load as the figure for a supply
+       budget. The register groups are measured at full load.
+     - ``make power-modes``, r19
+   * - R14-3
+     - The plan gave the idle share as 59.8% and as 144 of 251 us (57.4%).
+     - low
+     - One figure, from the workload run: samples arrive for 102.4 of its
+       254.9 us.
+     - Plan only
+   * - R14-4
+     - The flow's comment on the padding target gave the port-register
+       arrival of another layout (11 and 5 ps), where the built layout has 36
+       and 19 ps.
+     - low
+     - The comment and the run record give the measured figures.
+     - ``make power-port-arrival``, r19
+   * - R14-5
+     - The static drop is computed at the workload's average current, which
+       falls in release 1.4 while full load does not.
+     - low
+     - The integration notes scale the drop to the full-load power.
+     - Integration notes only
 
 A testbench run is selected by its ``+test`` name. Ring with gaps is the
 ``ring`` run with ``+ring_ns=47.3 +ring_gaps=1``, a ring clock off the

@@ -548,16 +548,18 @@ pins, and must carry nothing else of the chip.
 
    * - Figure
      - Value
-   * - Power on the sustained workload, tt 1.80 V 25 C, SRAMs at 4 mW each
-     - 147.0 mW (estimate)
+   * - Power on the sustained workload, tt 1.80 V 25 C
+     - 147.0 mW (estimate): 70.9 mW in the ten SRAMs, 76.1 mW of logic
    * - Static drop, ``VDD``
      - 0.52% of 1.60 V, against 3%
    * - Static drop, ``VSS``
      - 0.51%, against 3%
 
 Sign-off computes power at the typical corner only, so no figure is given for
-ss or ff. The SRAMs are counted at 4 mW each, as the specification sets, so
-the power is an estimate. The drop is counted from the ends of the met5 straps
+ss or ff. It counts each SRAM at its typical view's own power on the workload
+(3.09 mW) plus the 4 mW that the specification sets, 7.1 mW in all, and the
+drop analysis takes the same currents, so both are pessimistic by 3.09 mW a
+macro. The power is an estimate, because the SRAMs have a typical view only. The drop is counted from the ends of the met5 straps
 to the cell rails and SRAM supply pins. The drop of the chip's grid up to
 those strap ends adds to it, so your budget for the block must hold its
 0.52% plus the drop of the chip's grid at the strap ends, within 3%.

@@ -628,7 +628,8 @@ Clock gating
 ------------
 
 Each lane has one clock gate (``clock_gate``, a ``sky130_fd_sc_hd__sdlclkp_4``
-with its test enable on ``test_mode``). The gated domain contains the lane's
+with its test enable on ``test_mode``), and from release 1.4 nine more for its
+register groups (Release 1.4 power). The gated domain contains the lane's
 ``phase``, ``freq``, ``integ`` and ``prev`` SRAMs (both clock pins) and the
 lane pipeline. The ``cfg`` SRAM and ``cfg_controller``, the accept logic of
 ``lane_input``, ``lane_output``, ``lane_monitor``, the counters, the beacon
@@ -756,7 +757,13 @@ grid.
 Static drop must stay within 3% per rail, with the straps fed only at their
 west and east ends and each SRAM drawing 4 mW. The block draws about 70 mW,
 44 mA at 1.60 V, of which the ten SRAMs take 40 mW. The logic's 30 mW is an
-estimate until the workload run gives its activity. A met5 strap of width w
+estimate until the workload run gives its activity.
+
+Sign-off counts each SRAM at its Liberty view's own internal power (3.09 mW on
+the workload) plus the 4 mW of the specification, about 7.1 mW in all, and the
+routed logic draws 76.6 mW at tt on the workload, not 30 mW (Release 1.4
+power). Release 1.3's 147.5 mW is therefore 70.9 mW of SRAMs and 76.6 mW of
+logic, and the drop analysis is pessimistic by 3.09 mW a macro. A met5 strap of width w
 fed at both ends over the core width L drops I * rho * L / (8 * n * w) at its
 middle, with n straps per net and rho = 0.0285 ohm per square. With
 L = 3,242 um and n = 60 over the 1,621 um core height, the drop is about
@@ -1589,10 +1596,286 @@ tree, since each is a new sink. The sign-off command fails an excepted name
 that matches no change, so the other used spares and the changed nets are
 listed in the generated frozen table as comments.
 
+Release 1.4 power
+=================
+
+Release 1.4 has release 1.3's function, ports, pins, abstract, port budgets,
+registers and programming, on a new layout with lower power. It is a full flow
+from synthesis to GDS with release 1.0's outline, pins, SRAM placement and
+grid, and with release 1.2's spare set placed with the logic ahead of the
+clock tree. Every mask is new. Releases 1.0 to 1.3 still rebuild byte for byte.
+
+Breakdown of release 1.3
+------------------------
+
+The figures below split sign-off's own power of release 1.3 (its power check's
+per-instance table on the sustained workload at tt, the run of the sign-off
+record) by ``scripts/power_breakdown.py``. ``scripts/power_breakdown.tcl``
+finds the clock network in the timing graph, by tracing ``clk`` and
+``ring_clk`` from their ports through buffers, inverters and gates to the
+register and SRAM clock pins, and sorts its cells by level: the trunk down to
+the first split, the branch trees, the lane gates and their clones, the leaf
+buffers of the ungated branch, and the delay buffers that balance the tree. The
+SRAM address and mask drivers of DR-11 are data cells and are kept apart. The
+clock-pin share of the flops is the power of the 1,342 flops whose output
+never toggles, per cell type and clock edge, applied to every flop. The sum
+equals sign-off's ``power_mw`` within 0.1 mW, or the script fails.
+
+.. list-table:: Release 1.3 by group, tt, sustained workload (mW)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Power
+   * - SRAMs, their Liberty view's internal power
+     - 10
+     - 30.9
+   * - SRAMs, the specification's 4 mW each
+     - 10
+     - 40.0
+   * - Flops (30.9 at their clock pins)
+     - 9,755
+     - 36.0
+   * - Clock trunk
+     - 1
+     - 0.07
+   * - Clock branch trees across the SRAM field (``clkinv_16``)
+     - 318
+     - 9.5
+   * - Lane gates and their clones at the leaves (``sdlclkp_4``)
+     - 974
+     - 12.5
+   * - Leaf buffers of the ungated branch
+     - 254
+     - 2.7
+   * - Delay buffers that balance the tree
+     - 321
+     - 2.1
+   * - ``ring_clk`` tree
+     - 35
+     - 0.3
+   * - SRAM address and mask drivers (data)
+     - 480
+     - 0.5
+   * - Repair, slew, hold and port buffers
+     - 3,765
+     - 2.1
+   * - Other logic
+     - 27,832
+     - 10.8
+   * - Total (sign-off ``power_mw``)
+     -
+     - 147.5
+
+The logic draws 76.6 mW, of which 58.1 mW toggle on every clock edge whatever
+the data does: 27.2 mW in the clock network and 30.9 mW at the flops' clock
+pins. Only 13.4 mW is combinational logic. Both lane gates stayed open for the
+whole workload, because a lane's gate opens with its enable and not with its
+traffic, although samples arrive for only 102.4 of the run's 254.9 us, so the
+lanes hold no sample for 59.8% of it (mostly the configuration phase). The estimate of 30 mW counted data
+activity and left out the clock, so it was 2.6 times too low.
+
+.. list-table:: Release 1.3 by unit, tt (mW); a data cell counts to the first register it drives
+   :header-rows: 1
+
+   * - Unit
+     - Lane 0
+     - Lane 1
+   * - State SRAMs and their wrappers (with the 4 mW each)
+     - 37.2
+     - 37.2
+   * - ``filter``
+     - 5.9
+     - 5.9
+   * - ``derotator``
+     - 3.4
+     - 3.4
+   * - ``vector``
+     - 2.9
+     - 2.9
+   * - Lane pipeline registers (state, tag, write-back)
+     - 2.7
+     - 2.7
+   * - ``oscillator``
+     - 1.6
+     - 1.6
+   * - ``discriminator``
+     - 1.4
+     - 1.5
+   * - ``admission`` and ``lock_check``
+     - 1.8
+     - 1.9
+   * - ``configuration``, ``monitor``, ``registers``, ``output_stage``
+     - 1.7
+     - 1.7
+
+The shared units draw 2.0 mW (beacon estimator 0.9, core side of the
+crossings 0.9, global registers 0.2), the ring side 0.5 mW, and the clock
+network 27.2 mW. By clock, each lane gate drives 3,741 flops (14.3 mW), both
+clock pins of its four state SRAMs (28.4 mW with the 4 mW each) and 491 or 483
+gate cells (6.3 mW). The free clock drives 1,800 flops (6.9 mW) and the two
+``cfg`` SRAMs, and ``ring_clk`` 473 flops (0.5 mW).
+
+Measures
+--------
+
+.. list-table:: Measures for release 1.4, savings on the workload at tt
+   :header-rows: 1
+   :widths: 26 20 34 20
+
+   * - Measure
+     - Expected saving
+     - Cost
+     - Taken
+   * - The lane gate also waits for a sample in the pipeline (Pipeline
+       activity)
+     - 14 mW of flop clock pins and 3.6 mW of clone outputs, 60% of the 23.7
+       and 6.1 mW of the gated domain; the state SRAMs' own power falls by
+       14.8 mW. Nothing at full load.
+     - One OR of 19 registers ahead of the gate's enable, no new gate, no
+       change of the tree, insertion, skew, hold or scan
+     - Yes
+   * - Registers of a lane that hold their value, gated in groups
+     - 383 flops a lane behind 9 new gates, about 2.4 mW at 3.2 uW a held flop,
+       also at full load
+     - 18 gates with their clones at the leaves of the ungated branch, in place
+       of leaf buffers. Each enable must settle before the clone's clock edge,
+       and the monitor and register groups' enables start at the core side of
+       the ring crossings
+     - Yes
+   * - Bits that the pipeline carries further than any stage reads them
+     - None: no flop of release 1.3's routed netlist lacks a functional load
+     - 
+     - No
+   * - Fewer, larger leaf clusters and smaller branch inverters
+     - About 3 mW of clone and branch power, also at full load
+     - The clock-pin slew at tt is 147.7 ps against 150 ps with every clone
+       at its largest size, and each change of the tree's depth or sizes
+       moves the clock arrival at the port registers, which must stay within
+       50 ps of release 1.3's
+     - No
+   * - Power-driven sizing where slack allows
+     - A trial of the router's power recovery on the routed layout without the
+       register groups gave 1% less cell area and about 1% less power
+     - Setup at ss fell from +0.570 to +0.098 ns at the flow's extraction,
+       for less than the register groups save
+     - No
+
+The clock targets stay: insertion at most 3.5 ns and skew within 0.6 ns at ss,
+clock-pin slew at most 150 ps at tt, hold buffers under 8% of the cell area,
+full scan, the carrier loop at 17 cycles, and setup and hold slack at or above
+zero at sign-off. Release 1.4 is a drop-in for a chip whose tree is balanced to
+release 1.3, so the mean clock arrival at the port registers stays within
+50 ps of release 1.3's at ss and at ff (``make power-port-arrival``). The goal
+of release 1.4's sign-off configuration is ``power_mw`` at most 135 mW on the
+workload, the logic at most 64 mW, 16% below release 1.3's.
+
+Pipeline activity
+-----------------
+
+The lane gate's enable becomes::
+
+   gate_enable = gate_open and (pipeline_active or write_select)
+   pipeline_active = sample_valid or live_first or live_second
+                     or any(flight_valid) or not sweep_done
+
+``gate_open`` is release 1.3's enable (Lane enable in the interface document),
+and ``STATUS`` still shows it. ``sample_valid`` is the port register's valid,
+which is also the state SRAMs' read select at the next edge, ``live_first``
+and ``live_second`` carry a sample through the two edges of the admission
+decision, ``flight_valid`` is the list of accepted samples that the pipeline
+uses as its valid bits, and ``write_select`` clocks the SRAM write one edge
+after the last pipeline stage. The sweep keeps the gate open, as before.
+
+All these terms run on the free clock. While any sample is between the state
+read and its write-back, every register of the gated domain advances on every
+edge, so each sample's registers stay in step with its valid bit, as in
+release 1.3. When no sample is in flight the registers keep stale values in
+place of the ones that release 1.3 derived from the idle inputs, and the SRAMs
+are not clocked. Every reader of the gated registers qualifies them by a valid
+bit: the output stage (which drives 0 between samples), the write-back and the
+SRAM write, the monitor copy and the beacon estimator's write-back port. The
+ports therefore see release 1.3's values in every cycle. ``test_mode`` still
+holds the gate open, and scan is unchanged.
+
+Register groups
+---------------
+
+Each lane gets nine gates (``clock_gate`` with the free ``clk``, the group's
+load condition as enable, and ``scan_en`` as test enable) for registers that
+hold their value most of the time. A register that loaded under ``if (load)``
+now loads on every edge of its gated clock, so it takes the same value in
+every cycle as before. Asynchronous resets stay.
+
+.. list-table:: Gated register groups, per lane
+   :header-rows: 1
+
+   * - Unit
+     - Gate
+     - Registers
+     - Enable
+     - Flops
+   * - ``cfg_controller``
+     - ``request_gate``
+     - ``pending_op``, ``pending_address``, ``pending_data``
+     - ``request``
+     - 38
+   * - ``cfg_controller``
+     - ``port_data_gate``
+     - ``port_data``
+     - ``sweep_active`` or the merge step
+     - 32
+   * - ``cfg_controller``
+     - ``done_data_gate``
+     - ``done_data``
+     - the merge step outside the sweep
+     - 32
+   * - ``cfg_controller``
+     - ``bypass_word_gate``
+     - ``bypass_word_first``, ``bypass_word_second``
+     - a load of ``port_data`` one or two edges earlier, or a core reset
+     - 64
+   * - ``lane_monitor``
+     - ``copy_gate``
+     - ``phase``, ``freq``, ``integ``, ``prev``
+     - a write-back of the selected carrier, outside a ``MON_SELECT`` write
+     - 128
+   * - ``lane_monitor``
+     - ``select_gate``
+     - ``select``, ``copied``
+     - a ``MON_SELECT`` write or such a write-back
+     - 9
+   * - ``lane_registers``
+     - ``local_rdata_gate``
+     - ``local_rdata``
+     - a local register request
+     - 32
+   * - ``lane_registers``
+     - ``collisions_gate``
+     - ``collisions``
+     - a clear, or a collision below the counter's top
+     - 16
+   * - ``state_ram`` of ``cfg``
+     - ``access_read_gate``
+     - ``access_read_data``
+     - a pending port 0 read
+     - 32
+
+The bypass words copied ``port_data`` on every edge. They can change only on
+the two edges after ``port_data`` loads, so two flags with a reset value of 1
+carry that load as their enable, and the copies hold the same values in every
+cycle. The new gates stand at the leaves of the ungated branch of the tree
+(Clock tree), each with clones for its clusters of at most eight registers.
+In shift ``scan_en`` opens them. In functional traffic under ``test_mode`` they
+follow their enables, so each register holds exactly as in release 1.3, which
+the locked ``gate`` case runs. Registers that load in most cycles
+(``port_address``, the state SRAMs' read registers, ``lane_input`` and
+``lane_output``) and the shared units and ring side stay ungated.
+
 Open points
 ===========
 
 The outline is fixed since RTL freeze, with the pins and the grid. The SRAM read timing, the SRAM hold
 figures at ff and the SRAM clock pin loads rest on the macro's typical-only
-view and stay estimates through sign-off. The logic power in the grid budget is
-an estimate until the workload run gives the activity.
+view and stay estimates through sign-off. The SRAMs' power is their
+typical view's plus the specification's 4 mW each (Power).
