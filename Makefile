@@ -170,16 +170,16 @@ power-sources: $(PNR_DIR)/7_final.odb
 # Full sign-off of releases 1.0 to 1.4 from a clean checkout at the release
 # bars, then the own checks on each final layout and the analysis reports on
 # release 1.0's
-# Three sign-offs run side by side, each on a third of the cores, and the
-# next starts when one ends. Four at once ran out of the machine's 47 GB
-# in their DRC and routing checks.
+# Two sign-offs run side by side, each on half of the cores, and the next
+# starts when one ends. Four at once, and once three, ran out of the
+# machine's 47 GB in their routing checks.
 # A release run compares its figures with runs/signoff.csv, so the figures of a
 # changed layout are first recorded in a run of their own
 # (SIGNOFF_FLAGS=--record), and the renewed file committed.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_spare $(DESIGN)_metal $(DESIGN)_power
-SIGNOFF_PARALLEL ?= 3
-SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / 3 )))
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / 2 )))
 OWN_CHECKS := check-floorplan check-scan check-reset check-reset-netlist check-clock check-hold check-cells-final \
 	views-check views-check-fault analysis equivalence-routed
 signoff: finish views eco-finish eco-views spare-finish spare-views metal-synth metal-finish metal-views power-views

@@ -14,6 +14,67 @@ Every figure below names the run that made it, and the runs are recorded in
 ``runs/``. Figures that rest on the SRAM's timing are estimates, because
 the kit gives the SRAM a typical view only.
 
+Release 1.4
+===========
+
+Release 1.4 has release 1.3's function, ports, pins, abstract, port budgets,
+registers and programming on a new layout that draws less power. Each lane's
+clock gate now also closes while no accepted sample is in the lane, so an
+idle lane's pipeline and state SRAMs stop, and nine groups of each lane's
+registers that hold their value have gates of their own (plan, Release 1.4
+power). ``STATUS`` still shows each lane gate's enable as before. Use release
+1.4's views: every mask is new, and the timing views' figures change.
+
+.. list-table:: Power by mode at tt, sign-off's power check (``make power-modes``, run r19)
+   :header-rows: 1
+
+   * - Mode
+     - Release 1.3
+     - Release 1.4
+   * - Sustained workload, whole run
+     - 147.5 mW (logic 76.6)
+     - 110.0 mW (logic 53.4)
+   * - Both lanes at full load
+     - 175.0 mW (logic 103.9)
+     - 171.9 mW (logic 100.9)
+   * - Both lanes enabled, no samples
+     - 129.0 mW (logic 58.2)
+     - 67.0 mW (logic 20.8)
+   * - Lane 0 disabled, lane 1 at full load
+     - 124.2 mW (logic 65.5)
+     - 121.2 mW (logic 62.5)
+   * - Both lanes disabled, clock running
+     - 73.8 mW (logic 27.5)
+     - 70.8 mW (logic 24.5)
+
+Each figure includes the ten SRAMs at their view's own power plus the
+specification's 4 mW each. Budget your supply and heat from the full-load
+figure, because the channelizer delivers a sample in every cycle. The
+workload's 110.0 mW holds a long stretch without samples. The static drop
+that sign-off reports for release 1.4 (VDD 0.39%, VSS 0.38%) is at the
+workload's power. Scaled to full load it is about 0.61%, and your budget must
+hold that plus your grid's drop at the strap ends, within 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.4
+   * - Stays the same
+     - Function, ports, pin shapes and order, outline, the LEF's pins and
+       obstructions (antenna figures of 156 pins differ), port budgets,
+       registers and programming, the spare set of release 1.2's plan
+       (placed anew, 580 spares and 77 tie cells, none used)
+   * - Changes
+     - Every mask; the timing views' figures; the clock tree, whose mean
+       arrival at the port registers is 36 ps later at ss and 19 ps later at
+       ff than release 1.3's (limit 50 ps), so a chip tree balanced to
+       release 1.3 needs no change
+   * - Timing
+     - Setup +0.619 ns, hold +0.041 ns at sign-off; clk insertion 2.611 to
+       2.819 ns at ss, skew 0.207 ns; clock-pin slew 137.9 ps at tt
+
 Release 1.3
 ===========
 

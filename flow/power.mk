@@ -197,3 +197,9 @@ power-checks: power-views
 	$(MAKE) --no-print-directory power-port-arrival || { echo "power-checks: power-port-arrival FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory power-port-arrival-fault || { echo "power-checks: power-port-arrival-fault FAILED"; status=1; }; \
 	exit $$status
+
+# README picture of release 1.4's routed layout (committed, made by this rule)
+.PHONY: power-readme-picture
+power-readme-picture: $(POWER_PNR_DIR)/7_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(POWER_PNR_DIR)/7_final.def PICTURE=doc/images/layout.png PICTURE_WIDTH=800 \
+		openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tail -3

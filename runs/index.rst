@@ -31,3 +31,4 @@ Records:
 - `r16: acquisition against SNR and the hand-over <r16_acquisition_sweep.rst>`_
 - `r17: metal-only fix of release 1.3 <r17_metal_fix.rst>`_
 - `r18: four releases from a clean clone <r18_four_releases.rst>`_
+- `r19: release 1.4, power recovery <r19_power_recovery.rst>`_

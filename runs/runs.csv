@@ -20,3 +20,6 @@ r15_three_releases,9ae1b58,full sign-off of the three releases (make signoff --r
 r16_acquisition_sweep,2e0024e,model: acquisition against SNR of releases 1.0 1.1 and 1.3; hand-over levels; loop figures and relock on 1.3,,,,,,,,"DR-26 reproduced at 11 points; 1.3 below 1.0 only at kp 10 6 dB one slot (14% against 34%) and kp 6 and 7 at 5 dB; levels 2048 1536 1024 no better; lock times up to 43% and 174% later than 1.0"
 r17_metal_fix,2e0024e,full sign-off of the 1.3 metal-only fix (--record in the project),+0.150 (sign-off),0.000,+0.065 (sign-off),none,0,"43,840","595,043 (sign-off, no taps)","all checks pass but faults, whose copies lacked the 15.7 MB acquire traffic file; faults pass with needs set; 60 spares used, no cell added, removed, resized or moved, 134 nets rerouted; first trial had 3 nets over 0.75 ns"
 r18_four_releases,3256294,full sign-off of the four releases (make signoff --release from a clean clone),+0.150 (1.3) / +0.174 (1.2) / +0.159 (1.1) / +0.497 (1.0),0.000,+0.065 / +0.065 / +0.065 / +0.065,none,0,"43,840 / 43,840 / 43,182 / 43,021","595,043 / 595,043 / 588,140 / 585,420 (sign-off, no taps)","SIGNOFF PASS for all four at the release bars, nothing open; own checks pass on every layout; databases byte-identical to the project's; 89.8 minutes, three sign-offs at a time; a first run with four at once ran out of memory"
+r19_power_recovery,b97ae46,full sign-off of the first 1.4 layout (lane gate waits for samples),+0.709 (sign-off),0.000,+0.079 (sign-off),none,0,"44,185","597,920 (sign-off, no taps)","failed only record; 113.5 mW on the workload, 175.6 mW at full load against 1.3's 175.0"
+r19_power_recovery,f505733,full sign-off of release 1.4 (--record in the project),+0.619 (sign-off),0.000,+0.041 (sign-off),none,0,"44,185","595,920 (sign-off, no taps)","SIGNOFF PASS; 110.0 mW on the workload (goal 135), logic 53.4 mW (goal 64), 171.9 mW at full load; port registers +36 ps at ss, +19 ps at ff"
+r19_power_recovery,44de6e2,full sign-off of the five releases (make signoff --release from a clean clone),+0.619 (1.4) / +0.150 / +0.174 / +0.159 / +0.497,0.000,+0.041 / +0.065 / +0.065 / +0.065 / +0.065,none,0,"44,185 / 43,840 / 43,840 / 43,182 / 43,021","595,920 / 595,043 / 595,043 / 588,140 / 585,420 (sign-off, no taps)","SIGNOFF PASS for 1.4, 1.3, 1.1 and 1.0; 1.2's routing check killed for memory with three sign-offs side by side; databases byte-identical; own checks and routed equivalence pass; 86 minutes"

@@ -1,4 +1,4 @@
-# doppler_tracker, release 1.3
+# doppler_tracker, release 1.4
 
 `doppler_tracker` is the multicarrier Doppler-tracking front end of a LEO
 gateway demodulator. It sits between the channelizer and the symbol
@@ -14,7 +14,90 @@ The block is one flat level on sky130hd with the approved cell subset, about
 43,000 placed cells and ten `sky130_sram_1kbyte_1rw1r_32x256_8`, on a
 die of 3,298 um x 1,649 um.
 
-![Routed layout of release 1.3: lane 0's SRAMs along the north edge, lane 1's along the south edge, the logic band between them](doc/images/layout.png)
+![Routed layout of release 1.4: lane 0's SRAMs along the north edge, lane 1's along the south edge, the logic band between them](doc/images/layout.png)
+
+## Release 1.4
+
+Release 1.4 is release 1.3's function on a new layout that draws less power.
+Its ports, pins, abstract, port budgets, registers and programming are
+release 1.3's, and every mask is new. Sign-off's power of release 1.3 on the
+sustained workload, 147.5 mW, is 70.9 mW of SRAMs and 76.6 mW of logic, of
+which 58 mW toggle on every clock edge: 27.2 mW in the clock network and
+30.9 mW at the flops' clock pins (plan, Release 1.4 power). Two measures
+were taken. Each lane's gate now also waits for a sample between the state
+read and the write-back, so an idle lane's pipeline and state SRAMs stop, and
+nine groups of registers of each lane that hold their value (configuration,
+monitor and register copies, 383 flops) get gates of their own, opened by
+`scan_en` in shift. The carrier loop stays at 17 cycles.
+
+The layout is a full flow from synthesis to GDS in `build/power` (`make
+power-views`), with release 1.0's outline, pins, SRAM placement and grid, and
+release 1.2's spare set placed with the logic before the clock tree. Its
+sign-off configuration is `signoff/doppler_tracker_power.toml`, with a frozen
+table against release 1.3's layout that keeps ports, pins, pin order and
+outline, and the power goal.
+
+| Mode, tt, sign-off's power check (`make power-modes`) | Release 1.3 | Release 1.4 |
+|---|---|---|
+| Sustained workload, whole run (sign-off's `power_mw`) | 147.5 mW (logic 76.6) | 110.0 mW (logic 53.4) |
+| Both lanes at full load | 175.0 mW (logic 103.9) | 171.9 mW (logic 100.9) |
+| Both lanes enabled, no samples | 129.0 mW (logic 58.2) | 67.0 mW (logic 20.8) |
+| Lane 0 disabled, lane 1 at full load | 124.2 mW (logic 65.5) | 121.2 mW (logic 62.5) |
+| Both lanes disabled, clock running | 73.8 mW (logic 27.5) | 70.8 mW (logic 24.5) |
+
+Use the full-load figure for a supply budget. The workload spends 59.8% of
+its run without samples, where the first measure saves most, and the register
+groups save about 3 mW in every mode.
+
+## Targets and results of release 1.4
+
+The figures come from `signoff run signoff/doppler_tracker_power.toml
+--record` in the project on commit f505733, its own checks (`make
+power-checks`) and the power modes on the same layout (run r19). `make
+signoff` from a clean clone of commit 44de6e2 rebuilt the same database
+(SHA-256 1250294fc1a6ff3e) and gave SIGNOFF PASS for releases 1.0, 1.1, 1.3
+and 1.4 at the release bars. Release 1.2's routing check was killed there for
+memory with three sign-offs side by side, and passed when run again alone
+(run r19).
+
+| Target | Limit | Measured | Checked by |
+|---|---|---|---|
+| Power on the sustained workload, tt | <= 135 mW, logic <= 64 mW | 110.0 mW, logic 53.4 mW (1.3: 147.5 and 76.6) | sign-off `power`, `goals` |
+| Power at full load, tt | none set | 171.9 mW (1.3: 175.0) | `make power-modes` |
+| Setup at 80 MHz, ss 1.60 V 100 C, 0.4 ns uncertainty | slack >= 0 in `func` and `shift` | +0.619 ns worst (1.3: +0.150 ns) | sign-off `slack` |
+| Hold at ss and ff, 50 ps uncertainty | slack >= 0 | +0.041 ns worst (shift at ff) | sign-off `slack` |
+| Clock insertion delay and skew at ss, SRAM clock pins included | <= 3.5 ns, <= 0.6 ns | clk 2.611 to 2.819 ns, skew 0.207 ns; ring_clk 1.983 to 2.002 ns | `scripts/clock_report.tcl` |
+| Mean clock arrival at the 156 port registers against release 1.3 | within 50 ps at ss and ff | +36 ps at ss, +19 ps at ff | `make power-port-arrival` |
+| Clock-pin slew at tt | <= 150 ps | 137.9 ps | sign-off `clocks` |
+| Hold buffers | < 8% of cell area | 0.57% (758 buffers) | `scripts/hold_share.tcl` |
+| Static drop | <= 3% per rail | VDD 0.39%, VSS 0.38% at the workload's power; about 0.61% scaled to full load | sign-off `ir` |
+| Instances outside the approved list | none | none | `scripts/check_cells.py` |
+| DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
+| Routed netlist equal to release 1.4's RTL | proved | sign-off: equal, with 112 of 30,101 points on 20,000 random cycles; own run: 662 of 662 compare points proved from reset (outputs and SRAM inputs, registers free) | sign-off `equiv`, `rtl`; `make power-equivalence-final` |
+| Frozen against release 1.3 | ports, pins, pin order, outline | kept | sign-off `frozen` |
+| Locked bench on RTL and netlists | passes | 12 runs pass; 160 Msps, loop 17 cycles | sign-off `bench`, `gatesim` |
+| Coverage of lines and branches | >= 90% | 99.7% and 99.6% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (with the lane 0 bypass case) | sign-off `mutants` |
+| Spare set against the plan | counts, ties, open outputs, distances | 26 groups, 580 spares and 77 tie cells, all pass | `scripts/check_floorplan.py` |
+| Outline, 2:1 die, floorplan and scan targets | as release 1.0 | 3,298 x 1,649 um, all pass; 107 gate cells on `scan_en` counted apart | `scripts/check_floorplan.py` |
+| Scan chains shift | every chain | 8 chains (1,326 to 1,327 on clk, 473 on ring_clk), 70 free spare flops outside | `tb/scan_shift_tb.sv` |
+| No unknown control output after reset | none | none, RTL and routed netlist | `tb/reset_xcheck_tb.sv` |
+| Timing models against the routed block | within 50 ps or explained | within 0.05 ns at ss and ff; the shifted-arc fault fails | `flow/views_check.tcl` |
+| Views' parasitics against sign-off's | within 2% per corner | 0.00% at ss, tt and ff | `scripts/compare_spef.py` |
+| Abstract against release 1.0's | pins and obstructions equal | 186 pins and 7 obstruction shapes equal; antenna figures of 156 pins differ | `scripts/compare_lef.py` |
+
+What is open for release 1.4:
+
+- Full-load power falls by only 3.0 mW (1.7%). The larger saving is in the
+  lanes' idle time. Fewer, larger leaf clusters and smaller branch inverters
+  would save about 3 mW more at full load, but release 1.3's clock-pin slew
+  left no room and each tree change moves the port-register arrival. Neither
+  was tried.
+- `loop_lock_time` and `loop_acquisition` stand in `signoff/pending` as for
+  release 1.3, because the function is the same.
+- `make signoff` ran out of memory with three sign-offs side by side in run
+  r19, as four did in run r18. It now runs two at a time, which no full run
+  has yet repeated.
 
 ## Release 1.3
 
@@ -61,7 +144,7 @@ typical-only view, so every path through an SRAM is an estimate.
 | Static drop, SRAMs at 4 mW | <= 3% per rail | VDD 0.52%, VSS 0.52% (as 1.2) | sign-off `ir` |
 | Instances outside the approved list | none | none | `scripts/check_cells.py` |
 | DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
-| Routed netlist equal to release 1.3's RTL and resynthesized netlist | proved | proved | sign-off `equiv`, `rtl` |
+| Routed netlist equal to release 1.3's RTL and resynthesized netlist | proved | sign-off: equal, with about 112 of 30,000 points (bits of `cross_minus`) on 20,000 random cycles, not proved; own run (r19): 662 of 662 compare points proved from reset | sign-off `equiv`, `rtl`; `make metal-equivalence-final` |
 | Frozen against release 1.2 | ports, pins, pin order, outline, placement, base layers and clock tree kept; met5 and via4 held | kept and held; the two spare flops excepted as new clock sinks | sign-off `frozen` |
 | Size of the change (plan) | no cell added, removed, resized or moved; nets rerouted <= 250 | 0, 0, 0, 0; 134 nets rerouted | sign-off `goals` |
 | Masks that change | listed | li1, mcon, met1, via, met2, via2, met3, via3, met4 | `make metal-masks` |
@@ -81,7 +164,9 @@ typical-only view, so every path through an SRAM is an estimate.
 | Lock times of the loop figures | within 10% of 1.0's | **missed**: up to 43% later at one slot, up to 174% for eight slots at 7 dB | `model/loop_figures.py` |
 
 Power on the sustained workload is 147.5 mW at the typical corner, an
-estimate because the SRAMs are counted at 4 mW each.
+estimate because the SRAMs have a typical view only. Sign-off counts each
+SRAM at its view's own 3.09 mW plus the specification's 4 mW, so 70.9 mW
+are SRAMs and 76.6 mW logic.
 
 ## Release 1.2
 
@@ -124,7 +209,7 @@ through an SRAM is an estimate.
 | Static drop, SRAMs at 4 mW | <= 3% per rail | VDD 0.52%, VSS 0.52% (as 1.1) | sign-off `ir` |
 | Instances outside the approved list | none | none | `scripts/check_cells.py` |
 | DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
-| Routed netlist equal to release 1.1's patched RTL and netlist | proved | proved | sign-off `equiv`, `rtl` |
+| Routed netlist equal to release 1.1's patched RTL and netlist | proved | sign-off: equal, with 111 of 30,083 points on 20,000 random cycles, not proved; own run (r19): 662 of 662 compare points proved from reset | sign-off `equiv`, `rtl`; `make spare-equivalence-final` |
 | Frozen against release 1.1 | ports, pins, pin order, outline, placement, logic and clock tree kept | kept; spares and ties listed as `spare_*` | sign-off `frozen` |
 | Size of the change (plan) | added <= 670, removed 0, resized 0, nets rerouted <= 400 | 658 added (657 spare and tie cells, 1 buffer), 0 removed, 0 resized, 368 nets rerouted | sign-off `goals` |
 | Spare set against the plan | counts, ties, open outputs, reach, no spare in an SRAM face strip | 26 groups, 657 cells, 1,411 tied inputs, all pass | `scripts/check_floorplan.py` |
@@ -136,8 +221,10 @@ through an SRAM is an estimate.
 | Abstract against release 1.0's | pins and obstructions equal | 186 pins and 7 obstruction shapes equal | `scripts/compare_lef.py` |
 | Spare area and leakage (plan) | stated | 6,902 um2 (1.17% of cells); 2.7 nW at tt, 3.6 uW at ss (about 1%) | `make spare-summary` |
 
-Power on the sustained workload is 147.4 mW at the typical corner, as in
-release 1.1, an estimate because the SRAMs are counted at 4 mW each.
+Power on the sustained workload is 147.4 mW at the typical corner, an
+estimate because the SRAMs have a typical view only. Sign-off counts each
+SRAM at its view's own 3.09 mW plus the specification's 4 mW, so 70.9 mW
+are SRAMs and 76.5 mW logic.
 
 Release 1.2 keeps release 1.1's function, so release 1.1's loop figures and
 its listed miss (below) hold for it unchanged. Build it with `make
@@ -183,7 +270,7 @@ the SRAMs' typical-only view, so every path through an SRAM is an estimate.
 | Static drop, SRAMs at 4 mW | <= 3% per rail | VDD 0.52%, VSS 0.52% | sign-off `ir` |
 | Instances outside the approved list | none | none | `scripts/check_cells.py` |
 | DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
-| Routed netlist equal to the patched RTL's netlist | proved | proved | sign-off `equiv`, `rtl` |
+| Routed netlist equal to the patched RTL's netlist | proved | sign-off: equal, with about 112 of 30,000 points on 20,000 random cycles, not proved; own run (r19): 662 of 662 compare points proved from reset | sign-off `equiv`, `rtl`; `make eco-equivalence-final` |
 | Outline, 2:1 die, floorplan and scan targets | as release 1.0 | 3,298 x 1,649 um, all pass | `scripts/check_floorplan.py` |
 | Frozen against release 1.0 | ports, pins, pin order, outline, placement and clock tree kept | kept; 75 removed cells and 54 new registers listed | sign-off `frozen` |
 | Patch size | added <= 250, removed <= 75, resized <= 20, nets rerouted <= 700 | 236, 75, 0, 580 | sign-off `goals` |
@@ -202,8 +289,10 @@ the SRAMs' typical-only view, so every path through an SRAM is an estimate.
 | Lock times of the other loop cases | within 10% of 1.0's | **missed**: up to 34% later at one slot, up to 198% for eight slots at 7 dB | `model/loop_figures.py` |
 | Tracking errors of the other loop cases | within 10% of 1.0's | within 0.03 degrees and 1 Hz | `model/loop_figures.py` |
 
-Power on the sustained workload is 147.4 mW at the typical corner, an estimate
-because the SRAMs are counted at 4 mW each.
+Power on the sustained workload is 147.4 mW at the typical corner, an
+estimate because the SRAMs have a typical view only. Sign-off counts each
+SRAM at its view's own 3.09 mW plus the specification's 4 mW, so 70.9 mW
+are SRAMs and 76.5 mW logic.
 
 ## Release 1.0
 
@@ -239,11 +328,14 @@ estimate.
 | Coverage of lines and branches | >= 90% | 99.7% and 99.6% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
 | Scan chains shift | every chain | 8 chains (7 x 1,318 on clk, 473 on ring_clk) | `tb/scan_shift_tb.sv` |
+| Routed netlist equal to the RTL | proved | sign-off: equal, with about 112 of 30,000 points on 20,000 random cycles, not proved; own run (r19): 662 of 662 compare points proved from reset | sign-off `equiv`, `rtl`; `make equivalence-final` |
 | No unknown control output after reset | none | none, RTL and routed netlist | `tb/reset_xcheck_tb.sv` |
 | Timing models against the routed block | within 50 ps or explained | inputs within 2 ps; outputs lower by the CRPR credit | `flow/views_check.tcl` |
 
 Power on the sustained workload is 147.0 mW at the typical corner, an
-estimate because the SRAMs are counted at 4 mW each.
+estimate because the SRAMs have a typical view only. Sign-off counts each
+SRAM at its view's own 3.09 mW plus the specification's 4 mW, so 70.9 mW
+are SRAMs and 76.1 mW logic.
 
 ## Hand-off
 
@@ -355,7 +447,7 @@ project's sign-off; only its SIGNOFF PASS counts as signed off.
 | `make metal-finish metal-views` | Release 1.3: the patched copy and its synthesis (the equivalence reference), the metal-only fix on release 1.2's routed database from `flow/metal_fix.toml`, netlists, GDS, the views and the spare map with the used spares in `build/metal/pnr/views/` |
 | `make metal-checks` | The own checks on release 1.3's layout, with the used spares held to the mapping, the masks that change, the abstract against 1.0's and the views' parasitics against sign-off's |
 | `make metal-summary`, `make metal-report` | The spares used and left in each group, and each changed net's wire, driver and slew, the new clock leaves and the spare flops' slack at each corner |
-| `make signoff` | Rebuilds the four releases from a clean checkout, runs their full sign-offs at the release bars, three side by side on a third of the cores each and the fourth when one ends (four at once ran out of memory; 90 minutes in all from a clean clone in run r18), then the project's own checks on each final layout (floorplan and 2:1 die, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, the timing models against the block) and the SRAM budget and hold-class analyses. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
+| `make signoff` | Rebuilds the five releases from a clean checkout, runs their full sign-offs at the release bars, two side by side on half of the cores each (three at once ran out of memory in run r19, four in run r18; run r19 took 86 minutes with three), then the project's own checks on each final layout (floorplan and 2:1 die, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, the timing models against the block, release 1.4's port arrival, abstract and parasitics), the equivalence of every release's routed netlist with its RTL, and the SRAM budget and hold-class analyses. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
 | `make bench` | The testbench alone, through the sign-off command |
 | `python3 model/loop_figures.py` | Loop figures on release 1.0's reference model: gains against bandwidth, damping and lock time, FLL pull-in, ramp tracking and beacon events (about 5 minutes); run the copy in `build/eco/src/model/` for 1.1's, with `--case bound`, and the one in `build/metal/src/model/` for 1.3's, with `--case acquire` and `--case relock` (about 8 minutes on 8 processes) |
 
