@@ -72,7 +72,7 @@ $(POWER_PNR_DIR)/spares.tcl: $(POWER_PNR_DIR)/3_detail_place.odb $(SPARE_PLAN) f
 	$(PYTHON) flow/spare_plan.py place --def $(POWER_PNR_DIR)/3_detail_place.def --plan $(SPARE_PLAN) $(SPARE_LEFS) --out $@
 
 # Spares placed, tied and kept from repair, ahead of the clock tree
-$(POWER_SPARE_STAGE).stamp: $(POWER_PNR_DIR)/3_detail_place.odb $(POWER_PNR_DIR)/spares.tcl flow/power_spares.tcl \
+$(POWER_SPARE_STAGE).stamp: $(POWER_PNR_DIR)/3_detail_place.odb $(POWER_PNR_DIR)/spares.tcl flow/power_spares.tcl flow/spare_cells.tcl \
 		flow/incremental_eco.tcl flow/load.tcl flow/timing.tcl flow/report.tcl tools/pnr.mk FORCE
 	$(content_stamp)
 $(POWER_SPARE_STAGE).odb: $(POWER_SPARE_STAGE).stamp

@@ -10,44 +10,8 @@ set units [$block getDbUnitsPerMicron]
 set start_cells [$block getInsts]
 puts "power_spares: [llength $start_cells] cells and taps placed"
 
-# Create a spare cell at its group's centre
-proc create_spare {name master x y} {
-  global block db units
-  set cell [odb::dbInst_create $block [$db findMaster $master] $name]
-  if {$cell eq "NULL"} {
-    error "power_spares: cannot create $name of $master"
-  }
-  $cell setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-  $cell setPlacementStatus PLACED
-  return $cell
-}
-
-# Give each tie output a net of its own
-# A metal-only fix that needs a constant can then take either output.
-set tie_nets {}
-set spare_cells {}
-proc spare_tie {name master x y} {
-  global block tie_nets spare_cells
-  set cell [create_spare $name $master $x $y]
-  foreach {output level} {LO low HI high} {
-    set net [odb::dbNet_create $block ${name}_$level]
-    [$cell findITerm $output] connect $net
-    dict set tie_nets $name/$output $net
-  }
-  lappend spare_cells $cell
-}
-proc spare_cell {name master x y group} {
-  global spare_cells
-  lappend spare_cells [create_spare $name $master $x $y]
-}
-proc spare_tie_input {name pin tie output} {
-  global block tie_nets
-  set iterm [[$block findInst $name] findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "power_spares: $name has no pin $pin"
-  }
-  $iterm connect [dict get $tie_nets $tie/$output]
-}
+# Create the spare and tie cells of the plan
+source flow/spare_cells.tcl
 source $::env(SPARE_CELLS)
 puts "power_spares: [llength $spare_cells] spare cells created, [expr {[dict size $tie_nets] / 2}] of them tie cells"
 

@@ -17,7 +17,7 @@ $(SPARE_PNR_DIR)/spares.tcl: $(ECO_PNR_DIR)/7_final.odb $(SPARE_PLAN) flow/spare
 
 # Spares placed in free sites, tied and routed
 spare-add: $(SPARE_PNR_DIR)/6_spare.odb
-$(SPARE_PNR_DIR)/6_spare.stamp: $(ECO_PNR_DIR)/7_final.odb $(SPARE_PNR_DIR)/spares.tcl flow/spare_eco.tcl flow/incremental_eco.tcl \
+$(SPARE_PNR_DIR)/6_spare.stamp: $(ECO_PNR_DIR)/7_final.odb $(SPARE_PNR_DIR)/spares.tcl flow/spare_eco.tcl flow/incremental_eco.tcl flow/spare_cells.tcl \
 		$(LATE_SCRIPTS) FORCE
 	$(late_stamp)
 $(SPARE_PNR_DIR)/6_spare.odb: $(SPARE_PNR_DIR)/6_spare.stamp
