@@ -152,8 +152,14 @@ of 1.0 and 1.1 beside it:
 
 Every own check passed on every layout, with each fault demonstration failing
 as it must, and the routed equivalence of all five releases passed. Release
-1.2's sign-off was then run again alone in the clone at the release bars
-(see below). ``make signoff`` now runs two sign-offs at a time; no full run
+1.2's sign-off was then run again alone in the clone at the release bars,
+with 8 cores, from 14:18:58 to 14:47, and passed:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 419 s
+   SIGNOFF PASS doppler_tracker_spare: 32 passed; not applicable: rebuilt, levels
+ ``make signoff`` now runs two sign-offs at a time; no full run
 has repeated that yet.
 
 ``.ci/run`` on a clean clone of commit 44de6e2 with an empty ``HOME`` passed

@@ -23,3 +23,4 @@ r18_four_releases,3256294,full sign-off of the four releases (make signoff --rel
 r19_power_recovery,b97ae46,full sign-off of the first 1.4 layout (lane gate waits for samples),+0.709 (sign-off),0.000,+0.079 (sign-off),none,0,"44,185","597,920 (sign-off, no taps)","failed only record; 113.5 mW on the workload, 175.6 mW at full load against 1.3's 175.0"
 r19_power_recovery,f505733,full sign-off of release 1.4 (--record in the project),+0.619 (sign-off),0.000,+0.041 (sign-off),none,0,"44,185","595,920 (sign-off, no taps)","SIGNOFF PASS; 110.0 mW on the workload (goal 135), logic 53.4 mW (goal 64), 171.9 mW at full load; port registers +36 ps at ss, +19 ps at ff"
 r19_power_recovery,44de6e2,full sign-off of the five releases (make signoff --release from a clean clone),+0.619 (1.4) / +0.150 / +0.174 / +0.159 / +0.497,0.000,+0.041 / +0.065 / +0.065 / +0.065 / +0.065,none,0,"44,185 / 43,840 / 43,840 / 43,182 / 43,021","595,920 / 595,043 / 595,043 / 588,140 / 585,420 (sign-off, no taps)","SIGNOFF PASS for 1.4, 1.3, 1.1 and 1.0; 1.2's routing check killed for memory with three sign-offs side by side; databases byte-identical; own checks and routed equivalence pass; 86 minutes"
+r19_power_recovery,44de6e2,full sign-off of release 1.2 again alone in the clean clone (--release),+0.174 (sign-off),0.000,+0.065 (sign-off),none,0,"43,840","595,043 (sign-off, no taps)","SIGNOFF PASS; routing passed with no other sign-off beside it"
