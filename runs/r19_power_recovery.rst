@@ -153,7 +153,7 @@ of 1.0 and 1.1 beside it:
 Every own check passed on every layout, with each fault demonstration failing
 as it must, and the routed equivalence of all five releases passed. Release
 1.2's sign-off was then run again alone in the clone at the release bars,
-with 8 cores, from 14:18:58 to 14:47, and passed:
+with 8 cores, from 14:18:58 to 14:45:47, and passed:
 
 .. code-block:: text
 
