@@ -164,3 +164,11 @@ has repeated that yet.
 
 ``.ci/run`` on a clean clone of commit 44de6e2 with an empty ``HOME`` passed
 in 413 s, with release 1.4's lock, design and bench checks.
+
+After this run, commit c85fd0d moved the spare procedures that release 1.4's
+spare stage had copied from release 1.2's into a file that both source.
+``make spare-finish metal-finish power-finish`` in the project then rebuilt
+databases byte-identical to the ones above (b07f9685a01f2778,
+03550584bf34d494, 1250294fc1a6ff3e). Neither ``make signoff`` nor CI was run
+again on the later commits, which change documents, this file split and the
+number of sign-offs that ``make signoff`` runs side by side.
