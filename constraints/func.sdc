@@ -1,7 +1,13 @@
 # Doppler tracker, functional mode
 
 # Clocks
-create_clock -name clk -period 12.5 [get_ports clk]
+# A speed grade gives its core period in CORE_PERIOD; without it the core
+# clock is the 80 MHz grade's.
+set core_period 12.5
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+    set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -75,7 +81,7 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[7]}]
 set reset_inputs [get_ports {rst_n ring_rst_n}]
 # Both resets assert asynchronously and reach only the reset_sync flops of
 # their own domain, so one core period bounds the wire instead of a budget.
-set_max_delay 12.5 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # The release is retimed by reset_sync, so the port has no hold relation.
 set_false_path -hold -from $reset_inputs
 
@@ -83,9 +89,9 @@ set_false_path -hold -from $reset_inputs
 # The clocks are asynchronous. Every path between them is a handshake bit into
 # a sync_2ff or held address, data or read data that stays stable while the
 # request or acknowledge is high, so one core period bounds the bits' skew.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Same bound for the acknowledge, core state and read data towards the ring
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Asynchronous capture has no hold relation to the launching clock
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Asynchronous capture has no hold relation to the launching clock

@@ -1,5 +1,8 @@
 # Flow settings
 
+# Core clock period in ns for the functional SDC, the 80 MHz grade's when empty
+export CORE_PERIOD ?=
+
 # Floorplan
 export CORE_UTILIZATION ?= 45
 export CORE_ASPECT_RATIO ?= 0.5
