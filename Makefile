@@ -46,6 +46,7 @@ include flow/metal.mk
 include flow/power.mk
 include flow/power_modes.mk
 include flow/power_breakdown.mk
+include flow/grade.mk
 
 
 # Content stamps

@@ -138,7 +138,9 @@ PORT_ARRIVAL_DIR := $(POWER_DIR)/port_arrival
 PORT_ARRIVAL_LIMIT ?= 0.050
 PORT_ARRIVAL_OFFSET ?= 0
 PORT_ARRIVAL_LAYOUTS := metal:$(METAL_PNR_DIR) power:$(POWER_PNR_DIR)
-power-port-arrival: power-views
+PORT_ARRIVAL_RELEASES := 1.3 1.4
+PORT_ARRIVAL_VIEWS := power-views
+power-port-arrival: $(PORT_ARRIVAL_VIEWS)
 	@mkdir -p $(PORT_ARRIVAL_DIR)
 	@for layout in $(PORT_ARRIVAL_LAYOUTS); do \
 		release=$${layout%%:*}; folder=$${layout#*:}; \
@@ -158,13 +160,14 @@ power-port-arrival: power-views
 power-port-compare:
 	@status=0; \
 	for corner in slow fast; do \
-		old=$$(sed -n 's/^port_arrival: mean \([-0-9.]*\) ns.*/\1/p' $(PORT_ARRIVAL_DIR)/metal_$$corner.log); \
-		new=$$(sed -n 's/^port_arrival: mean \([-0-9.]*\) ns.*/\1/p' $(PORT_ARRIVAL_DIR)/power_$$corner.log); \
+		old=$$(sed -n 's/^port_arrival: mean \([-0-9.]*\) ns.*/\1/p' $(PORT_ARRIVAL_DIR)/$(firstword $(subst :, ,$(firstword $(PORT_ARRIVAL_LAYOUTS))))_$$corner.log); \
+		new=$$(sed -n 's/^port_arrival: mean \([-0-9.]*\) ns.*/\1/p' $(PORT_ARRIVAL_DIR)/$(firstword $(subst :, ,$(lastword $(PORT_ARRIVAL_LAYOUTS))))_$$corner.log); \
 		if [ -z "$$old" ] || [ -z "$$new" ]; then echo "power-port-arrival: no mean at $$corner"; status=1; continue; fi; \
-		awk -v corner=$$corner -v old=$$old -v new=$$new -v offset=$(PORT_ARRIVAL_OFFSET) -v limit=$(PORT_ARRIVAL_LIMIT) 'BEGIN { \
+		awk -v corner=$$corner -v old=$$old -v new=$$new -v offset=$(PORT_ARRIVAL_OFFSET) -v limit=$(PORT_ARRIVAL_LIMIT) \
+			-v old_name=$(firstword $(PORT_ARRIVAL_RELEASES)) -v new_name=$(lastword $(PORT_ARRIVAL_RELEASES)) 'BEGIN { \
 			new += offset; difference = new - old; passed = difference <= limit && difference >= -limit; \
-			printf "power-port-arrival: %s: release 1.3 %.4f ns, release 1.4 %.4f ns, difference %+.4f ns, limit %.3f ns: %s\n", \
-				corner, old, new, difference, limit, passed ? "pass" : "FAIL"; \
+			printf "power-port-arrival: %s: release %s %.4f ns, release %s %.4f ns, difference %+.4f ns, limit %.3f ns: %s\n", \
+				corner, old_name, old, new_name, new, difference, limit, passed ? "pass" : "FAIL"; \
 			exit !passed }' || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "PORT ARRIVAL PASS"; else echo "PORT ARRIVAL FAIL"; fi; \
