@@ -47,6 +47,7 @@ include flow/power.mk
 include flow/power_modes.mk
 include flow/power_breakdown.mk
 include flow/grade.mk
+include flow/signoff.mk
 
 
 # Content stamps
@@ -68,7 +69,7 @@ endef
 
 FLOW_SCRIPTS := flow/load.tcl flow/timing.tcl flow/report.tcl tools/pnr.mk
 
-.PHONY: all cells floorplan place picture readme-picture check-floorplan power-sources signoff place-checks place-checks-fault check-cells-fault check-floorplan-fault bench verify early ci clean-pnr FORCE
+.PHONY: all cells floorplan place picture readme-picture check-floorplan power-sources place-checks place-checks-fault check-cells-fault check-floorplan-fault bench verify early ci clean-pnr FORCE
 all: place picture
 
 # Approved cell views
@@ -168,50 +169,8 @@ verify:
 power-sources: $(PNR_DIR)/7_final.odb
 	$(PYTHON) flow/power_sources.py $(PNR_DIR)/7_final.def --out signoff/$(DESIGN).sources.toml
 
-# Full sign-off of releases 1.0 to 1.4 from a clean checkout at the release
-# bars, then the own checks on each final layout and the analysis reports on
-# release 1.0's
-# Two sign-offs run side by side, each on half of the cores, and the next
-# starts when one ends. Four at once, and once three, ran out of the
-# machine's 47 GB in their routing checks.
-# A release run compares its figures with runs/signoff.csv, so the figures of a
-# changed layout are first recorded in a run of their own
-# (SIGNOFF_FLAGS=--record), and the renewed file committed.
-SIGNOFF_FLAGS ?= --release
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_spare $(DESIGN)_metal $(DESIGN)_power
-SIGNOFF_PARALLEL ?= 2
-SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / 2 )))
-OWN_CHECKS := check-floorplan check-scan check-reset check-reset-netlist check-clock check-hold check-cells-final \
-	views-check views-check-fault analysis equivalence-routed
-signoff: finish views eco-finish eco-views spare-finish spare-views metal-synth metal-finish metal-views power-views
-	@mkdir -p $(SIGNOFF_DIR)
-	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-		while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_PARALLEL) ]; do wait -n; done; \
-		echo "signoff: $$config started on $(SIGNOFF_JOBS) cores at $$(date +%T)"; \
-		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$config $(SIGNOFF_FLAGS) \
-			> $(SIGNOFF_DIR)/$$config.log 2>&1 & \
-	done; \
-	wait; \
-	echo "signoff: sign-offs ended at $$(date +%T)"; \
-	for config in $(SIGNOFF_CONFIGS); do \
-		echo "signoff: $$config"; cat $(SIGNOFF_DIR)/$$config.log; \
-		tail -1 $(SIGNOFF_DIR)/$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-		echo "signoff: $$check"; \
-		$(MAKE) --no-print-directory $$check SCAN_NETLIST=$(PNR_DIR)/7_final.v RESET_NETLIST=$(PNR_DIR)/7_final.v \
-			CLOCK_DB=$(PNR_DIR)/7_final.odb HOLD_DB=$(PNR_DIR)/7_final.odb || { echo "signoff: $$check FAILED"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory eco-checks || { echo "signoff: eco-checks FAILED"; status=1; }; \
-	$(MAKE) --no-print-directory spare-checks || { echo "signoff: spare-checks FAILED"; status=1; }; \
-	$(MAKE) --no-print-directory metal-checks || { echo "signoff: metal-checks FAILED"; status=1; }; \
-	$(MAKE) --no-print-directory power-checks || { echo "signoff: power-checks FAILED"; status=1; }; \
-	$(MAKE) --no-print-directory power-spef-check || { echo "signoff: power-spef-check FAILED"; status=1; }; \
-	exit $$status
-
 # Continuous integration
-CI_TARGETS := verify eco-verify spare-verify metal-verify power-verify cells synth place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault check-floorplan-fault
+CI_TARGETS := verify eco-verify spare-verify metal-verify power-verify grade-verify cells synth place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault check-floorplan-fault
 ci: $(CI_TARGETS)
 
 clean-pnr:
