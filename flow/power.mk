@@ -173,9 +173,11 @@ power-port-compare:
 	if [ $$status -eq 0 ]; then echo "PORT ARRIVAL PASS"; else echo "PORT ARRIVAL FAIL"; fi; \
 	exit $$status
 
-# Show that the comparison fails on an arrival 60 ps later
+# Show that the comparison fails on an arrival 110 ps later
+# The offset is wider than the whole window of twice the limit, so every
+# layout that passes fails with it.
 power-port-arrival-fault:
-	@if $(MAKE) --no-print-directory power-port-compare PORT_ARRIVAL_OFFSET=0.060 > $(PORT_ARRIVAL_DIR)/fault.log 2>&1; then \
+	@if $(MAKE) --no-print-directory power-port-compare PORT_ARRIVAL_OFFSET=0.110 > $(PORT_ARRIVAL_DIR)/fault.log 2>&1; then \
 		cat $(PORT_ARRIVAL_DIR)/fault.log; echo "power-port-arrival-fault: the later arrival passed, but it must fail"; exit 1; fi
 	@grep -e 'power-port-arrival:' -e 'PORT ARRIVAL' $(PORT_ARRIVAL_DIR)/fault.log
 	@grep -q 'difference .*: FAIL' $(PORT_ARRIVAL_DIR)/fault.log
