@@ -9,8 +9,11 @@ import sys
 import tomllib
 
 GROUPS = ("clock", "sequential", "combinational", "macro")
-MODES = ("whole", "full", "lane0_off", "lanes_off")
+MODES = ("whole", "full", "no_samples", "lane0_off", "lanes_off")
 MATCH_MW = 0.05
+
+# The power check notes its window in whole ns
+WINDOW_NS = 1.0
 
 
 def read_run(folder, mode_file=None):
@@ -33,18 +36,26 @@ def read_run(folder, mode_file=None):
         if found:
             used = [float(found[1]), float(found[2])]
     window = f"{asked[0]} to {asked[1]} ns" if asked[0] is not None else "whole run"
-    if [f"{time:g}" if time is not None else None for time in asked] != \
-            [f"{time:g}" if time is not None else None for time in used]:
+    if (asked[0] is None) != (used[0] is None) or \
+            (asked[0] is not None and max(abs(asked[0] - used[0]), abs(asked[1] - used[1])) > WINDOW_NS):
         return None, f"{path}: the run counted {used[0]} to {used[1]} ns, the mode file asks {window}"
     figures["logic_power_mw"] = figures["power_mw"] - figures["macro_power_mw"]
-    return {"figures": figures, "window": window, "folder": folder}, None
+
+    # Take the core period that the run applied
+    period = None
+    for item in check.get("items", []):
+        found = re.search(r"runs clk at (\S+) ns", item.get("text", ""))
+        if item.get("name") == "period/clk" and found:
+            period = found[1]
+    return {"figures": figures, "window": window, "folder": folder, "period": period or "?"}, None
 
 
 def main():
     parser = argparse.ArgumentParser(description="Collect the power of each release and mode into a table.")
     parser.add_argument("--runs", default="build/signoff", help="folder that holds modes_RELEASE_MODE")
     parser.add_argument("--release", action="append", required=True,
-                        help="RELEASE or RELEASE=SIGNOFF_REPORT; the whole run must give the sign-off's power_mw")
+                        help="RELEASE[:PERIOD][=SIGNOFF_REPORT]; a PERIOD takes the mode files MODE_PERIODns, and "
+                             "the whole run must give the sign-off's power_mw")
     parser.add_argument("--modes", nargs="*", default=list(MODES))
     parser.add_argument("--json", help="also write the table here")
     arguments = parser.parse_args()
@@ -53,10 +64,12 @@ def main():
     errors = []
     for entry in arguments.release:
         release, _, signoff_report = entry.partition("=")
+        release, _, period = release.partition(":")
+        windows = f"_{period}ns" if period else ""
         for mode in arguments.modes:
             folder = os.path.join(arguments.runs, f"modes_{release}_{mode}")
             print(f"power_modes: reading {folder}", file=sys.stderr)
-            with open(f"signoff/doppler_tracker_modes_{mode}.toml", "rb") as handle:
+            with open(f"signoff/doppler_tracker_modes_{mode}{windows}.toml", "rb") as handle:
                 mode_file = tomllib.load(handle)
             run, error = read_run(folder, mode_file)
             if error:
@@ -81,8 +94,9 @@ def main():
 
     # Print the table
     columns = ["power_mw", "logic_power_mw"] + [f"{group}_power_mw" for group in GROUPS]
-    header = ["release", "mode"] + [name.replace("_power_mw", "").replace("_mw", "") for name in columns] + ["window", "run"]
-    lines = [[row["release"], row["mode"]] + [f"{row['figures'][name]:.2f}" for name in columns]
+    header = ["release", "mode", "clk ns"] + [name.replace("_power_mw", "").replace("_mw", "") for name in columns] \
+        + ["window", "run"]
+    lines = [[row["release"], row["mode"], row["period"]] + [f"{row['figures'][name]:.2f}" for name in columns]
              + [row["window"], row["folder"]] for row in rows]
     widths = [max(len(line[index]) for line in [header] + lines) for index in range(len(header))]
     for line in [header] + lines:

@@ -10,6 +10,11 @@ design = "eco/${release}_design.json"
 release = "metal"
 mode = "whole"
 
+# Core clock period in ns of the functional mode
+# Empty keeps the SDC's 12.5 ns of releases 1.3 and 1.4. Release 1.5 (grade)
+# runs with -D period=10 and the mode files of that period, such as full_10ns.
+period = ""
+
 [files]
 synth = "build/$release/synth/doppler_tracker.v"
 def = "build/$release/pnr/7_final.def"
@@ -19,6 +24,7 @@ gds = "build/$release/pnr/7_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "$period" }
 
 [[mode]]
 name = "shift"
