@@ -53,7 +53,9 @@ set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
 
 # Crossing between ring_clk and clk
 # The clocks stay asynchronous and no chain crosses between them. The
-# functional handshake paths keep the bound of the functional mode.
+# functional handshake paths keep the 80 MHz grade's one-period bound in every
+# grade, because both clocks run at 50 ns here and the functional mode times
+# each grade against its own period.
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Same bound for the acknowledge, core state and read data towards the ring
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
