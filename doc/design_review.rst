@@ -36,6 +36,10 @@ and the locked limits, and were fixed in the order before the plan was
 written. R14-1 to R14-5 come from the review of release 1.4's plan, which had
 the requirements, the specification with the breakdown and the measures, the
 patch and its RTL, the clock tree script and the first layouts of run r19.
+S-1 to S-5 come from the review of the order for release 1.5 (the 100 MHz
+grade), before the plan was written, and R15-1 to R15-7 from the review of
+release 1.5's plan, which had the requirements, the specification with the
+plan's Release 1.5 section, the RTL and the routed layout of run r20.
 
 The last column names what covers each finding: a testbench run by its
 ``+test`` name, with the step of the run where it matters, or a flow run whose
@@ -612,9 +616,10 @@ passes.
        1.3's 175.0 mW, and the statement of work describes a fixed-rate
        sample stream.
      - medium
-     - The plan, the integration notes and the README give the power of each
-       mode for both releases and name full load as the figure for a supply
-       budget. The register groups are measured at full load.
+     - The plan, the integration notes and release 1.4's notes
+       (``doc/releases/release_1v4.rst``) give the power of each mode for both
+       releases and name full load as the figure for a supply budget. The
+       register groups are measured at full load.
      - ``make power-modes``, r19
    * - R14-3
      - The plan gave the idle share as 59.8% and as 144 of 251 us (57.4%).
@@ -635,6 +640,154 @@ passes.
      - low
      - The integration notes scale the drop to the full-load power.
      - Integration notes only
+   * - S-1
+     - A register stage between the state read and the write-back moves the
+       write to edge 18. The next sample of the same carrier, 17 cycles
+       later, reads the same address at that edge, and the SRAM model
+       returns X. Widening the collision window instead changes
+       ``dm*_valid`` and ``COLLISIONS`` at the ports.
+     - high
+     - The shortest accepted spacing stays 17 cycles with the collision
+       window of 1 to 16 edges, and release 1.5's sign-off configuration has
+       the goal ``bench_loop_cycles`` of exactly 17. A stage of that kind
+       would need a bypass of all four state words.
+     - ``loop`` at 10 ns on release 1.5's RTL and netlists, and the goal
+       ``bench_loop_cycles``
+   * - S-2
+     - The windows of the power modes were fixed in ns for the 12.5 ns runs,
+       so at 10 ns they miss their segments and the full-load power and its
+       drop come out low. In the 10 ns runs of r20, release 1.4's full-load
+       window starts in the segment's last 567 cycles and ends 83.9 us after
+       its last sample, past the run's end, and the window with lane 0
+       disabled lies wholly after its segment, where no samples come.
+     - medium
+     - The windows are derived from the 10 ns runs and shown to lie inside
+       their segments, and the drop is taken in the full-load window.
+     - ``make power-windows`` and ``power-windows-fault``, release 1.5's
+       mode table, and sign-off's drop check on the full-load window (r20)
+   * - S-3
+     - The testbench takes its clock from the design file, and the period
+       figure comes from the SDC. A design file copied from release 1.4
+       therefore runs the testbench at 12.5 ns, where 160 Msps passes the
+       locked throughput goal, while the SDC's 10 ns passes the period goal.
+     - medium
+     - The design file gives ``clk`` 10.0 ns, and a goal asks for
+       ``bench_msps`` of at least 200.
+     - The goal ``bench_msps``
+   * - S-4
+     - The integration notes give the clock duty-cycle window (high phase 14%
+       to 81%) and the SRAM timing budget (read data at most 4.278 ns after
+       the falling edge) for 12.5 ns. At 10 ns they are about 17% to 76% and
+       about 3.0 ns.
+     - medium
+     - Both sections are given for 100 MHz from ``make grade-sram-budget`` on
+       release 1.5's layout.
+     - Integration notes, Release 1.5
+   * - S-5
+     - A test for a surviving mutant, in a new file run as an extra
+       testbench, does not count at a release, and the design file already
+       uses all twelve testbench runs.
+     - low
+     - A new case is chained into an existing run, as ``+test=acquire,lock``
+       is.
+     - Sign-off's mutant figure at the release
+   * - R15-1
+     - No testbench run puts a ring write of a carrier between two of its
+       samples 16 or 18 cycles apart. At 10 ns ``loop`` gives spacings of 16,
+       17 and 18 cycles with neither a ring write nor a monitor copy,
+       ``collide`` gives them on lane 0 with and without a monitor copy of
+       carrier 0, and only its bypass trials on lane 1 put a write between
+       two samples, 17 cycles apart, at each of the 17 edges. The rule that
+       an idle carrier is dropped before a collision is counted is therefore
+       never exercised. A write of ``slots`` = 0 that lands at edge 1 of a
+       sample 16 cycles after an accepted sample of the carrier must leave
+       ``COLLISIONS`` unchanged, yet a ``lane_input`` that counts the
+       collision whatever the ``cfg`` word holds passes all twelve runs,
+       ``bypass_lane0`` and ``lanes_off`` at 10 ns.
+     - medium
+     - open
+     - Not tested
+   * - R15-2
+     - The rule that a ``MON_SELECT`` write wins over a write-back at the
+       same edge (interface, Requests that meet) is never exercised. In
+       ``monitor`` at 10 ns the new selection lands at an edge at which
+       carrier 148 writes back, and no ``MON_SELECT`` write in any run meets
+       a write-back of the old or the new selected carrier. A
+       ``lane_monitor`` that still copies the old carrier's write-back at
+       that edge and sets ``valid`` passes all twelve runs at 10 ns, although
+       ``MON_STATUS`` then shows the new carrier as valid with the old
+       carrier's words (DR-15). Release 1.4 put these registers behind
+       ``select_gate`` and ``copy_gate``, whose enables carry this rule.
+     - medium
+     - open
+     - Not tested
+   * - R15-3
+     - After a ring reset a station ignores the bytes at ``ring_clk`` edges 1
+       and 2 and takes them from edge 3, but no testbench run starts a packet
+       at edge 3 or 4. At 10 ns the packets after the ring resets of
+       ``reset_ring`` and ``reset_transfer`` start at edges 1, 2 and 5 or
+       later. Reset synchronizers of four flops in both domains, which take
+       ring bytes only from edge 5 and end the sweep two edges late, pass all
+       twelve runs at 10 ns. After a core reset every carrier is idle, so
+       the first sample after the sweep does not show at the ports.
+     - medium
+     - open
+     - ``reset_ring`` and ``reset_transfer``, for edges 1 and 2 only
+   * - R15-4
+     - The specification's figures in time and frequency are those of the
+       80 MHz grade, and the Release 1.5 section does not say that they scale
+       with the slot rate of 390.625 ksps. The interface still gives ``clk``
+       as 80 MHz, a sweep of 3.2 us, 105 ms for step 4 of a beacon change and
+       37.5 ns for three ``clk`` periods. The plan gives R = 11,259 for a
+       one-slot beacon at 1 kHz/s, +-9.77 kHz and +-5.96 MHz/s as the
+       frequency and rate ranges of one slot, and a lock bound of 150 Hz at
+       ``kp`` = 8. At 100 MHz these are 2.56 us, 84 ms, 30 ns, R = 7,206,
+       +-12.2 kHz, +-9.31 MHz/s and 188 Hz, so the true lock bound is 25%
+       larger than the documents say.
+     - medium
+     - The plan's Release 1.5 section says that figures in time and frequency
+       follow the slot rate and gives these at both grades. The interface
+       gives the clock, the sweep, the beacon step and the three periods at
+       both grades, and the integration notes the ranges at 100 MHz.
+     - Documents only
+   * - R15-5
+     - The plan says that release 1.5's scan chains are release 1.4's. The
+       chains are stitched again by location on the new placement, so their
+       lengths (seven of 1,326 or 1,327 flops and one of 473) are the same
+       but their order is not. Chain 0 of release 1.4 starts at
+       ``u_lane1.cfg_ram.read_data[0]`` and that of release 1.5 at
+       ``u_lane1.configuration.bypass_word_first[1]``, so test patterns made
+       for release 1.4 do not apply to release 1.5.
+     - low
+     - The plan and the integration notes say that the chains' order is new
+       and that test patterns must come from release 1.5's netlist.
+     - The scan trace and shift of ``make grade-checks`` on release 1.5's
+       netlist, r20
+   * - R15-6
+     - The shift constraints keep ``set_max_delay`` 12.5 ns on the paths
+       between ``ring_clk`` and ``clk``, and their comment says that this is
+       the bound of the functional mode, which is 10.0 ns in release 1.5. No
+       path changes, because the functional mode binds, but the constraints
+       contradict the plan's budgets at 10 ns.
+     - low
+     - The comment now says that the shift mode keeps the 12.5 ns bound in
+       every grade, because both clocks run at 50 ns there, and that the
+       functional mode carries each grade's own bound. The value stays, so
+       no earlier release's layout or sign-off changes.
+     - Constraints only
+   * - R15-7
+     - Figures of the Release 1.5 section are wrong. The worst slack at global
+       placement is -2.682 ns at ``scan_out[6]``, not -0.751 ns, and its ten
+       port ends are six scan outputs and four scan inputs. The worst
+       discriminator path of release 1.4 at 10 ns ends at the product
+       register ``cross_minus``, a 10 by 10 bit product without the
+       difference. The worst NCO path adds the proportional term to the
+       phase, and the frequency step is added a stage later. With the same
+       0.6 ns of derate the logic a stage at 10 ns is 7.6 ns, or 7.7 ns with
+       5% of 10 ns.
+     - low
+     - The figures and path descriptions are corrected.
+     - Plan only
 
 A testbench run is selected by its ``+test`` name. Ring with gaps is the
 ``ring`` run with ``+ring_ns=47.3 +ring_gaps=1``, a ring clock off the

@@ -14,6 +14,137 @@ Every figure below names the run that made it, and the runs are recorded in
 ``runs/``. Figures that rest on the SRAM's timing are estimates, because
 the kit gives the SRAM a typical view only.
 
+Release 1.5
+===========
+
+Release 1.5 is the 100 MHz grade of the block. Its function is release 1.4's
+cycle for cycle, so your demodulators and their verification need no change:
+every port carries the same values on the same edges counted in ``clk``
+cycles. It is release 1.4's RTL laid out anew for a 10.0 ns ``clk`` (plan,
+Release 1.5, the 100 MHz grade). Release 1.4 stays the 80 MHz grade. Use
+release 1.5's views for a 100 MHz chip, and release 1.4's for an 80 MHz one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.5
+   * - Stays the same
+     - Function cycle for cycle, ports, pin shapes and order, outline, the
+       LEF's pins and obstructions (antenna figures of 160 pins differ from
+       release 1.0's), the port budgets in ns, registers and programming, the
+       spare set of release 1.2's plan (placed anew, 580 spares and 77 tie
+       cells, none used), the ring clock (20 MHz) and the scan clocks
+       (20 MHz in ``shift``)
+   * - Changes
+     - Every mask. The timing views are written at 100 MHz. Power rises with
+       the clock (table below). The clock tree's mean arrival at the port
+       registers is 18 ps earlier at ss (2.781 against 2.799 ns) and 12 ps
+       earlier at ff (1.103 against 1.115 ns) than release 1.4's
+       (``make grade-port-arrival``, run r20). The duty-cycle window and the
+       SRAM timing budget below are for 10.0 ns. The scan chains hold the
+       same flops in chains of the same lengths, but in a new order, so
+       generate test patterns from release 1.5's netlist.
+   * - Timing
+     - Setup +0.398 ns and hold +0.079 ns at sign-off at 10.0 ns. The routed
+       layout also meets 9.61 ns (setup +0.008 ns, hold +0.079 ns), and the
+       slow model's ``minimum_period`` of ``clk`` is 9.604 ns. ``clk``
+       insertion 2.612 to 2.814 ns at ss, skew 0.202 ns; clock-pin slew
+       136.0 ps at tt (run r20).
+
+The port budgets are the same figures in ns as for release 1.4: channelizer
+data valid at most 5.6 ns after the mean clock arrival, and at most 6.25 ns
+from the ``dm*`` pins to the demodulators' registers, their setup included.
+At 10.0 ns they leave the block 4.4 ns and 3.75 ns, which it meets. The ring
+ports keep 20 ns of the ring clock's 50 ns.
+
+A carrier's loop figures in cycles and samples stay, and those in hertz and
+seconds scale with the per-carrier sample rate, 390.625 ksps a slot at
+100 MHz against 312.5 ksps at 80 MHz. So a one-slot carrier's NCO range of
++-1/32 cycle per sample is +-12.2 kHz (+-9.77 kHz at 80 MHz), an eight-slot
+carrier's is +-97.7 kHz, and a lock time of a given number of samples is 0.8
+times as long in seconds. The carrier loop runs 16 cycles from the state read
+to the write, 160 ns at 100 MHz.
+
+.. list-table:: Power by mode at tt, sign-off's power check (run r20)
+   :header-rows: 1
+
+   * - Mode
+     - Release 1.4, 80 MHz
+     - Release 1.5, 100 MHz
+   * - Sustained workload, whole run
+     - 110.0 mW (logic 53.4)
+     - 140.0 mW (logic 76.3)
+   * - Both lanes at full load
+     - 171.9 mW (logic 100.9)
+     - 205.6 mW (logic 126.8)
+   * - Both lanes enabled, no samples
+     - 67.0 mW (logic 20.8)
+     - 72.4 mW (logic 24.6)
+   * - Lane 0 disabled, lane 1 at full load
+     - 121.2 mW (logic 62.5)
+     - 141.0 mW (logic 77.7)
+   * - Both lanes disabled, clock running
+     - 70.8 mW (logic 24.5)
+     - 77.0 mW (logic 29.2)
+
+Each figure includes the ten SRAMs at their view's own power plus the
+specification's 4 mW each. Each mode's window was derived anew from the 10 ns
+runs and lies inside its segment (``make power-modes``). Budget your supply
+and heat from the full-load figure. Sign-off's drop check in the full-load
+window of 1.5 gives VDD 0.77% and VSS 0.76% (1.4 at 80 MHz: 0.64%), well within
+3%, so your grid's drop at the strap ends may take the rest.
+
+.. list-table:: SRAM timing that release 1.5 tolerates at 10.0 ns, run r20 (ns)
+   :header-rows: 1
+
+   * - Pins
+     - Figure
+     - At ss
+     - At ff
+   * - ``addr0``
+     - Largest setup, largest hold
+     - 5.053, 1.157
+     - 8.033, 0.364
+   * - ``addr1``
+     - Largest setup, largest hold
+     - 3.139, 1.981
+     - 7.381, 0.643
+   * - ``din0``
+     - Largest setup, largest hold
+     - 6.907, 0.462
+     - 8.733, 0.103
+   * - ``csb0``, ``web0``
+     - Largest setup, largest hold
+     - 6.023, 1.312
+     - 8.409, 0.397
+   * - ``csb1``
+     - Largest setup, largest hold
+     - 5.067, 1.829
+     - 8.042, 0.537
+   * - ``dout0``
+     - Latest read data after the falling edge
+     - 3.671
+     - 4.305
+   * - ``dout1``
+     - Latest read data after the falling edge
+     - 3.052
+     - 4.139
+
+Each figure is the worse lane, from ``make grade-sram-budget`` on the routed
+layout, read as the section SRAM timing budget explains. The binding figures
+at 100 MHz are the read data at ss (3.052 ns after the falling edge, against
+4.278 ns at 80 MHz), the ``addr1`` setup at ss (3.139 ns) and the ``din0``
+hold at ff (0.103 ns). A characterized SRAM view for a 100 MHz chip must meet
+this table, not release 1.4's.
+
+The falling edge of ``clk`` at the SRAMs can come 2.661 ns late, a high phase
+of 76.6% of the 10.0 ns period, before a read path fails at ss. The slow
+model's pulse-width checks ask for up to 1.741 ns high and 1.254 ns low. Keep
+the high phase of ``clk`` at the block between 18% and 76% of the period at
+every corner (14% to 81% at 80 MHz).
+
 Release 1.4
 ===========
 
@@ -129,7 +260,8 @@ pin, timing budget or programming step changes. The LEF abstract is release
        a leaf of the lane's clock gate and stitched into a scan chain of the
        lane, which grows by one flop.
    * - Timing
-     - See the targets table of the README for sign-off's slack (run r17).
+     - See the targets table of release 1.3's notes
+       (``doc/releases/release_1v3.rst``) for sign-off's slack (run r17).
 
 The spare map of release 1.3 (``doppler_tracker.spares.csv`` beside the
 views) adds a column ``use`` with the output nets of each used spare, and

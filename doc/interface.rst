@@ -23,7 +23,7 @@ lane 1 is ``ch1`` in and ``dm1`` out. Sample data is two's complement.
      - 1
      -
      - south
-     - Core clock, 80 MHz
+     - Core clock, 80 MHz (release 1.4) or 100 MHz (release 1.5)
    * - ``rst_n``
      - in
      - 1
@@ -136,6 +136,32 @@ lane 1 is ``ch1`` in and ``dm1`` out. Sample data is two's complement.
 Every input is registered beside its pin, and every output comes straight from
 a register beside its pin. The ring outputs come from the registers of the last
 ring station. Port timing is given in the plan's Clocking section.
+
+The port budgets are fixed in ns and count from the mean clock arrival at the
+block's registers, so the block's share shrinks in the faster grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the block
+     - Block's share at 80 MHz (12.5 ns)
+     - Block's share at 100 MHz (10.0 ns)
+   * - ``ch*`` inputs
+     - 5.6 ns
+     - 6.9 ns
+     - 4.4 ns
+   * - ``dm*`` outputs
+     - 6.25 ns
+     - 6.25 ns
+     - 3.75 ns
+   * - ``ring_in*``, ``ring_out*``
+     - 20 ns of 50 ns
+     - 30 ns
+     - 30 ns
+
+Every edge count in this document is in ``clk`` cycles and holds in both
+grades. Times in ns follow from the grade's period.
 
 Sample stream
 =============
@@ -350,7 +376,7 @@ beacon needs new scales. To change the beacon:
 #. Set ``CTRL.beacon_enable``.
 #. Wait until ``BEACON_RATE`` is nonzero, which is the new beacon's first
    publication, and then for 8 * 2^w further write-backs of the beacon
-   (105 ms for a one-slot beacon at w = 12). Then write the new scales (the
+   (105 ms for a one-slot beacon at w = 12 at 80 MHz, 84 ms at 100 MHz). Then write the new scales (the
    ``m`` and ``e`` fields of ``CFG[c]``).
 
 The carriers run unaided while ``beacon_enable`` is 0. The write of
@@ -761,7 +787,7 @@ was reset to 1, then never takes that request, and the crossing stays busy
 until a ring reset.
 
 For ``ring_rst_n`` the need is smaller. The core side sees ``req`` fall within
-three ``clk`` periods (37.5 ns), and the ring side waits for ``ack`` to fall
+three ``clk`` periods (37.5 ns at 80 MHz, 30 ns at 100 MHz), and the ring side waits for ``ack`` to fall
 after the release. The same 200 ns serves both resets, alone and together.
-The sweep adds 256 ``clk`` cycles (3.2 us) after ``rst_n`` is released, and
+The sweep adds 256 ``clk`` cycles (3.2 us at 80 MHz, 2.56 us at 100 MHz) after ``rst_n`` is released, and
 the block accepts samples and register accesses only after it.

@@ -1872,6 +1872,337 @@ the locked ``gate`` case runs. Registers that load in most cycles
 (``port_address``, the state SRAMs' read registers, ``lane_input`` and
 ``lane_output``) and the shared units and ring side stay ungated.
 
+Release 1.5, the 100 MHz grade
+==============================
+
+Release 1.5 is release 1.4's function, ports, pins, abstract, registers,
+programming and spare set, closed on a 100 MHz core clock (10.0 ns) for a
+channelizer that delivers 256 slots a lane at 390.625 ksps each. Release 1.4
+stays the 80 MHz grade. Every port keeps its behaviour cycle for cycle, and
+the carrier loop stays at 17 cycles, so a carrier's shortest accepted spacing
+and the collision window of 1 to 16 edges are release 1.4's. The layout is a
+full flow from synthesis to GDS in ``build/grade`` (``make grade-views``),
+with release 1.0's outline, pins, SRAM placement and grid and release 1.2's
+spare set placed ahead of the clock tree. The functional SDC is release
+1.4's, with the core period as its one variable (``CORE_PERIOD``, 10.0 for
+this grade and 12.5 when unset).
+
+Timing of release 1.4 at 10 ns
+------------------------------
+
+Release 1.4's routed layout, timed at 10.0 ns at ss with sign-off's
+extracted parasitics, misses on 1,194 ends (``scripts/path_classes.tcl``,
+run r20). Its netlist was built for 12.5 ns. Synthesis trades every spare
+picosecond for area, so each datapath stage came out with the smallest carry
+network that met 12.5 ns, and every class of the datapath misses 10 ns by
+1.1 to 1.9 ns. The classes that the table leaves out have no late end.
+
+.. list-table:: Late ends of release 1.4's routed layout at 10.0 ns, ss (run r20)
+   :header-rows: 1
+   :widths: 20 8 10 12 8 42
+
+   * - Class
+     - Ends
+     - Worst (ns)
+     - Total (ns)
+     - Depth
+     - Worst path and its cause
+   * - Vectoring CORDIC
+     - 375
+     - -1.894
+     - -356.8
+     - 23
+     - ``vector.y[6]`` to ``vector.z[7]``. Two iterations a stage, each an
+       18 or 19 bit add or subtract whose direction is the sign of the one
+       before, built as a narrow carry chain.
+   * - Derotating CORDIC
+     - 422
+     - -1.882
+     - -403.4
+     - 23
+     - ``derotator.z[1]`` to ``derotator.z[2]``, the angle update of two
+       iterations, as above.
+   * - Discriminator products
+     - 115
+     - -1.880
+     - -132.3
+     - 23
+     - ``previous_pipe_q`` to ``cross_minus``, a product of two 10-bit words
+       in one stage.
+   * - Loop filter and beacon aiding
+     - 186
+     - -1.867
+     - -159.6
+     - 20
+     - ``aid`` to ``freq_aided``, the 32-bit sum of the aiding term and the
+       frequency word.
+   * - NCO phase update
+     - 28
+     - -1.746
+     - -24.7
+     - 23
+     - ``filter.proportional`` to ``oscillator.advanced_pipe``, the
+       proportional term added to the 32-bit phase (the frequency step is
+       added a stage later).
+   * - Beacon estimator
+     - 45
+     - -1.251
+     - -32.1
+     - 23
+     - ``shift`` to ``average``, the shifted difference added into the
+       average.
+   * - Lock detector
+     - 23
+     - -1.087
+     - -10.2
+     - 17
+     - ``lock_pipe`` to ``lock_result``, the hit count's compare.
+   * - SRAM read data to registers, registers to SRAM pins, clock gate
+       enables, port registers, core side of the crossings
+     - 0
+     -
+     -
+     -
+     - These paths are short, and the port budgets count from the mean clock
+       arrival. No end is late at 10 ns.
+
+Study at 10 ns
+--------------
+
+Release 1.4's RTL was then synthesized at 10.0 ns and laid out on release
+1.4's floorplan with the scan flops, clock gates, 5% OCV, the SRAMs' 10%
+derate and 0.4 ns of setup uncertainty, and with the ring and shift clocks
+as they are (run r20). Synthesis builds the same sums with wider carry
+networks where the clock asks for them. Its estimate missed 10 ns by
+0.06 ns, on an output port path that the layout buffers, with 36,191 cells
+and 448,376 um2, 4.1% more cell area than at 12.5 ns.
+
+.. list-table:: Setup at ss of release 1.4's RTL built for 10.0 ns (run r20)
+   :header-rows: 1
+
+   * - Stage
+     - Wires
+     - Late ends
+     - Worst slack (ns)
+   * - Global placement, before repair, ideal clocks
+     - Placement estimate
+     - 43
+     - -2.682
+   * - Detailed placement, after repair, ideal clocks
+     - Placement estimate
+     - 1
+     - -0.034
+   * - Trial clock tree, after repair, propagated clocks
+     - Placement estimate
+     - 0
+     - +0.428
+   * - Global route
+     - Global route estimate
+     - 0
+     - +0.306
+
+Before repair, the late ends are 26 derotator ends behind the ``phase``
+SRAM's read registers (-0.689 ns, the state substitution and the quadrant
+split in one stage, across the band from the SRAM), 2 ends each of the vectoring CORDIC, the
+discriminator and the loop filter (-0.11 ns and better), one admission end
+behind the ``cfg`` SRAM's read register (-0.751 ns) and six scan outputs and
+four scan inputs at the chain ends (-2.682 ns, long wires that placement
+repair buffers). Repair at
+placement and after the tree closes all of them.
+
+Measures
+--------
+
+.. list-table:: Measures for release 1.5
+   :header-rows: 1
+   :widths: 24 24 40 12
+
+   * - Measure
+     - Expected gain
+     - Cost
+     - Taken
+   * - Synthesis at 10.0 ns (the SDC's period)
+     - Every datapath class, 1.1 to 1.9 ns a path, by wider carry networks
+       and products
+     - 4.1% more cell area (17,480 um2) and 2,658 more cells. No loop cycle,
+       register, scan chain, test or reset change. Power rises with the
+       clock and the larger adders.
+     - Yes
+   * - Repair at placement and after the tree, at 10 ns
+     - The last 0.75 ns at placement, mostly long wires from SRAM read
+       registers and to the scan outputs
+     - Buffers and larger cells within the same utilization. Hold repair at
+       ff as before.
+     - Yes
+   * - Restructure inside a stage (one CORDIC iteration's direction from the
+       sign ahead of the sum)
+     - About a quarter of a CORDIC stage
+     - RTL change and new proof of the angle's range
+     - No, not needed
+   * - A stage between the state read and the write-back, with a bypass of
+       all four state words
+     - About 3 ns on the stage that it splits
+     - The loop from read to write-back grows to 18 edges. The bypass
+       forwards the write data of edge 17 to a read of the same carrier at
+       edge 1, so the monitor copy and the beacon update keep their edges. About
+       250 flops a lane, a new hold class at ff and new scan flops.
+     - No, not needed
+   * - Registers moved towards the SRAM pins, useful skew
+     - Tenths of a ns on SRAM and port paths
+     - Placement constraints and tree changes that move the port-register
+       arrival
+     - No, not needed
+
+The RTL is therefore release 1.4's, and release 1.5 has no RTL patch. The
+carrier loop stays at 17 cycles (16 cycles, 160 ns, from read address to
+write), well within the specification's 20. No register is moved or added, so
+reset values and the first cycle after each reset are release 1.4's. The scan
+chains hold the same flops in chains of the same lengths, but they are
+stitched anew by location on the new placement. Their order is therefore new,
+and test patterns must come from release 1.5's netlist.
+
+Every figure of this specification that is counted in cycles, samples or
+words holds in both grades. Figures in time and frequency follow the slot
+rate, which is the core clock divided by 256, so they are those of the 80 MHz
+grade unless a section names release 1.5. The main ones are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 80 MHz (release 1.4)
+     - 100 MHz (release 1.5)
+   * - Sample rate of one slot
+     - 312.5 ksps
+     - 390.625 ksps
+   * - NCO frequency range, one slot and eight slots
+     - +-9.77 kHz, +-78.1 kHz
+     - +-12.2 kHz, +-97.7 kHz
+   * - Rate range of one slot
+     - +-5.96 MHz/s
+     - +-9.31 MHz/s
+   * - R for a one-slot beacon at 1 kHz/s
+     - 11,259
+     - 7,206
+   * - Lock bound at kp = 6, 8 and 10, one slot
+     - 602, 150 and 38 Hz
+     - 752, 188 and 47 Hz
+   * - Beacon step 4 at w = 12, one slot
+     - 105 ms
+     - 84 ms
+   * - Sweep after ``rst_n``
+     - 3.2 us
+     - 2.56 us
+
+The clock targets stay: insertion at most 3.5 ns and skew within 0.6 ns at
+ss, clock-pin slew at most 150 ps at tt, hold buffers under 8% of the cell
+area, the static drop within 3% per rail at the full-load power at 100 MHz,
+and only approved cells. The tree is built with release 1.4's settings,
+padded towards 2.791 ns.
+
+Result
+------
+
+The routed layout of release 1.5, timed as above with sign-off's parasitics,
+has no late end at 10.0 ns (run r20). The table gives each class's worst
+slack, with release 1.4's layout at 10 ns beside it.
+
+.. list-table:: Worst setup slack by class at 10.0 ns, ss, extracted (run r20, ns)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.4's layout
+     - Release 1.5
+   * - Vectoring CORDIC
+     - -1.894
+     - +0.396
+   * - NCO phase update
+     - -1.746
+     - +0.397
+   * - Derotating CORDIC
+     - -1.882
+     - +0.410
+   * - Loop filter and beacon aiding
+     - -1.867
+     - +0.429
+   * - Lock detector
+     - -1.087
+     - +0.479
+   * - Discriminator products
+     - -1.880
+     - +0.532
+   * - Beacon estimator
+     - -1.251
+     - +0.678
+   * - Port registers
+     - met
+     - +0.849
+   * - Lane control, monitor and register copies
+     - met
+     - +1.014
+   * - Clock gate enables
+     - met
+     - +1.774
+   * - SRAM read data to registers
+     - met
+     - +2.668
+   * - Registers to SRAM pins
+     - met
+     - +3.144
+   * - Core side of the crossings
+     - met
+     - +3.891
+
+Sign-off gives +0.398 ns of setup at 10.0 ns and +0.079 ns of hold. Timed at
+9.61 ns, the same layout still passes sign-off's slack check with +0.008 ns,
+so its fastest period is about 9.6 ns (104 MHz).
+
+Budgets at 10 ns
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Budget
+     - 80 MHz grade (release 1.4)
+     - 100 MHz grade (release 1.5)
+   * - Logic a stage at ss
+     - 12.5 ns less 0.4 ns uncertainty, 5% derate and about 1.4 ns of
+       scan-flop clock-to-Q and setup, about 10.1 ns
+     - 10.0 ns less 0.4 ns uncertainty, 0.5 ns of 5% derate and about
+       1.4 ns, about 7.7 ns
+   * - Channelizer inputs (``ch*``)
+     - 5.6 ns outside, 6.9 ns inside
+     - 5.6 ns outside, 4.4 ns inside
+   * - Demodulator outputs (``dm*``)
+     - 6.25 ns outside, 6.25 ns inside
+     - 6.25 ns outside, 3.75 ns inside
+   * - Ring ports (``ring_*``, 50 ns)
+     - 20 ns outside
+     - 20 ns outside
+   * - Crossings and reset inputs
+     - ``set_max_delay`` 12.5 ns, one core period
+     - ``set_max_delay`` 10.0 ns, one core period
+
+The port budgets are the specification's in ns, so at 10 ns they leave the
+block 2.5 ns less on the channelizer and demodulator ports.
+
+Each crossing's bound is one core period, now 10.0 ns, from the same
+argument as at 12.5 ns. The ring side holds op, address and data without
+change while ``req`` is high. The core side captures them at the first core
+edge after its ``sync_2ff`` shows ``req`` high, which is at least one full
+core period after the first synchronizer flop could have taken ``req``, so
+bits that settle within one core period of ``req`` are stable at capture. The
+read data towards the ring is held while ``ack`` is high and is taken after a
+``sync_2ff`` on the 50 ns ring clock, so the 10 ns bound is tighter than the
+ring side needs. ``core_running``, ``core_ready`` and the handshake bits enter
+``sync_2ff`` flops, for which the bound only limits the skew between bits.
+Each reset reaches only the ``reset_sync`` flops of its own domain and the
+asynchronous clear pins, so one core period bounds its wire as before. The
+SDC has no multicycle path, and its false paths are the hold checks of these
+asynchronous captures alone.
+
 Open points
 ===========
 

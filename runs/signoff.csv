@@ -29,6 +29,21 @@ doppler_tracker_eco,setup_slack_ns,0.158722
 doppler_tracker_eco,synth_cells,33976
 doppler_tracker_eco,timed_endpoints,45864
 doppler_tracker_eco,wire_length_um,2.45813e+06
+doppler_tracker_grade,bench_loop_cycles,17
+doppler_tracker_grade,bench_msps,200
+doppler_tracker_grade,cell_area_um2,608391
+doppler_tracker_grade,core_area_um2,5.34426e+06
+doppler_tracker_grade,die_area_um2,5.4384e+06
+doppler_tracker_grade,excepted_endpoints,852
+doppler_tracker_grade,exceptions,14
+doppler_tracker_grade,hold_slack_ns,0.078621
+doppler_tracker_grade,max_delays_ns,22.5
+doppler_tracker_grade,period_ns,10
+doppler_tracker_grade,power_mw,140.035
+doppler_tracker_grade,setup_slack_ns,0.397799
+doppler_tracker_grade,synth_cells,36191
+doppler_tracker_grade,timed_endpoints,45846
+doppler_tracker_grade,wire_length_um,2.46255e+06
 doppler_tracker_metal,bench_loop_cycles,17
 doppler_tracker_metal,bench_msps,160
 doppler_tracker_metal,cell_area_um2,595043
