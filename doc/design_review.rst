@@ -705,8 +705,13 @@ passes.
        collision whatever the ``cfg`` word holds passes all twelve runs,
        ``bypass_lane0`` and ``lanes_off`` at 10 ns.
      - medium
-     - open
-     - Not tested
+     - A new case, ``collide_idle`` (``tests/grade_cases.py``), writes
+       ``slots`` = 0 to carriers between two samples 16 or 18 cycles apart
+       and checks that both are dropped without a collision. It fails on
+       that ``lane_input`` and passes on the RTL.
+     - ``collide,collide_idle`` (idle write trials, counters). At 10 ns one
+       trial a lane lands the write at edge 1 of the second sample; at
+       12.5 ns every write still lands between the two samples.
    * - R15-2
      - The rule that a ``MON_SELECT`` write wins over a write-back at the
        same edge (interface, Requests that meet) is never exercised. In
@@ -719,8 +724,11 @@ passes.
        carrier's words (DR-15). Release 1.4 put these registers behind
        ``select_gate`` and ``copy_gate``, whose enables carry this rule.
      - medium
-     - open
-     - Not tested
+     - A new case, ``monitor_select``, steps a ``MON_SELECT`` write through
+       the 17-cycle write-back period of a carrier, so one trial a lane meets
+       the old carrier's copy edge. It fails on that ``lane_monitor`` and
+       passes on the RTL.
+     - ``monitor,monitor_select`` (selection trials)
    * - R15-3
      - After a ring reset a station ignores the bytes at ``ring_clk`` edges 1
        and 2 and takes them from edge 3, but no testbench run starts a packet
@@ -731,8 +739,12 @@ passes.
        twelve runs at 10 ns. After a core reset every carrier is idle, so
        the first sample after the sweep does not show at the ports.
      - medium
-     - open
-     - ``reset_ring`` and ``reset_transfer``, for edges 1 and 2 only
+     - A new case, ``reset_ring_edges``, starts packets at ring edges 2, 3
+       and 4 after a ring reset. It fails on the four-flop synchronizers and
+       passes on the RTL. The sweep ending two edges late still does not
+       show at the ports.
+     - ``reset_ring,reset_ring_edges`` (ring edges 2, 3 and 4), and
+       ``reset_ring`` and ``reset_transfer`` for edges 1 and 2
    * - R15-4
      - The specification's figures in time and frequency are those of the
        80 MHz grade, and the Release 1.5 section does not say that they scale

@@ -63,14 +63,14 @@
     "plusargs": [
       "+test=workload +cases=build/grade/src/tests/cases",
       "+test=loop +cases=build/grade/src/tests/cases",
-      "+test=collide +cases=build/grade/src/tests/cases",
+      "+test=collide,collide_idle +cases=build/grade/src/tests/cases",
       "+test=gate +cases=build/grade/src/tests/cases",
       "+test=reset_core +cases=build/grade/src/tests/cases",
-      "+test=reset_ring +cases=build/grade/src/tests/cases",
+      "+test=reset_ring,reset_ring_edges +cases=build/grade/src/tests/cases",
       "+test=reset_transfer +cases=build/grade/src/tests/cases",
       "+test=ring +cases=build/grade/src/tests/cases",
       "+test=ring +ring_ns=47.3 +ring_gaps=1 +cases=build/grade/src/tests/cases",
-      "+test=monitor +cases=build/grade/src/tests/cases",
+      "+test=monitor,monitor_select +cases=build/grade/src/tests/cases",
       "+test=beacon +cases=build/grade/src/tests/cases",
       "+test=acquire,lock +cases=build/grade/src/tests/cases"
     ],
