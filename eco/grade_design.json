@@ -64,7 +64,7 @@
       "+test=workload +cases=build/grade/src/tests/cases",
       "+test=loop +cases=build/grade/src/tests/cases",
       "+test=collide,collide_idle +cases=build/grade/src/tests/cases",
-      "+test=gate +cases=build/grade/src/tests/cases",
+      "+test=gate,bypass_lane0 +cases=build/grade/src/tests/cases",
       "+test=reset_core +cases=build/grade/src/tests/cases",
       "+test=reset_ring,reset_ring_edges +cases=build/grade/src/tests/cases",
       "+test=reset_transfer +cases=build/grade/src/tests/cases",

@@ -13,7 +13,8 @@ GRADE_RTL_FILES = $(addprefix $(GRADE_SOURCE)/,$(RTL_FILES))
 # Patched sources
 # Release 1.5's RTL is release 1.4's, so release 1.4's patches make it, and an
 # RTL patch of the grade's own would come last. The grade's own cases
-# (tests/grade_cases.py) are copied beside the model's on every run.
+# (tests/grade_cases.py) and release 1.4's lane 0 bypass case are copied
+# beside the model's on every run.
 grade-source: $(GRADE_DIR)/source.stamp
 $(GRADE_DIR)/source.stamp: $(ECO_SOURCES) $(wildcard $(ECO_RTL_PATCH) $(ECO_TESTS_PATCH) $(METAL_RTL_PATCH) $(METAL_TESTS_PATCH) \
 		$(POWER_RTL_PATCH) $(GRADE_RTL_PATCH)) FORCE
@@ -27,7 +28,7 @@ $(GRADE_DIR)/source.stamp: $(ECO_SOURCES) $(wildcard $(ECO_RTL_PATCH) $(ECO_TEST
 		$(PYTHON) $(GRADE_SOURCE)/model/make_cases.py --out $(GRADE_SOURCE)/tests/cases > $(GRADE_DIR)/make_cases.log && \
 		mv $@.new $@ && echo "grade-source: $(GRADE_SOURCE) made"; fi
 	@cp tests/cases/collide_idle.*.hex tests/cases/monitor_select.*.hex tests/cases/reset_ring_edges.*.hex \
-		$(GRADE_SOURCE)/tests/cases/
+		tests/cases/bypass_lane0.*.hex $(GRADE_SOURCE)/tests/cases/
 
 # Synthesis of the patched RTL at the grade's period
 grade-synth: $(GRADE_SYNTH_DIR)/$(DESIGN).v

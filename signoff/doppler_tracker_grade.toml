@@ -115,10 +115,3 @@ module = "lane_registers"
 text = ["default: local_rdata <= 32'd0;"]
 reason = "a lane station passes on only 0x0000 to 0x0106, so the local registers see 0x0100 to 0x0106 alone, and every one has its own case item"
 
-# Configuration bypass on lane 0
-# The locked cases write carrier words under traffic on lane 1 only. This
-# case does so on lane 0, whose bypass copies are gated from release 1.4.
-[[extra_bench]]
-top = "doppler_tracker_tb"
-files = ["build/grade/src/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v", "build/grade/src/tb/doppler_tracker_tb.sv"]
-plusargs = ["+test=bypass_lane0"]
