@@ -829,13 +829,16 @@ run r08).
 Hand-off views
 ==============
 
-``make spare-views`` builds every view of release 1.2 from a clean checkout
-into ``build/spare/pnr/views/``, ``make eco-views`` those of release 1.1 into
-``build/eco/pnr/views/``, and ``make views`` those of release 1.0 into
-``build/pnr/views/``. ``make signoff`` builds all three. Each corner's SPEF,
-model and clock figures come from a session that loads that corner alone. The
-file names are the same in the three folders, and release 1.2's folder also
-holds the spare map, ``doppler_tracker.spares.csv``.
+``make grade-views`` builds every view of release 1.5 from a clean checkout
+into ``build/grade/pnr/views/``, ``make power-views`` those of release 1.4
+into ``build/power/pnr/views/``, ``make metal-views``, ``spare-views`` and
+``eco-views`` those of releases 1.3, 1.2 and 1.1 into ``build/metal``,
+``build/spare`` and ``build/eco``, and ``make views`` those of release 1.0
+into ``build/pnr/views/``. ``make signoff`` builds them all. Each corner's
+SPEF, model and clock figures come from a session that loads that corner
+alone. The file names are the same in every folder, and the folders of
+releases 1.2 to 1.5 also hold the spare map, ``doppler_tracker.spares.csv``.
+Release 1.5's timing models and SDC are written at 10.0 ns.
 
 .. list-table::
    :header-rows: 1

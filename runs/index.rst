@@ -32,3 +32,5 @@ Records:
 - `r17: metal-only fix of release 1.3 <r17_metal_fix.rst>`_
 - `r18: four releases from a clean clone <r18_four_releases.rst>`_
 - `r19: release 1.4, power recovery <r19_power_recovery.rst>`_
+- `r20: release 1.5, the 100 MHz grade <r20_speed_grade.rst>`_
+- `r21: make signoff of both grades, clean clone <r21_make_signoff.rst>`_

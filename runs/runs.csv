@@ -24,3 +24,9 @@ r19_power_recovery,b97ae46,full sign-off of the first 1.4 layout (lane gate wait
 r19_power_recovery,f505733,full sign-off of release 1.4 (--record in the project),+0.619 (sign-off),0.000,+0.041 (sign-off),none,0,"44,185","595,920 (sign-off, no taps)","SIGNOFF PASS; 110.0 mW on the workload (goal 135), logic 53.4 mW (goal 64), 171.9 mW at full load; port registers +36 ps at ss, +19 ps at ff"
 r19_power_recovery,44de6e2,full sign-off of the five releases (make signoff --release from a clean clone),+0.619 (1.4) / +0.150 / +0.174 / +0.159 / +0.497,0.000,+0.041 / +0.065 / +0.065 / +0.065 / +0.065,none,0,"44,185 / 43,840 / 43,840 / 43,182 / 43,021","595,920 / 595,043 / 595,043 / 588,140 / 585,420 (sign-off, no taps)","SIGNOFF PASS for 1.4, 1.3, 1.1 and 1.0; 1.2's routing check killed for memory with three sign-offs side by side; databases byte-identical; own checks and routed equivalence pass; 86 minutes"
 r19_power_recovery,44de6e2,full sign-off of release 1.2 again alone in the clean clone (--release),+0.174 (sign-off),0.000,+0.065 (sign-off),none,0,"43,840","595,043 (sign-off, no taps)","SIGNOFF PASS; routing passed with no other sign-off beside it"
+r20_speed_grade,da291bb,release 1.4's routed layout timed at 10.0 ns (sign-off parasitics),-1.894,-1119.1,,,,"44,185",,"1,194 late ends, all in the datapath; no SRAM, port, clock gate or crossing end late"
+r20_speed_grade,c36626b,study: release 1.4's RTL built for 10.0 ns to the trial clock tree,+0.428 (4_cts),0.000,+0.150 (4_cts),none,,"45,758","665,309 (flow, with taps)","global placement before repair -0.751 ns on 43 ends; no RTL change needed"
+r20_speed_grade,c36626b,full sign-off of release 1.5 (--record in the project),+0.398 (sign-off),0.000,+0.079 (sign-off),none,0,"46,133","608,391 (sign-off, no taps)","SIGNOFF PASS at 10.0 ns; 9.61 ns also met (--only slack, +0.008); 140.0 mW on the workload, 205.6 mW at full load; own checks pass; 716 of 716 routed points proved"
+r21_make_signoff,8181b92,make signoff from a clean clone (stopped in the sign-offs),,,,,,,,"builds 16 minutes, three side by side; 1.0 to 1.3 equal to signoff/routed.sha256 and 1.4 to run r19; stopped when the port-arrival fault run was found to pass on 1.5"
+r21_make_signoff,1f00984,make signoff from a clean clone,+0.619 (1.4) / +0.398 (1.5),0.000,+0.041 / +0.079,none,0,"44,185 / 46,133","595,920 / 608,391 (sign-off, no taps)","SIGNOFF PASS for 1.4; 1.5 failed only record (its recorded figures came in a later commit); a bypass-copy mutant survived 1.5's twelve runs"
+r21_make_signoff,f43488b,make signoff from a clean clone,+0.619 (1.4) / +0.398 (1.5),0.000,+0.041 / +0.079,none,0,"44,185 / 46,133","595,920 / 608,391 (sign-off, no taps)","SIGNOFF PASS for 1.4 and 1.5 at the release bars; 1.0 to 1.4 databases equal to their record; every own check and fault run as required; 63 minutes"
