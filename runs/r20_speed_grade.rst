@@ -99,6 +99,26 @@ and one lock detector bit). The static drop on the workload was VDD 0.51% and
 VSS 0.50%, the clock-pin slew 136.0 ps at tt. The rtl check proved all but 112
 of 30,101 compare points, which rest on random cycles, as in earlier releases.
 
+The path classes of the routed layout at 10.0 ns with sign-off's parasitics,
+ends below 4 ns:
+
+.. code-block:: text
+
+   path_classes: 7_final at 10.000000 ns, extracted, ends below 4.0 ns
+   path_classes: vectoring CORDIC                    651    0.396     0.000     33
+   path_classes: NCO phase update                    102    0.397     0.000     19
+   path_classes: derotating CORDIC                   747    0.410     0.000     27
+   path_classes: loop filter and beacon aiding       534    0.429     0.000     19
+   path_classes: lock detector                        56    0.479     0.000     16
+   path_classes: discriminator products              165    0.532     0.000     21
+   path_classes: beacon estimator                    214    0.678     0.000     31
+   path_classes: port registers                      156    0.849     0.000      6
+   path_classes: lane control and monitor            774    1.014     0.000     10
+   path_classes: clock gate enables                 1029    1.774     0.000      9
+   path_classes: SRAM read data to registers         384    2.668     0.000      4
+   path_classes: registers to SRAM pins                8    3.144     0.000     17
+   path_classes: crossings, core side                  3    3.891     0.000     17
+
 With ``-D period=9.61`` and ``--only slack`` the same layout gave
 ``setup_slack_ns=0.007798 hold_slack_ns=0.078621``, so it meets 9.61 ns. The
 slow timing model's ``minimum_period`` of ``clk`` is 9.604 ns.
