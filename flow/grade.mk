@@ -129,7 +129,7 @@ GRADE_PORT_ARRIVAL = PORT_ARRIVAL_DIR=$(GRADE_DIR)/port_arrival PORT_ARRIVAL_LAY
 	PORT_ARRIVAL_RELEASES="1.4 1.5" PORT_ARRIVAL_VIEWS=grade-views
 grade-port-arrival: grade-views power-views
 	$(MAKE) --no-print-directory power-port-arrival $(GRADE_PORT_ARRIVAL)
-grade-port-arrival-fault: grade-port-arrival
+grade-port-arrival-fault:
 	$(MAKE) --no-print-directory power-port-arrival-fault $(GRADE_PORT_ARRIVAL)
 
 # SRAM timing budget at the grade's period
