@@ -13,6 +13,8 @@ export CORE_MARGIN ?= 7
 # at 45% starting utilization
 export FROZEN_CORE ?= 3269.22 1634.72
 export MACRO_ROW_START ?= 560
+# Orientation of the north (lane 0) and south (lane 1) SRAM rows
+export MACRO_ORIENT ?= R0 MX
 export MACRO_GAP ?= 60
 export MACRO_CHANNEL ?= 50
 export MACRO_HALO ?= 2
@@ -22,6 +24,9 @@ export GAP_MOUTH ?= 20
 # Strip along each SRAM pin face and its highest cell density in percent
 export FACE_DEPTH ?= 40
 export FACE_DENSITY ?= 35
+# Highest cell density in percent in the channels beyond the SRAM rows, 100
+# for no screen
+export CHANNEL_DENSITY ?= 100
 export MIN_ROUTING_LAYER ?= met1
 export MAX_ROUTING_LAYER ?= met4
 export TAP_CELL_NAME ?= sky130_fd_sc_hd__tapvpwrvgnd_1

@@ -143,9 +143,16 @@ proc centre {points} {
 }
 
 # Tell the band from the channels beyond the SRAM rows
-proc zone_of {y} {
-  global band_low band_high
+# With CLOCK_STRIP_IN_BAND set, sinks in the strips west and east of the rows
+# count as band sinks, since no SRAM stands between them and the band.
+set row_west [tcl::mathfunc::min {*}[lmap box $srams {$box xMin}]]
+set row_east [tcl::mathfunc::max {*}[lmap box $srams {$box xMax}]]
+proc zone_of {x y} {
+  global band_low band_high row_west row_east
   set margin [ord::microns_to_dbu 5]
+  if {$::env(CLOCK_STRIP_IN_BAND) && ($x < $row_west - $margin || $x > $row_east + $margin)} {
+    return band
+  }
   expr {$y > $band_high + $margin ? "north" : ($y < $band_low - $margin ? "south" : "band")}
 }
 
@@ -162,7 +169,7 @@ proc leaf_clusters {sinks limit span} {
   set zones {}
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
-    dict lappend zones [zone_of $y] [list $iterm $x $y]
+    dict lappend zones [zone_of $x $y] [list $iterm $x $y]
   }
   set clusters {}
   dict for {zone group} $zones {

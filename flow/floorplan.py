@@ -153,6 +153,9 @@ def main():
     top_pitch = setting("MACRO_TOP_PITCH")
     top_offset = setting("MACRO_TOP_OFFSET")
     mouth = setting("GAP_MOUTH")
+    orients = setting("MACRO_ORIENT", str).split()
+    if len(orients) != 2 or not set(orients) <= {"R0", "MX"}:
+        sys.exit(f"floorplan: MACRO_ORIENT must give R0 or MX for the north and the south row, not {orients}")
 
     # Read the netlist and the views
     print(f"floorplan: reading {args.netlist}")
@@ -203,12 +206,13 @@ def main():
     if band[1] - band[0] < 200:
         sys.exit(f"floorplan: logic band of {band[1] - band[0]:.1f} um is too narrow")
     macros = []
-    for lane, (y, orient) in enumerate([(north_y, "R0"), (south_y, "MX")]):
+    for lane, (y, orient) in enumerate(zip([north_y, south_y], orients)):
         for index, role in enumerate(ROLES):
             x = snap(row_west + index * (sram_width + gap), SITE_WIDTH)
             macros.append({"lane": lane, "role": role, "x": x, "y": y, "orient": orient,
                            "box": [x, y, round(x + sram_width, 3), round(y + sram_height, 3)]})
-    print(f"floorplan: SRAM rows from x {row_west:.2f}, north at y {north_y:.2f} (R0), south at y {south_y:.2f} (MX), "
+    print(f"floorplan: SRAM rows from x {row_west:.2f}, north at y {north_y:.2f} ({orients[0]}), "
+          f"south at y {south_y:.2f} ({orients[1]}), "
           f"band {band[0]:.2f} to {band[1]:.2f}")
 
     # Mark gaps and their mouths
@@ -234,6 +238,15 @@ def main():
             faces.append([box[0], round(box[1] - face_depth, 3), box[2], box[1]])
         else:
             faces.append([box[0], box[3], box[2], round(box[3] + face_depth, 3)])
+
+    # Mark the channels between the rows and the core edge
+    # Only a screen below 100% is written, so that layouts without one keep
+    # their floorplan stage as it was.
+    channels = []
+    channel_density = setting("CHANNEL_DENSITY")
+    if channel_density < 100:
+        row_east = max(macro["box"][2] for macro in macros)
+        channels = [[row_west, round(north_y + sram_height, 3), row_east, core[3]], [row_west, core[1], row_east, south_y]]
 
     # Choose the clock gap
     centre = (die[0] + die[2]) / 2
@@ -288,7 +301,7 @@ def main():
         "die": die, "core": core, "utilization_pct": round(100 * start_utilization, 2),
         "macro_area_um2": round(macro_area, 1), "cell_area_um2": round(area, 1), "scan_swap_um2": round(swap, 1),
         "flops": flops, "band": band, "row_west": row_west, "clock_gap": clock_gap,
-        "macros": macros, "gaps": gaps, "blockages": blockages, "faces": faces, "pins": pins,
+        "macros": macros, "gaps": gaps, "blockages": blockages, "faces": faces, "channels": channels, "pins": pins,
     }
     Path(args.json).write_text(json.dumps(plan, indent=1) + "\n")
     lines = [
@@ -302,6 +315,9 @@ def main():
     lines += [f"  {{{' '.join(f'{value:.3f}' for value in box)}}}" for box in blockages]
     lines += ["}", "set face_boxes {"]
     lines += [f"  {{{' '.join(f'{value:.3f}' for value in box)}}}" for box in faces]
+    if channels:
+        lines += ["}", "set channel_boxes {"]
+        lines += [f"  {{{' '.join(f'{value:.3f}' for value in box)}}}" for box in channels]
     lines += ["}", "set pin_places {"]
     lines += [f"  {{{pin['name']} {pin['layer']} {pin['x']:.3f} {pin['y']:.3f}}}" for pin in pins]
     lines += ["}"]

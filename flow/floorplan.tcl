@@ -62,6 +62,17 @@ foreach box $face_boxes {
   $blockage setMaxDensity $::env(FACE_DENSITY)
 }
 
+# Keep the pipeline out of the channels
+# A channel holds the read registers and drivers of its row. Pipeline cells
+# there would be clocked and routed through the gaps.
+if {[info exists channel_boxes]} {
+  foreach box $channel_boxes {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    $blockage setMaxDensity $::env(CHANNEL_DENSITY)
+  }
+}
+
 # Drive the SRAM address pins
 source flow/sram_drivers.tcl
 

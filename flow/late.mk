@@ -16,6 +16,9 @@ export OTHER_CLOCK_PORTS ?= ring_clk
 export CLOCK_GATE_CELL ?= sky130_fd_sc_hd__sdlclkp_4
 # Gates that get a branch of their own, every gate on the clock net when empty
 export CLOCK_LANE_GATES ?=
+# Clock the strips beside the SRAM rows from the band's tree (1) or from the
+# channels' (0)
+export CLOCK_STRIP_IN_BAND ?= 0
 export CLOCK_TREE_INVERTER ?= sky130_fd_sc_hd__clkinv_16
 export CLOCK_TREE_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 export CLOCK_LEAF_BUFFER ?= sky130_fd_sc_hd__clkbuf_4

@@ -14,13 +14,22 @@ from pathlib import Path
 
 # Targets of the floorplan and scan plan
 TARGETS = {
-    "utilization_pct": 45.0,
     "aspect": 2.0,
     "signal_layers": ("met1", "met2", "met3", "met4"),
     "supply_layer": "met5",
     "core_chains": 7,
     "ring_chains": 1,
     "tap_reach_um": 15.0,
+}
+# Outline targets by release
+# Releases 1.0 to 1.5 keep the outline of RTL freeze, sized for 45% starting
+# utilization. Release 1.6 fills the chip's slot of 4.0 mm2, whose core the
+# plan fixes, so its starting utilization follows from the slot.
+OUTLINES = {
+    "frozen": {"core_utilization_setting": 45.0, "start_pct": 45.0, "placed_pct": 60.0,
+               "die_area_um2": (5.40e6, 5.45e6)},
+    "compact": {"frozen_core": "2813.82 1398.08", "start_pct": 61.4, "placed_pct": 66.0,
+                "die_area_um2": (0.0, 4.0e6)},
 }
 SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 ROLES = ["cfg", "phase", "freq", "prev", "integ"]
@@ -379,7 +388,9 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--spare-plan", help="spare plan (TOML), checked with --spare-map")
     parser.add_argument("--spare-map", help="spare map (CSV) of the layout")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="frozen", help="outline targets of the release")
     args = parser.parse_args()
+    outline = OUTLINES[args.outline]
     if (args.spare_plan is None) != (args.spare_map is None):
         parser.error("--spare-plan and --spare-map go together")
 
@@ -431,8 +442,12 @@ def main():
     layers = (setting("MIN_ROUTING_LAYER"), setting("MAX_ROUTING_LAYER"))
     report("routing layers", layers == (TARGETS["signal_layers"][0], TARGETS["signal_layers"][-1]),
            f"signals on {layers[0]} to {layers[1]}")
-    report("utilization setting", float(setting("CORE_UTILIZATION")) == TARGETS["utilization_pct"],
-           f"CORE_UTILIZATION {setting('CORE_UTILIZATION')}")
+    if "core_utilization_setting" in outline:
+        report("utilization setting", float(setting("CORE_UTILIZATION")) == outline["core_utilization_setting"],
+               f"CORE_UTILIZATION {setting('CORE_UTILIZATION')}")
+    if "frozen_core" in outline:
+        report("core setting", setting("FROZEN_CORE").split() == outline["frozen_core"].split(),
+               f"FROZEN_CORE {setting('FROZEN_CORE')}, want {outline['frozen_core']}")
     report("aspect setting", math.isclose(1 / float(setting("CORE_ASPECT_RATIO")), TARGETS["aspect"]),
            f"CORE_ASPECT_RATIO {setting('CORE_ASPECT_RATIO')}")
 
@@ -446,13 +461,17 @@ def main():
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     report("die outline", abs(die_width - TARGETS["aspect"] * die_height) < 0.5 / layout["units"],
            f"die {die_width:.3f} x {die_height:.3f} um, ratio {die_width / die_height:.5f}")
+    low, high = outline["die_area_um2"]
+    report("die area", low <= die_width * die_height <= high,
+           f"{die_width * die_height:,.0f} um2, within {low:,.0f} to {high:,.0f} um2")
     start = 100 * (plan["macro_area_um2"] + plan["cell_area_um2"] + plan["scan_swap_um2"]) / (core_width * core_height)
-    report("starting utilization", abs(start - TARGETS["utilization_pct"]) <= 0.5,
-           f"{start:.2f}% of macros, synthesized cells and scan swap over the core")
+    report("starting utilization", abs(start - outline["start_pct"]) <= 0.5,
+           f"{start:.2f}% of macros, synthesized cells and scan swap over the core (target {outline['start_pct']}%)")
     cell_area = sum(masters[item["master"]]["size"][0] * masters[item["master"]]["size"][1]
                     for item in components.values() if not TAP.search(item["master"]))
     placed = 100 * cell_area / (core_width * core_height)
-    report("placed utilization", placed <= 60.0, f"{placed:.2f}% without taps (limit 60%)")
+    report("placed utilization", placed <= outline["placed_pct"],
+           f"{placed:.2f}% without taps (limit {outline['placed_pct']:.0f}%)")
 
     # SRAM rows
     srams = {name: item for name, item in components.items() if item["master"] == SRAM}
@@ -468,7 +487,8 @@ def main():
         item["box"] = [item["x"], item["y"], item["x"] + width, item["y"] + height]
         rows_by_lane[int(lane.group(1))].append((item["x"], role.group(1), name, item))
     report("SRAM count", len(srams) == 10 and named, f"{len(srams)} SRAMs found by master, each naming a lane and role")
-    expected = {0: "N", 1: "FS"}
+    def_orient = {"R0": "N", "MX": "FS"}
+    expected = dict(enumerate(def_orient[orient] for orient in setting("MACRO_ORIENT").split()))
     for lane, members in sorted(rows_by_lane.items()):
         members.sort()
         order = [role for _, role, _, _ in members]
