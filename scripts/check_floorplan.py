@@ -177,7 +177,7 @@ def read_spares(plan_path, map_path, masters):
     return {"module": spare_plan, "plan": plan, "groups": groups, "rows": rows}
 
 
-def check_spares(spares, layout, masters, pin_nets):
+def check_spares(spares, layout, masters, pin_nets, anchor_layout):
     """Spare cells of the map against the plan and the layout."""
     spare_plan = spares["module"]
     plan = spares["plan"]
@@ -330,8 +330,9 @@ def check_spares(spares, layout, masters, pin_nets):
 
     # Measure the distance to the group's centre and registers
     layout["sram_height"] = masters[SRAM]["size"][1]
+    anchor_layout["sram_height"] = masters[SRAM]["size"][1]
     try:
-        centres = spare_plan.anchors(plan, list(groups.values()), layout)
+        centres = spare_plan.anchors(plan, list(groups.values()), anchor_layout)
     except ValueError as error:
         report("spare distance", False, f"no group centres: {error}")
     else:
@@ -388,6 +389,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--spare-plan", help="spare plan (TOML), checked with --spare-map")
     parser.add_argument("--spare-map", help="spare map (CSV) of the layout")
+    parser.add_argument("--spare-anchors", help="layout (DEF) on which the spare groups were planned, the checked one when left out")
     parser.add_argument("--outline", choices=sorted(OUTLINES), default="frozen", help="outline targets of the release")
     args = parser.parse_args()
     outline = OUTLINES[args.outline]
@@ -400,6 +402,7 @@ def main():
         settings = read_settings(args.config)
         masters = read_lef(args.lef)
         layout = read_def(args.def_file)
+        anchor_layout = read_def(args.spare_anchors) if args.spare_anchors else layout
         plan = json.loads(Path(args.plan).read_text())
     except (OSError, ValueError, AttributeError, KeyError) as error:
         print(f"check_floorplan: FAIL: cannot read the inputs: {error}")
@@ -456,8 +459,13 @@ def main():
     core = [min(row[0] for row in layout["rows"]), min(row[1] for row in layout["rows"]),
             max(row[2] for row in layout["rows"]), max(row[1] for row in layout["rows"]) + 2.72]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
-    report("outline", abs(core_width / core_height - TARGETS["aspect"]) < 0.01,
-           f"core {core_width:.2f} x {core_height:.2f} um, ratio {core_width / core_height:.3f}")
+    if "frozen_core" in outline:
+        want = [float(value) for value in outline["frozen_core"].split()]
+        report("outline", abs(core_width - want[0]) < 0.01 and abs(core_height - want[1]) < 0.01,
+               f"core {core_width:.2f} x {core_height:.2f} um, the largest on the site and row grid in the slot")
+    else:
+        report("outline", abs(core_width / core_height - TARGETS["aspect"]) < 0.01,
+               f"core {core_width:.2f} x {core_height:.2f} um, ratio {core_width / core_height:.3f}")
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     report("die outline", abs(die_width - TARGETS["aspect"] * die_height) < 0.5 / layout["units"],
            f"die {die_width:.3f} x {die_height:.3f} um, ratio {die_width / die_height:.5f}")
@@ -801,7 +809,7 @@ def main():
 
     # Check the spare cells
     if spares:
-        check_spares(spares, layout, masters, pin_nets)
+        check_spares(spares, layout, masters, pin_nets, anchor_layout)
 
     print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} failed: {', '.join(failures)})"
           if failures else "check_floorplan: PASS")
