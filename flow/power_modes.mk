@@ -1,16 +1,19 @@
-# Power by operating mode of releases 1.3, 1.4 and 1.5
+# Power by operating mode of releases 1.3 to 1.6
 
 # A release is NAME:FOLDER, or NAME:FOLDER:PERIOD for a grade at another core
 # period. Such a grade's func mode takes that period, and its modes are read
-# from doppler_tracker_modes_MODE_PERIODns.toml.
+# from doppler_tracker_modes_MODE_PERIODns.toml. A layout of another release's
+# function adds that release's folder and its own outline suffix, as in
+# 1v6:compact:10:grade:_compact.
 POWER_MODES ?= whole full no_samples lane0_off lanes_off
-POWER_MODE_RELEASES ?= 1v3:metal 1v4:power 1v5:grade:10
+POWER_MODE_RELEASES ?= 1v3:metal 1v4:power 1v5:grade:10 1v6:compact:10:grade:_compact
 POWER_MODE_JOBS ?= 4
 POWER_MODE_PARALLEL ?= 2
 
 power_mode_name = $(word 1,$(subst :, ,$(1)))
 power_mode_folder = $(word 2,$(subst :, ,$(1)))
 power_mode_period = $(word 3,$(subst :, ,$(1)))
+power_mode_bench = $(or $(word 4,$(subst :, ,$(1))),$(call power_mode_folder,$(1)))
 power_mode_windows = $(if $(call power_mode_period,$(1)),_$(call power_mode_period,$(1))ns)
 power_mode_report = $(SIGNOFF_DIR)/$(DESIGN)_$(call power_mode_folder,$(1))/report.json
 
@@ -22,14 +25,16 @@ power-cases: $(METAL_DIR)/source.stamp
 
 # Run the power check of every release and mode, two at a time
 # A release's whole run is compared with its own sign-off where that has run.
-power-modes: $(foreach release,$(POWER_MODE_RELEASES),build/$(call power_mode_folder,$(release))/source.stamp)
+power-modes: $(foreach release,$(POWER_MODE_RELEASES),build/$(call power_mode_bench,$(release))/source.stamp)
 	@mkdir -p $(SIGNOFF_DIR)
 	@for release in $(POWER_MODE_RELEASES); do for mode in $(POWER_MODES); do \
-		echo "$$release" | tr ':' ' ' | { read name folder period; echo "$$name $$folder $$mode $$period"; }; \
+		echo "$$release" | tr ':' ' ' | { read name folder period bench outline; \
+			echo "$$name $$folder $$mode $${period:--} $${bench:-$$folder} $${outline:--}"; }; \
 		done; done | \
-	xargs -P $(POWER_MODE_PARALLEL) -L 1 sh -c 'echo "power-modes: release $$0 mode $$2"; \
-		signoff run signoff/$(DESIGN)_modes.toml --only power -D release=$$1 -D mode=$$2$${3:+_$${3}ns} \
-			$${3:+-D period=$$3} -j $(POWER_MODE_JOBS) \
+	xargs -P $(POWER_MODE_PARALLEL) -L 1 sh -c 'period=$${3#-}; outline=$${5#-}; \
+		echo "power-modes: release $$0 mode $$2"; \
+		signoff run signoff/$(DESIGN)_modes.toml --only power -D release=$$1 -D mode=$$2$${period:+_$${period}ns} \
+			$${period:+-D period=$$period} -D bench=$$4 $${outline:+-D outline=$$outline} -j $(POWER_MODE_JOBS) \
 			--out $(SIGNOFF_DIR)/modes_$$0_$$2 > $(SIGNOFF_DIR)/modes_$$0_$$2.log 2>&1; \
 		tail -1 $(SIGNOFF_DIR)/modes_$$0_$$2.log'
 	$(power_mode_table)
@@ -76,9 +81,11 @@ define power_window_runs
 endef
 
 # Check every release's mode windows against its own runs
-power-windows: $(foreach release,$(POWER_MODE_RELEASES),build/$(call power_mode_folder,$(release))/source.stamp)
-	$(foreach release,$(POWER_MODE_RELEASES),$(call power_window_runs,$(release)))
-	@status=0; $(foreach release,$(POWER_MODE_RELEASES),$(PYTHON) scripts/mode_windows.py \
+# A release that runs another release's design file shares its windows.
+POWER_WINDOW_RELEASES = $(foreach release,$(POWER_MODE_RELEASES),$(if $(word 4,$(subst :, ,$(release))),,$(release)))
+power-windows: $(foreach release,$(POWER_WINDOW_RELEASES),build/$(call power_mode_folder,$(release))/source.stamp)
+	$(foreach release,$(POWER_WINDOW_RELEASES),$(call power_window_runs,$(release)))
+	@status=0; $(foreach release,$(POWER_WINDOW_RELEASES),$(PYTHON) scripts/mode_windows.py \
 		--logs $(call power_window_dir,$(release)) --period $(call power_window_period,$(call power_window_design,$(release))) \
 		--windows "$(call power_mode_windows,$(release))" || status=1;) exit $$status
 

@@ -1,10 +1,11 @@
 # Sign-off of the releases
 
-# Routed databases of releases 1.0 to 1.3 against their record
+# Routed databases of releases 1.0 to 1.5 against their record
 # A database that differs from the record has not been signed off, and
 # make signoff-all signs off every release in full.
 ROUTED_RECORD ?= signoff/routed.sha256
-ROUTED_DATABASES := $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(SPARE_PNR_DIR)/7_final.odb $(METAL_PNR_DIR)/7_final.odb
+ROUTED_DATABASES := $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(SPARE_PNR_DIR)/7_final.odb $(METAL_PNR_DIR)/7_final.odb \
+	$(POWER_PNR_DIR)/7_final.odb $(GRADE_PNR_DIR)/7_final.odb
 ROUTED_FAULT_RECORD := $(PNR_DIR)/routed_fault.sha256
 ROUTED_FAULT_LOG := $(PNR_DIR)/routed_fault.log
 
@@ -40,30 +41,40 @@ routed-hashes-fault:
 # Builds of every release
 # Releases 1.1 to 1.3 each start from the routed database of the release
 # before, so they follow release 1.0 in one build. Releases 1.4 and 1.5 are
-# whole flows from their own netlists and run beside it. The approved cell
-# views, which every build reads, are made first with release 1.0's netlist,
-# so that no two builds write the same file.
+# whole flows from their own netlists and run beside it, and release 1.6
+# starts once both have ended, so that no more than three builds share the
+# cores. The approved cell views, which every build reads, are made first with
+# release 1.0's netlist, so that no two builds write the same file.
 # Each build runs on the flow's 8 threads, not on a share of the cores. The
 # thread count enters no stamp, but the recorded databases were made on 8,
 # and only the stages after placement have given the same database on 4.
 BUILD_THREADS := 8
 SIGNOFF_BUILDS := build-1.0-to-1.3 build-1.4 build-1.5
-.PHONY: signoff-builds $(SIGNOFF_BUILDS)
+SIGNOFF_LATE_BUILDS := build-1.6
+.PHONY: signoff-builds $(SIGNOFF_BUILDS) $(SIGNOFF_LATE_BUILDS)
 build-1.0-to-1.3: finish views eco-finish eco-views spare-finish spare-views metal-synth metal-finish metal-views
 build-1.4: power-views
 build-1.5: grade-views
+build-1.6: compact-views
+
+# Start build $$build in the background, adding its process to $$pids
+define start_build
+echo "signoff-builds: $$build started on $(BUILD_THREADS) threads at $$(date +%T), log $(SIGNOFF_DIR)/$$build.log"; \
+{ $(MAKE) --no-print-directory THREADS=$(BUILD_THREADS) $$build > $(SIGNOFF_DIR)/$$build.log 2>&1 \
+	&& echo "signoff-builds: $$build ended at $$(date +%T)" \
+	|| { tail -20 $(SIGNOFF_DIR)/$$build.log; echo "signoff-builds: $$build FAILED at $$(date +%T)"; exit 1; }; } & \
+pids="$$pids $$!"
+endef
 
 signoff-builds:
 	$(MAKE) --no-print-directory cells synth
-	@mkdir -p $(SIGNOFF_DIR); pids=; \
-	for build in $(SIGNOFF_BUILDS); do \
-		echo "signoff-builds: $$build started on $(BUILD_THREADS) threads at $$(date +%T), log $(SIGNOFF_DIR)/$$build.log"; \
-		{ $(MAKE) --no-print-directory THREADS=$(BUILD_THREADS) $$build > $(SIGNOFF_DIR)/$$build.log 2>&1 \
-			&& echo "signoff-builds: $$build ended at $$(date +%T)" \
-			|| { tail -20 $(SIGNOFF_DIR)/$$build.log; echo "signoff-builds: $$build FAILED at $$(date +%T)"; exit 1; }; } & \
-		pids="$$pids $$!"; \
-	done; \
-	status=0; \
+	@mkdir -p $(SIGNOFF_DIR); pids=; status=0; \
+	for build in $(SIGNOFF_BUILDS); do $(start_build); done; \
+	echo "signoff-builds: $(SIGNOFF_LATE_BUILDS) waits for the builds after the first"; \
+	first=$$(echo $$pids | cut -d' ' -f1); \
+	for pid in $$(echo $$pids | cut -d' ' -f2-); do wait $$pid || status=1; done; \
+	pids=$$first; \
+	for build in $(SIGNOFF_LATE_BUILDS); do $(start_build); done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	exit $$status
 
@@ -77,8 +88,8 @@ signoff-builds:
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / 2 )))
-SIGNOFF_CURRENT := $(DESIGN)_power $(DESIGN)_grade
-SIGNOFF_RELEASES := $(DESIGN) $(DESIGN)_eco $(DESIGN)_spare $(DESIGN)_metal $(SIGNOFF_CURRENT)
+SIGNOFF_CURRENT := $(DESIGN)_grade $(DESIGN)_compact
+SIGNOFF_RELEASES := $(DESIGN) $(DESIGN)_eco $(DESIGN)_spare $(DESIGN)_metal $(DESIGN)_power $(SIGNOFF_CURRENT)
 SIGNOFF_CONFIGS ?= $(SIGNOFF_CURRENT)
 .PHONY: signoff-runs
 signoff-runs:
@@ -98,10 +109,11 @@ signoff-runs:
 	done; \
 	exit $$status
 
-# Current grades
-# Every release is rebuilt, releases 1.0 to 1.3 are held to their record, and
-# releases 1.4 and 1.5 are signed off with their own checks.
-CURRENT_CHECKS := power-checks power-spef-check grade-checks grade-spef-check power-equivalence-final grade-equivalence-final
+# Current releases
+# Every release is rebuilt, releases 1.0 to 1.5 are held to their record, and
+# releases 1.5 and 1.6 are signed off with their own checks.
+CURRENT_CHECKS := grade-checks grade-spef-check compact-checks compact-spef-check grade-equivalence-final \
+	compact-equivalence-final
 .PHONY: signoff signoff-all
 signoff:
 	$(MAKE) --no-print-directory signoff-builds
@@ -117,7 +129,8 @@ signoff:
 # the analyses on release 1.0's.
 OWN_CHECKS := check-floorplan check-scan check-reset check-reset-netlist check-clock check-hold check-cells-final \
 	views-check views-check-fault analysis equivalence-routed
-RELEASE_CHECKS := eco-checks spare-checks metal-checks power-checks power-spef-check grade-checks grade-spef-check
+RELEASE_CHECKS := eco-checks spare-checks metal-checks power-checks power-spef-check grade-checks grade-spef-check \
+	compact-checks compact-spef-check
 signoff-all:
 	$(MAKE) --no-print-directory signoff-builds
 	@status=0; \

@@ -1,6 +1,7 @@
-include = ["signoff/doppler_tracker.limits.toml", "signoff/doppler_tracker.sources.toml", "signoff/doppler_tracker_modes_$mode.toml"]
+include = ["signoff/doppler_tracker${outline}.limits.toml", "signoff/doppler_tracker${outline}.sources.toml",
+    "signoff/doppler_tracker_modes_$mode.toml"]
 name = "doppler_tracker_modes-$release-$mode"
-design = "eco/${release}_design.json"
+design = "eco/${bench}_design.json"
 
 # Release and operating mode
 # The release is the name of its build folder: metal for release 1.3, power
@@ -9,6 +10,12 @@ design = "eco/${release}_design.json"
 [vars]
 release = "metal"
 mode = "whole"
+
+# Design file and outline of the release
+# Release 1.6 (compact) runs release 1.5's design file (-D bench=grade) and
+# its own limits and feed points (-D outline=_compact).
+bench = "$release"
+outline = ""
 
 # Core clock period in ns of the functional mode
 # Empty keeps the SDC's 12.5 ns of releases 1.3 and 1.4. Release 1.5 (grade)

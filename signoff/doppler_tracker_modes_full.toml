@@ -3,6 +3,6 @@
 # runs 8192 cycles. The window leaves out its first and last 512 cycles, as
 # the throughput figure does.
 [power]
-workload = "+test=workload +cases=build/$release/src/tests/cases"
+workload = "+test=workload +cases=build/$bench/src/tests/cases"
 from_ns = 155156.35
 to_ns = 244756.35

@@ -3,6 +3,6 @@
 # 76705.1 ns. CTRL = 2 may land up to segment cycle 1064 and CTRL = 3 is sent
 # from cycle 1668, so the window runs from cycle 1164 to cycle 1568.
 [power]
-workload = "+test=gate +cases=build/$release/src/tests/cases"
+workload = "+test=gate +cases=build/$bench/src/tests/cases"
 from_ns = 88345.1
 to_ns = 92385.1

@@ -3,6 +3,6 @@
 # at 148756.35 ns, with both lanes enabled and every valid low while the ring
 # writes the carrier words. The window leaves out 512 cycles at each end.
 [power]
-workload = "+test=workload +cases=build/$release/src/tests/cases"
+workload = "+test=workload +cases=build/$bench/src/tests/cases"
 from_ns = 11051.0
 to_ns = 142356.35
