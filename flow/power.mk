@@ -133,7 +133,8 @@ power-spef-check:
 # The chip top times the channelizer and demodulator ports against release
 # 1.3's tree, so a drop-in layout keeps their registers' mean arrival within
 # the limit at ss and at ff. The offset is added to release 1.4's mean, to
-# show that the comparison fails.
+# show that the comparison fails. With an empty limit the difference is only
+# measured, for a layout that the chip times anew.
 PORT_ARRIVAL_DIR := $(POWER_DIR)/port_arrival
 PORT_ARRIVAL_LIMIT ?= 0.050
 PORT_ARRIVAL_OFFSET ?= 0
@@ -163,9 +164,13 @@ power-port-compare:
 		old=$$(sed -n 's/^port_arrival: mean \([-0-9.]*\) ns.*/\1/p' $(PORT_ARRIVAL_DIR)/$(firstword $(subst :, ,$(firstword $(PORT_ARRIVAL_LAYOUTS))))_$$corner.log); \
 		new=$$(sed -n 's/^port_arrival: mean \([-0-9.]*\) ns.*/\1/p' $(PORT_ARRIVAL_DIR)/$(firstword $(subst :, ,$(lastword $(PORT_ARRIVAL_LAYOUTS))))_$$corner.log); \
 		if [ -z "$$old" ] || [ -z "$$new" ]; then echo "power-port-arrival: no mean at $$corner"; status=1; continue; fi; \
-		awk -v corner=$$corner -v old=$$old -v new=$$new -v offset=$(PORT_ARRIVAL_OFFSET) -v limit=$(PORT_ARRIVAL_LIMIT) \
+		awk -v corner=$$corner -v old=$$old -v new=$$new -v offset=$(PORT_ARRIVAL_OFFSET) -v limit="$(PORT_ARRIVAL_LIMIT)" \
 			-v old_name=$(firstword $(PORT_ARRIVAL_RELEASES)) -v new_name=$(lastword $(PORT_ARRIVAL_RELEASES)) 'BEGIN { \
-			new += offset; difference = new - old; passed = difference <= limit && difference >= -limit; \
+			new += offset; difference = new - old; \
+			if (limit == "") { \
+				printf "power-port-arrival: %s: release %s %.4f ns, release %s %.4f ns, difference %+.4f ns, measured only\n", \
+					corner, old_name, old, new_name, new, difference; exit 0 } \
+			passed = difference <= limit && difference >= -limit; \
 			printf "power-port-arrival: %s: release %s %.4f ns, release %s %.4f ns, difference %+.4f ns, limit %.3f ns: %s\n", \
 				corner, old_name, old, new_name, new, difference, limit, passed ? "pass" : "FAIL"; \
 			exit !passed }' || status=1; \
