@@ -14,6 +14,21 @@ doppler_tracker,setup_slack_ns,0.497139
 doppler_tracker,synth_cells,33638
 doppler_tracker,timed_endpoints,45648
 doppler_tracker,wire_length_um,2.41502e+06
+doppler_tracker_compact,bench_loop_cycles,17
+doppler_tracker_compact,bench_msps,200
+doppler_tracker_compact,cell_area_um2,618662
+doppler_tracker_compact,core_area_um2,3.93395e+06
+doppler_tracker_compact,die_area_um2,3.99879e+06
+doppler_tracker_compact,excepted_endpoints,852
+doppler_tracker_compact,exceptions,14
+doppler_tracker_compact,hold_slack_ns,0.054289
+doppler_tracker_compact,max_delays_ns,22.5
+doppler_tracker_compact,period_ns,10
+doppler_tracker_compact,power_mw,143.963
+doppler_tracker_compact,setup_slack_ns,0.322355
+doppler_tracker_compact,synth_cells,36191
+doppler_tracker_compact,timed_endpoints,45870
+doppler_tracker_compact,wire_length_um,2.56534e+06
 doppler_tracker_eco,bench_loop_cycles,17
 doppler_tracker_eco,bench_msps,160
 doppler_tracker_eco,cell_area_um2,588138
