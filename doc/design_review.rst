@@ -41,6 +41,12 @@ grade), before the plan was written, and R15-1 to R15-7 from the review of
 release 1.5's plan, which had the requirements, the specification with the
 plan's Release 1.5 section, the RTL and the routed layout of run r20.
 
+C-1 to C-5 come from the review of the order for release 1.6 (the compact
+100 MHz grade), before the flow changed, and R16-1 to R16-7 from the review of
+release 1.6's plan, which had the requirements, the specification with the
+plan's Release 1.6 section, the floorplan study of run r22 and the routed
+layout of run r22.
+
 The last column names what covers each finding: a testbench run by its
 ``+test`` name, with the step of the run where it matters, or a flow run whose
 record is in ``runs/``. The column says what exercises the case, not that it
@@ -800,6 +806,119 @@ passes.
      - low
      - The figures and path descriptions are corrected.
      - Plan only
+   * - C-1
+     - Every configuration included the feed points made from release 1.0's
+       layout. On a 2,828 um x 1,414 um die 137 of them lie on no wire, so
+       sign-off's drop check cannot run, and making the shared file anew
+       would change releases 1.0 to 1.5.
+     - high
+     - Release 1.6 has its own feed-point file from its own routed layout
+       (``make compact-power-sources``), which its sign-off and its mode runs
+       include. The shared file stays.
+     - Sign-off's drop check on release 1.6 and its full-load mode run
+       (runs r23 and r24). No check holds 1.6's configurations away from the
+       shared file.
+   * - C-2
+     - A fallback to the smallest 2:1 outline that closes, with the slot as a
+       pending goal, gives SIGNOFF OPEN at the release and a block that does
+       not fit the chip. The slot stood in no locked file.
+     - high
+     - The slot is the locked goal ``die_area_um2`` at most 4,000,000 in the
+       compact limits, and the outline does not grow. A missed 100 MHz target
+       would stand in ``signoff/pending`` with the fastest period met.
+     - Sign-off's goal check, and ``compact-check-placed`` with its fault run
+       (larger die) in CI
+   * - C-3
+     - The floorplan check required 45% starting and at most 60% placed
+       utilization. The SRAMs alone are 48.5% of the largest core in the
+       slot, so every floorplan failed the check.
+     - medium
+     - The check takes its outline targets per release (``--outline``):
+       releases 1.0 to 1.5 unchanged, release 1.6 a start of 61.4% and at
+       most 66% placed, from the plan.
+     - ``compact-check-placed`` in CI, ``compact-check-floorplan`` and
+       ``check-floorplan``
+   * - C-4
+     - The hash record held releases 1.0 to 1.3. Release 1.4's full hash
+       stood in run r19's text and release 1.5's as a 16-digit prefix, so no
+       record could show that a flow change leaves them as they were.
+     - medium
+     - Releases 1.4 and 1.5 were rebuilt from main before any flow change,
+       equal to run r19's hash and run r21's prefix, and both full hashes
+       added to ``signoff/routed.sha256``.
+     - ``routed-hashes`` and ``routed-hashes-fault`` in ``make signoff``
+       (runs r22 and r24)
+   * - C-5
+     - ``make signoff`` already ran three 8-thread builds on 15 cores. A
+       fourth makes 32 threads, and fewer threads would change the hashes.
+     - low
+     - Each recorded build keeps 8 threads. Release 1.6's build starts once
+       the builds of 1.4 and 1.5 have ended.
+     - ``make signoff`` from a clean clone (run r24)
+   * - R16-1
+     - The port-arrival comparison of the release's own checks held release
+       1.6 to release 1.5's mean arrival within 50 ps. It measures +67.2 ps at
+       ss and +35.1 ps at ff, so the checks failed, though the plan asks for
+       no such match.
+     - medium
+     - Release 1.6 is a new macro whose port budgets count from its own mean
+       arrival, and the chip times it from its own views. The difference is
+       measured and reported without a limit (``make compact-port-arrival``),
+       and the integration notes give it.
+     - ``compact-checks`` (runs r23 and r24)
+   * - R16-2
+     - The SRAM clock pins see more than 150 ps of slew at tt: 194.0 ps at
+       lane 1's ``integ`` ``clk1`` and ten pins above 150 ps in release 1.6,
+       181.3 ps and five pins in release 1.5. Sign-off's ``clock_slew_ps``
+       (145.5 ps in 1.6, 136.0 ps in 1.5) counts the flop clock pins. The
+       SRAM view's tables stop at a 0.04 ns clock transition, and the
+       router's parasitics give 0.349 ns at ss at that pin.
+     - medium
+     - None in release 1.6. The pins have been above 150 ps since release
+       1.0's tree, and every SRAM clock transition lies outside the view's
+       tables, so the SRAM read figures stay estimates. A leaf buffer of its
+       own at each SRAM clock pin is the fix for a later layout.
+     - Open, listed in the README. No check measures the SRAM clock pins'
+       slew.
+   * - R16-3
+     - The floorplan check failed on the chosen layout. The core is the
+       largest on the grid in the slot, 2.013 to 1, against 2.0 +- 0.01. Seven
+       beacon spares stood 61 to 67 um from a group centre found on the
+       routed layout, because repair moved the register nearest to the
+       centre, though they lie within 21.5 um of the centre they were placed
+       round.
+     - medium
+     - Release 1.6's core is held to the plan's core, and the die stays
+       exactly 2:1. The spare centres are found on the placed logic
+       (``--spare-anchors``), as when they were planned.
+     - ``compact-check-floorplan`` and ``compact-check-placed``
+   * - R16-4
+     - The plan said that the core leaves a margin of at least 7 um, and its
+       table gives 6.90 um on the west.
+     - low
+     - The text gives the margins as about 7 um, 6.90 to 8.16 um.
+     - Plan only
+   * - R16-5
+     - The plan gave the standard cells 35% of the area beside the SRAMs,
+       against 22% in release 1.5. The routed layouts give 30.5% and 17.7%.
+     - low
+     - The figures and their arithmetic are corrected.
+     - Plan only
+   * - R16-6
+     - The study placed floorplan D's overflow at the mouth of a gap. It lies
+       at the band-side west corner of lane 1's ``cfg`` SRAM, where E's
+       tightest area also lies, and the study had no run record.
+     - low
+     - The text names the corner and gives D's reason anew, and run r22
+       records the study.
+     - Run r22
+   * - R16-7
+     - The plan's longest clock route ran north through the gap west of
+       ``integ``. The built subtree starts in gap 3 and runs about 1,000 um
+       east along the north channel.
+     - low
+     - The text describes the built route, about 2,910 um.
+     - ``check-clock``
 
 A testbench run is selected by its ``+test`` name. Ring with gaps is the
 ``ring`` run with ``+ring_ns=47.3 +ring_gaps=1``, a ring clock off the

@@ -8,11 +8,149 @@ its east edge, and has its register ring, clocks, resets and test ports on its
 south edge. The outline is 3,298 um by 1,649 um (5.438 mm2), exactly twice as
 wide as tall, round the core of 3,269.22 um by 1,634.72 um that the plan
 (Floorplan) derives from the synthesized area at RTL freeze. The outline, pin
-placement and grid are fixed.
+placement and grid are fixed for releases 1.0 to 1.5. Release 1.6 is the same
+block in a smaller outline of 2,828 um by 1,414 um (3.999 mm2) for a chip
+whose slot for it is at most 4.0 mm2.
 
 Every figure below names the run that made it, and the runs are recorded in
 ``runs/``. Figures that rest on the SRAM's timing are estimates, because
 the kit gives the SRAM a typical view only.
+
+Release 1.6
+===========
+
+Release 1.6 is release 1.5, the 100 MHz grade, as a smaller hard macro of
+2,828 um by 1,414 um (3,998,792 um2) against release 1.5's 3,298 um by
+1,649 um. Its function is release 1.5's cycle for cycle, so your
+demodulators, their verification and your register programming need no
+change. Use it where the chip gives the block a slot of at most 4.0 mm2, and
+release 1.5 where the larger outline fits (plan, Release 1.6, the compact
+100 MHz grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Release 1.6 against release 1.5
+   * - Stays the same
+     - Function cycle for cycle, every port with its direction, each pin on
+       its release 1.5 edge and in its release 1.5 order (``make
+       compact-pin-check``), the port budgets in ns, registers and
+       programming, the spare types and groups of release 1.2's plan (580
+       spares and 77 tie cells, placed anew, none used), ``clk`` at 100 MHz,
+       ``ring_clk`` at 20 MHz, the scan ports and both scan clocks at 20 MHz
+       in ``shift``, the supply pins on met5
+   * - Outline and pins
+     - Die 2,828 um x 1,414 um, core 2,813.82 um x 1,398.08 um at
+       (6.90, 8.16) um. Every pin has a new position on its edge, so take the
+       positions from release 1.6's LEF. On the west and east edges each
+       lane's pins are about 4.1 um apart across the middle of its half of
+       the logic band, and ``clk`` enters the south edge at x = 1,236.71 um.
+   * - Abstract
+     - New outline, pin shapes and obstructions. The LEF obstructs met1 to
+       met4 over the whole block as before.
+   * - Grid
+     - The met5 straps keep release 1.0's width (1.6 um) and pitch (27.2 um
+       a net) and stand at the same heights from the die's south edge (first
+       ``VDD`` strap at y = 28.56 um), so your grid meets them at the same
+       phase. They are 2,813.82 um long, from x = 6.90 um to 2,820.72 um.
+       Sign-off feeds them at both ends (``signoff/doppler_tracker_compact.sources.toml``).
+   * - Masks and views
+     - Every mask is new. Take the timing views, netlists, SPEF and SDC from
+       ``build/compact/pnr/views/``.
+   * - Clock arrival at the port registers
+     - The mean arrival is 2.849 ns at ss and 1.138 ns at ff, 67 ps and 35 ps
+       later than release 1.5's (``make compact-port-arrival``, run r23). The
+       port budgets count from release 1.6's own mean arrival, so time the
+       ports with release 1.6's views.
+   * - Scan
+     - The chains hold the same flops in the same number of chains, but in
+       a new order, so generate test patterns from release 1.6's netlist.
+   * - Timing
+     - Setup +0.322 ns and hold +0.054 ns at sign-off at 10.0 ns. ``clk``
+       insertion 2.595 to 2.851 ns at ss, skew 0.256 ns; clock-pin slew
+       145.5 ps at tt (run r23). The routed layout also meets
+       9.68 ns (setup +0.002 ns, hold +0.054 ns), and the slow model's
+       ``minimum_period`` of ``clk`` is 9.678 ns.
+   * - Power
+     - By mode in the table below.
+
+.. list-table:: Power by mode at tt, sign-off's power check (runs r20 and r23)
+   :header-rows: 1
+
+   * - Mode
+     - Release 1.5
+     - Release 1.6
+   * - Sustained workload, whole run
+     - 140.0 mW (logic 76.3)
+     - 144.0 mW (logic 80.2)
+   * - Both lanes at full load
+     - 205.6 mW (logic 126.8)
+     - 211.0 mW (logic 132.2)
+   * - Both lanes enabled, no samples
+     - 72.4 mW (logic 24.6)
+     - 74.8 mW (logic 27.1)
+   * - Lane 0 disabled, lane 1 at full load
+     - 141.0 mW (logic 77.7)
+     - 144.7 mW (logic 81.4)
+   * - Both lanes disabled, clock running
+     - 77.0 mW (logic 29.2)
+     - 79.5 mW (logic 31.7)
+
+Each figure includes the ten SRAMs at their view's own power plus the
+specification's 4 mW each. Release 1.6 runs release 1.5's bench, so its mode
+windows are release 1.5's (``make power-modes``). Its logic draws 2.5 to
+5.4 mW more than release 1.5's in every mode. Budget your supply and heat
+from the full-load figure. Sign-off's drop check in the full-load window of
+1.6, fed at its own strap ends, gives VDD 0.70% and VSS 0.68% (release 1.5:
+0.77% and 0.76%), well within 3%, so your grid's drop at the strap ends may
+take the rest.
+
+.. list-table:: SRAM timing that release 1.6 tolerates at 10.0 ns, run r23 (ns)
+   :header-rows: 1
+
+   * - Pins
+     - Figure
+     - At ss
+     - At ff
+   * - ``addr0``
+     - Largest setup, largest hold
+     - 5.674, 1.200
+     - 8.272, 0.362
+   * - ``addr1``
+     - Largest setup, largest hold
+     - 3.576, 1.692
+     - 7.506, 0.548
+   * - ``din0``
+     - Largest setup, largest hold
+     - 7.177, 0.455
+     - 8.795, 0.096
+   * - ``csb0``, ``web0``
+     - Largest setup, largest hold
+     - 7.389, 1.138
+     - 8.849, 0.317
+   * - ``csb1``
+     - Largest setup, largest hold
+     - 4.585, 1.944
+     - 7.941, 0.607
+   * - ``dout0``
+     - Latest read data after the falling edge
+     - 3.556
+     - 4.283
+   * - ``dout1``
+     - Latest read data after the falling edge
+     - 2.647
+     - 3.939
+
+Each figure is the worse lane, from ``make compact-sram-budget`` on the
+routed layout. The read data at ss binds harder than in release 1.5 (2.647 ns
+after the falling edge, against 3.052 ns). The falling edge of ``clk`` at the
+SRAMs can come 2.219 ns late, a high phase of 72.2% of the 10.0 ns period,
+before a read path fails at ss. The slow model's pulse-width checks ask for up
+to 1.773 ns high and 1.265 ns low. Keep the high phase of ``clk`` at the block between 18% and 72%
+of the period at every corner (18% to 76% for release 1.5). A characterized
+SRAM view for release 1.6 must meet this table.
 
 Release 1.5
 ===========

@@ -23,7 +23,7 @@ lane 1 is ``ch1`` in and ``dm1`` out. Sample data is two's complement.
      - 1
      -
      - south
-     - Core clock, 80 MHz (release 1.4) or 100 MHz (release 1.5)
+     - Core clock, 80 MHz (release 1.4) or 100 MHz (releases 1.5 and 1.6)
    * - ``rst_n``
      - in
      - 1
@@ -146,7 +146,7 @@ block's registers, so the block's share shrinks in the faster grade.
    * - Ports
      - Outside the block
      - Block's share at 80 MHz (12.5 ns)
-     - Block's share at 100 MHz (10.0 ns)
+     - Block's share at 100 MHz (10.0 ns, releases 1.5 and 1.6)
    * - ``ch*`` inputs
      - 5.6 ns
      - 6.9 ns

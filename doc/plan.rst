@@ -2203,10 +2203,333 @@ asynchronous clear pins, so one core period bounds its wire as before. The
 SDC has no multicycle path, and its false paths are the hold checks of these
 asynchronous captures alone.
 
+Release 1.6, the compact 100 MHz grade
+======================================
+
+Release 1.6 is release 1.5's block for a chip whose slot for it is at most
+4.0 mm2, still twice as wide as tall, with the channelizer on the west, the
+demodulators on the east and the register ring on the south. It keeps release
+1.5's function cycle for cycle, its ports, port budgets, registers,
+programming, spare set and 100 MHz clock. The outline, the pin positions and
+every mask are new. The RTL is release 1.5's, synthesized at 10.0 ns, and the
+layout is a full flow from synthesis to GDS in ``build/compact``
+(``make compact-views``), with release 1.2's spare set placed ahead of the
+clock tree and release 1.5's SDC.
+
+Outline
+-------
+
+The chip's slot sets the outline, not the 45% starting utilization of the
+specification, which would need about 5.4 mm2. The die is the largest 2:1
+rectangle in whole micrometres within 4.0 mm2, and the core is the largest on
+the site and row grid that leaves a margin of about 7 um round it (6.90 um
+to 8.16 um, since 6,117 sites leave no origin on the 0.46 um grid with 7 um
+on both sides).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - Die outline
+     - 2 * h * h <= 4,000,000 um2, h a whole micrometre
+     - 2,828 um x 1,414 um (3,998,792 um2)
+   * - Core
+     - 6,117 sites of 0.46 um by 514 rows of 2.72 um
+     - 2,813.82 um x 1,398.08 um (3.934 mm2)
+   * - Core origin and margins
+     - centred and snapped, west, east, south, north
+     - (6.90, 8.16) um; 6.90, 7.28, 8.16 and 7.76 um
+   * - SRAM area
+     - 10 * 479.78 um * 397.5 um
+     - 1,907,126 um2, 48.5% of the core
+   * - Standard cells (synthesis at 10.0 ns, 36,191 cells, 9,759 flops)
+     -
+     - 448,376 um2
+   * - Scan flops in place of the flops
+     -
+     - 61,100 um2
+   * - Starting utilization
+     - 2,416,602 / 3,933,945
+     - 61.4%
+
+The starting utilization is therefore 61.4% against 44.9% for releases 1.0
+to 1.5. Taps, the spare set, the SRAM drivers, the clock tree and timing
+repair add about 3.6 points, so the placed design stands near 65% with the
+SRAMs (64.9% to 65.1% over the floorplans below at global route). The
+floorplan check holds release 1.6 to a start of 61.4% +- 0.5% and a placed
+utilization of at most 66% without taps, in place of release 1.0's 45% and
+60%. The macros fill 48.5% of the core, so the routed standard cells without
+taps, 618,662 um2, fill 30.5% of the 2,026,819 um2 that is left, against
+17.7% (608,391 um2 of 3,437,171 um2) in release 1.5.
+
+Floorplan
+---------
+
+The data flow is release 1.0's. A sample enters on the west edge, all five
+SRAMs of its lane are read at the address of its carrier, the pipeline runs
+east and writes the state back, and the result leaves on the east edge. Each
+lane therefore keeps its row of five SRAMs in the order of first use along its
+own die edge, lane 0 on the north and lane 1 on the south, with the logic band
+between the rows. A 4.0 mm2 die leaves 2,813.82 - 5 * 479.78 = 415 um of core
+width beside the five macros of a row, so release 1.0's 560 um west strip and
+60 um gaps do not fit, and 1,398.08 - 2 * 397.5 = 603 um of core height for
+the band and both channels.
+
+.. list-table:: Floorplan of release 1.6 (``COMPACT_SETTINGS`` in ``flow/compact.mk``)
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Item
+     - Size
+     - Reason
+   * - SRAM orientation
+     - north row R0, south row MX
+     - Each row's LEF bottom edge, with the write data, the write address and
+       ``addr1[7:4]``, faces the band. The top edge holds the read data,
+       ``clk1`` and ``addr1[0]``, 35 signals with ``csb1``. Turned the other
+       way (floorplan B below), the far edge carries 50 write-port signals and
+       the channel under ``cfg`` overflows.
+   * - West strip
+     - 195.04 um (``MACRO_ROW_START`` 195)
+     - Holds both lanes' input registers, the vectoring CORDICs' first
+       stages, the ring stations, crossings and reset synchronizers, and the
+       41 south pins west of the rows.
+   * - Gaps between macros
+     - 49.68 um or 50.14 um (``MACRO_GAP`` 50)
+     - About 108 met2 and 54 met4 tracks against at most 83 signals of the
+       two macros beside the gap, the clock branch and the met4 straps. At
+       40 um (floorplan D) one gap edge overflows at global route.
+   * - East strip
+     - 19.78 um
+     - Room for ``integ``'s side pins (``addr1[3:1]``, ``csb1``) and a row of
+       taps.
+   * - North and south channels
+     - 53.04 um and 50.54 um
+     - About 75 met3 tracks against the 35 top-edge signals of one macro.
+       The top edges are snapped to 0.8 um above a multiple of 6.9 um.
+   * - Logic band
+     - 499.5 um (y = 456.20 um to 955.70 um)
+     - What remains, 68% of release 1.0's band.
+   * - Channel screen
+     - 20% (``CHANNEL_DENSITY``)
+     - Global placement fills each channel to at most 20%. Unscreened
+       (floorplan A), the placer moves pipeline registers into the channels,
+       where their clock runs through a gap and along the channel, and
+       hold repair then delays their fan-in paths.
+   * - Face strips and gap blockages
+     - 40 um at 35%, 20 um mouths
+     - Release 1.0's, for the nets that turn along each SRAM face.
+   * - Clock of the strips
+     - ``CLOCK_STRIP_IN_BAND`` 1
+     - Sinks west and east of the rows are clocked from the band's tree,
+       since no macro stands between them and the band. In release 1.0's
+       floorplan they were few, and the tree took every sink beyond the
+       band's height as a channel sink.
+
+The pins keep release 1.5's edges and order. On the west and east edges each
+lane's pins are spread at about 4.1 um, 6 met3 tracks, across the middle of
+its half of the band (132 um for the 33 ``ch*`` pins of a lane, 152 um for the
+38 ``dm*`` pins). The 41 south pins of the ring, resets and scan lie between
+x = 26.9 um and x = 181.9 um at 3.9 um, 8 met2 tracks, and ``clk`` enters in the
+gap between ``phase`` and ``freq`` (x = 1,236.7 um), the gap nearest the die
+centre.
+
+Study
+-----
+
+Release 1.5's netlist (synthesized at 10.0 ns) was taken through placement,
+the spare stage, the clock tree and global route on five settings of the flow
+(run r22). The first four are floorplans, the fifth is floorplan C with the
+strips clocked from the band. Each column gives global route's overflow
+after its iterations at detailed placement and at the route stage, the band's
+cell density in 50 um bins (``scripts/density_map.py``), and the timing and
+clock at global route, as the stage estimates them.
+
+.. list-table:: Floorplans at global route (run r22; A to D on 4 threads, E on 8)
+   :header-rows: 1
+   :widths: 22 15 15 15 15 18
+
+   * - Figure
+     - A
+     - B
+     - C
+     - D
+     - E (taken)
+   * - Orientation, gaps, west strip, channel screen
+     - R0/MX, 50, 195, none
+     - MX/R0, 50, 195, none
+     - R0/MX, 50, 195, 20%
+     - R0/MX, 40, 235, 20%
+     - as C
+   * - Overflowed edges, detailed placement
+     - 57
+     - 58
+     - 0
+     - 0
+     - 0
+   * - Overflowed edges, route stage
+     - 0
+     - 1,013
+     - 0
+     - 1
+     - 0
+   * - Band density, mean and 95th percentile
+     - 31.8%, 46.7%
+     - 32.0%, 46.8%
+     - 34.1%, 47.1%
+     - 33.5%, 46.9%
+     - 34.1%, 47.1%
+   * - Channel density, 95th percentile of the row's bins
+     - 44.6%
+     - 46.0%
+     - 16.2%
+     - 17.8%
+     - 16.2%
+   * - Worst setup, ss (ns)
+     - +0.234
+     - +0.384
+     - +0.420
+     - +0.329
+     - +0.253
+   * - Worst hold, ff (ns)
+     - +0.150
+     - +0.150
+     - +0.150
+     - +0.150
+     - +0.150
+   * - Clock arrival at ss, earliest to latest (ns)
+     - 2.773 to 3.540
+     - 2.811 to 3.703
+     - 2.783 to 3.647
+     - 2.812 to 3.628
+     - 2.815 to 3.172
+
+Global route estimates the tree's arrival late. Release 1.5's layout reads
+2.687 ns to 3.013 ns there and 2.612 ns to 2.814 ns at sign-off. Floorplan A
+was taken on to a routed layout to see how far (run r22). Its tree measured
+2.615 ns to 3.114 ns, with 0.499 ns of skew, and its setup slack after the
+repair on extracted parasitics was +0.007 ns. The latest sinks were input
+delay registers and vectoring CORDIC registers in the west strip beside the
+north row, which the tree took for channel sinks. The worst setup path,
+``admission.sample_q`` to ``vector.y[0]``, carried eight hold buffers
+(about 1.5 ns), put there for the short paths from the same register into
+those late sinks. Screening the channels (C) took the pipeline out of the
+channels but left the strips beside the rows on the channel trees. Clocking
+the strips from the band (E) brings the latest sink at the trial tree from
+3.320 ns to 2.850 ns, against 2.901 ns for release 1.5.
+
+Floorplan B, with the write face to the die edge, overflows along the south
+channel under lane 1's ``cfg`` SRAM (118% of what detailed routing can fill
+at x = 345 um), where the write port's 50 far-edge signals and the ring's
+wires meet. Floorplan D's narrower gaps overflow one vertical edge at the
+band-side west corner of lane 1's ``cfg`` SRAM (x = 234.6 um, y = 448.5 um),
+the corner where E's tightest area (103% at global route) also lies. Its
+40 um wider strip did not relieve that corner, and its setup at global route
+was 0.09 ns below C's. Neither went further.
+
+Clock tree
+----------
+
+The tree is release 1.5's with the strips clocked from the band. Each
+channel's subtree starts at the row opening nearest the centre of the
+channel's leaf clusters. The longest route is lane 0's north subtree. It runs
+from the pin through the clock gap to the middle of the band (y = 706 um,
+706 um), east along the band to gap 3 (x = 1,763 um, 527 um), north through
+gap 3 to the channel (about 670 um) and about 1,000 um east along the channel
+to ``integ``'s ``clk1`` (x = 2,771 um), about 2,910 um in all against release
+1.5's 3,167 um. The tree is padded towards 2.791 ns as in release 1.5.
+
+Power grid
+----------
+
+The grid is release 1.5's. Vertical met4 straps, 1.6 um wide with each net
+every 27.6 um, and horizontal met5 straps, 1.6 um wide with each net every
+27.2 um, at release 1.0's width and pitch. The core's origin is 8.16 um above
+the die's, as in releases 1.0 to 1.5, so the met5 straps stand at the same
+heights from the die's south edge (the first ``VDD`` strap at y = 28.56 um)
+and the chip's grid meets them at the same phase. The straps are 2,814 um
+long, so each carries the current of a shorter strip of logic. By the
+estimate of the Power section, with release 1.5's full-load power of
+205.6 mW, 51 straps a net and a 2,814 um strap, the drop at a strap's middle
+is 0.1285 A * 0.0285 ohm * 2,814 um / (8 * 51 * 1.6 um), about 15.8 mV or
+0.99% of 1.60 V, against 15.5 mV over release 1.5's 60 straps of 3,242 um.
+Sign-off's drop check in the full-load window measures 12.5 mV on ``VDD``
+(0.70%) and 12.2 mV on ``VSS`` (0.68%), both in the middle of the band near
+the clock's branch cells (run r23), against 0.77% and 0.76% for release 1.5.
+The densest logic is the band's east half (52.6% in one 50 um bin), which is
+fed from both strap ends like the rest. Release 1.6 has its own feed-point
+file, ``signoff/doppler_tracker_compact.sources.toml``, made by
+``flow/power_sources.py`` from its routed layout (``make
+compact-power-sources``), because release 1.0's feed points at x = 15.86 um
+and x = 3,281.88 um lie off this die.
+
+Result
+------
+
+The routed layout of release 1.6, timed at 10.0 ns at ss with sign-off's
+parasitics (``scripts/path_classes.tcl``, run r23), has no late end. The
+table gives each class's worst slack beside release 1.5's.
+
+.. list-table:: Worst setup slack by class at 10.0 ns, ss, extracted (runs r20 and r23, ns)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.5
+     - Release 1.6
+   * - Discriminator products
+     - +0.532
+     - +0.322
+   * - Derotating CORDIC
+     - +0.410
+     - +0.385
+   * - Vectoring CORDIC
+     - +0.396
+     - +0.391
+   * - Loop filter and beacon aiding
+     - +0.429
+     - +0.467
+   * - NCO phase update
+     - +0.397
+     - +0.477
+   * - Beacon estimator
+     - +0.678
+     - +0.497
+   * - Lock detector
+     - +0.479
+     - +0.534
+   * - Lane control, monitor and register copies
+     - +1.014
+     - +0.558
+   * - Port registers
+     - +0.849
+     - +0.648
+   * - Clock gate enables
+     - +1.774
+     - +1.034
+   * - SRAM read data to registers
+     - +2.668
+     - +2.207
+   * - Crossings, core side
+     - +3.891
+     - +2.256
+   * - Registers to SRAM pins
+     - +3.144
+     - +3.593
+
+Sign-off gives +0.322 ns of setup at 10.0 ns and +0.054 ns of hold, with the
+tree at 2.595 ns to 2.851 ns (skew 0.256 ns) and 0.67% of the cell area in
+hold buffers. Timed at 9.68 ns, the same layout still passes sign-off's slack
+check with +0.002 ns, so its fastest period is about 9.7 ns (103 MHz),
+against 9.61 ns for release 1.5.
+
 Open points
 ===========
 
-The outline is fixed since RTL freeze, with the pins and the grid. The SRAM read timing, the SRAM hold
+Releases 1.0 to 1.5 keep the outline fixed at RTL freeze, with the pins and
+the grid, and release 1.6 the chip's slot. The SRAM read timing, the SRAM hold
 figures at ff and the SRAM clock pin loads rest on the macro's typical-only
 view and stay estimates through sign-off. The SRAMs' power is their
 typical view's plus the specification's 4 mW each (Power).

@@ -34,3 +34,5 @@ Records:
 - `r19: release 1.4, power recovery <r19_power_recovery.rst>`_
 - `r20: release 1.5, the 100 MHz grade <r20_speed_grade.rst>`_
 - `r21: make signoff of both grades, clean clone <r21_make_signoff.rst>`_
+- `r22: hashes of 1.4 and 1.5, and the compact floorplan <r22_compact_floorplan.rst>`_
+- `r23: sign-off of release 1.6 <r23_compact_signoff.rst>`_

@@ -30,3 +30,12 @@ r20_speed_grade,c36626b,full sign-off of release 1.5 (--record in the project),+
 r21_make_signoff,8181b92,make signoff from a clean clone (stopped in the sign-offs),,,,,,,,"builds 16 minutes, three side by side; 1.0 to 1.3 equal to signoff/routed.sha256 and 1.4 to run r19; stopped when the port-arrival fault run was found to pass on 1.5"
 r21_make_signoff,1f00984,make signoff from a clean clone,+0.619 (1.4) / +0.398 (1.5),0.000,+0.041 / +0.079,none,0,"44,185 / 46,133","595,920 / 608,391 (sign-off, no taps)","SIGNOFF PASS for 1.4; 1.5 failed only record (its recorded figures came in a later commit); a bypass-copy mutant survived 1.5's twelve runs"
 r21_make_signoff,f43488b,make signoff from a clean clone,+0.619 (1.4) / +0.398 (1.5),0.000,+0.041 / +0.079,none,0,"44,185 / 46,133","595,920 / 608,391 (sign-off, no taps)","SIGNOFF PASS for 1.4 and 1.5 at the release bars; 1.0 to 1.4 databases equal to their record; every own check and fault run as required; 63 minutes"
+r22_compact_floorplan,6dc6b76,full flows of releases 1.4 and 1.5 from a clean clone,,,,,,,,"both databases equal their records (1.4 run r19's full hash, 1.5 run r21's prefix); full hashes added to signoff/routed.sha256"
+r22_compact_floorplan,b1b8a82,global route of floorplan A (compact),+0.234,0.000,+0.150,"57 edges at detailed placement, 0 at the route stage",,"46,976","647,814","release 1.0's rows, 50 um gaps, 195 um west strip; clk 2.773 to 3.540 ns estimated"
+r22_compact_floorplan,b1b8a82,global route of floorplan B (compact),+0.384,0.000,+0.150,"58 edges at detailed placement, 1,013 at the route stage",,,"651,013","rows turned, read face to the band; overflow along the south channel under lane 1's cfg"
+r22_compact_floorplan,b1b8a82,global route of floorplan C (compact),+0.420,0.000,+0.150,0,,,"654,283","A with the channels screened to 20%; latest sink 3.320 ns at the trial tree"
+r22_compact_floorplan,b1b8a82,global route of floorplan D (compact),+0.329,0.000,+0.150,"1 edge at the route stage",,,"649,913","C with 40 um gaps and a 235 um west strip"
+r22_compact_floorplan,b1b8a82,global route of floorplan E (compact),+0.253,0.000,+0.150,0,,,"651,521","C with the strips clocked from the band; taken; latest sink 2.850 ns at the trial tree"
+r22_compact_floorplan,b1b8a82,routed floorplan A (compact),+0.007 (ECO stage),,+0.105 (ECO stage),0,0,,,"clk 2.615 to 3.114 ns, skew 0.499 ns; hold buffers on the worst setup path"
+r22_compact_floorplan,b1b8a82,routed floorplan E (release 1.6),+0.186 (ECO stage),,+0.077 (ECO stage),0,0,"47,103",,"clk 2.595 to 2.851 ns, skew 0.256 ns"
+r23_compact_signoff,f624619,full sign-off of release 1.6 (--record in the project),+0.322 (sign-off),0.000,+0.054 (sign-off),none,0,"47,103","618,662 (sign-off, no taps)","SIGNOFF PASS at 10.0 ns in 3,998,792 um2; 9.68 ns also met (+0.002); 144.0 mW on the workload, 211.0 mW at full load, drop 0.70% at full load; own checks pass after the port-arrival comparison became a measurement; 716 of 716 routed points proved"
