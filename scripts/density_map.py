@@ -8,18 +8,10 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+from floorplan import lef_sizes  # noqa: E402
+
 TAP = re.compile(r"__tap")
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        text = Path(path).read_text()
-        for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1", text, re.S | re.M):
-            size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", match.group(2))
-            if size:
-                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
-    return sizes
 
 
 def read_components(path):
