@@ -36,3 +36,4 @@ Records:
 - `r21: make signoff of both grades, clean clone <r21_make_signoff.rst>`_
 - `r22: hashes of 1.4 and 1.5, and the compact floorplan <r22_compact_floorplan.rst>`_
 - `r23: sign-off of release 1.6 <r23_compact_signoff.rst>`_
+- `r24: make signoff of releases 1.5 and 1.6, clean clone <r24_make_signoff.rst>`_

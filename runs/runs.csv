@@ -39,3 +39,5 @@ r22_compact_floorplan,b1b8a82,global route of floorplan E (compact),+0.253,0.000
 r22_compact_floorplan,b1b8a82,routed floorplan A (compact),+0.007 (ECO stage),,+0.105 (ECO stage),0,0,,,"clk 2.615 to 3.114 ns, skew 0.499 ns; hold buffers on the worst setup path"
 r22_compact_floorplan,b1b8a82,routed floorplan E (release 1.6),+0.186 (ECO stage),,+0.077 (ECO stage),0,0,"47,103",,"clk 2.595 to 2.851 ns, skew 0.256 ns"
 r23_compact_signoff,f624619,full sign-off of release 1.6 (--record in the project),+0.322 (sign-off),0.000,+0.054 (sign-off),none,0,"47,103","618,662 (sign-off, no taps)","SIGNOFF PASS at 10.0 ns in 3,998,792 um2; 9.68 ns also met (+0.002); 144.0 mW on the workload, 211.0 mW at full load, drop 0.70% at full load; own checks pass after the port-arrival comparison became a measurement; 716 of 716 routed points proved"
+r24_make_signoff,a46243b,make signoff from a clean clone,+0.398 (1.5) / +0.322 (1.6),0.000,+0.079 / +0.054,none,0,"46,133 / 47,103","608,391 / 618,662 (sign-off, no taps)","SIGNOFF PASS for 1.5 and 1.6 at the release bars; 1.0 to 1.5 databases equal to their record; every own check and fault run as required; 56 minutes (builds 17, sign-offs 27, checks 12)"
+r24_make_signoff,607729c,CI from a clean clone,,,,,,,,"make ci passed in 633 s with an empty HOME, release 1.6's placed-design checks included"
