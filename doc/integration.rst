@@ -69,7 +69,7 @@ release 1.5 where the larger outline fits (plan, Release 1.6, the compact
        a new order, so generate test patterns from release 1.6's netlist.
    * - Timing
      - Setup +0.322 ns and hold +0.054 ns at sign-off at 10.0 ns. ``clk``
-       insertion 2.595 to 2.851 ns at ss, skew 0.256 ns; clock-pin slew
+       insertion 2.595 to 2.851 ns at ss, skew 0.256 ns, and clock-pin slew
        145.5 ps at tt (run r23). The routed layout also meets
        9.68 ns (setup +0.002 ns, hold +0.054 ns), and the slow model's
        ``minimum_period`` of ``clk`` is 9.678 ns.

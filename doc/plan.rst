@@ -2241,7 +2241,7 @@ on both sides).
      - 2,813.82 um x 1,398.08 um (3.934 mm2)
    * - Core origin and margins
      - centred and snapped, west, east, south, north
-     - (6.90, 8.16) um; 6.90, 7.28, 8.16 and 7.76 um
+     - (6.90, 8.16) um, margins 6.90, 7.28, 8.16 and 7.76 um
    * - SRAM area
      - 10 * 479.78 um * 397.5 um
      - 1,907,126 um2, 48.5% of the core
@@ -2348,7 +2348,7 @@ after its iterations at detailed placement and at the route stage, the band's
 cell density in 50 um bins (``scripts/density_map.py``), and the timing and
 clock at global route, as the stage estimates them.
 
-.. list-table:: Floorplans at global route (run r22; A to D on 4 threads, E on 8)
+.. list-table:: Floorplans at global route (run r22, A to D on 4 threads, E on 8)
    :header-rows: 1
    :widths: 22 15 15 15 15 18
 
