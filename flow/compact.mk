@@ -84,8 +84,9 @@ $(COMPACT_MAP): $(COMPACT_PNR_DIR)/7_final.odb $(SPARE_PLAN) flow/spare_plan.py
 # The spare groups' centres are found on the placed logic, as when they were
 # planned, because repair and the tree move the register nearest to a
 # group's centre.
-COMPACT_FLOORPLAN_CHECK = env $(COMPACT_SETTINGS) $(PYTHON) scripts/check_floorplan.py --outline compact \
-	--def $(COMPACT_PNR_DIR)/7_final.def --plan $(COMPACT_PNR_DIR)/floorplan.json $(SPARE_LEFS) --spare-plan $(SPARE_PLAN) \
+COMPACT_OUTLINE_CHECK = env $(COMPACT_SETTINGS) $(PYTHON) scripts/check_floorplan.py --outline compact \
+	--plan $(COMPACT_PNR_DIR)/floorplan.json $(SPARE_LEFS)
+COMPACT_FLOORPLAN_CHECK = $(COMPACT_OUTLINE_CHECK) --def $(COMPACT_PNR_DIR)/7_final.def --spare-plan $(SPARE_PLAN) \
 	--spare-anchors $(COMPACT_PNR_DIR)/3_detail_place.def
 compact-check-floorplan: $(COMPACT_MAP)
 	$(COMPACT_FLOORPLAN_CHECK) --spare-map $(COMPACT_MAP)
@@ -170,16 +171,14 @@ compact-readme-picture: $(COMPACT_PNR_DIR)/7_final.odb
 
 # Placed design of release 1.6, for continuous integration
 .PHONY: compact-check-placed compact-check-placed-fault compact-place-checks compact-early
-COMPACT_PLACED_CHECK = env $(COMPACT_SETTINGS) $(PYTHON) scripts/check_floorplan.py --outline compact \
-	--plan $(COMPACT_PNR_DIR)/floorplan.json $(SPARE_LEFS)
 compact-check-placed: compact-place
-	$(COMPACT_PLACED_CHECK) --def $(COMPACT_PNR_DIR)/3_detail_place.def
+	$(COMPACT_OUTLINE_CHECK) --def $(COMPACT_PNR_DIR)/3_detail_place.def
 
 # Show that the check fails on a 2:1 die 2 um wider than the slot allows
 compact-check-placed-fault: compact-place
 	awk '/^DIEAREA/ && !done { $$7 = $$7 + 2000; $$8 = $$8 + 1000; done = 1 } { print }' \
 		$(COMPACT_PNR_DIR)/3_detail_place.def > $(COMPACT_DIR)/large_die.def
-	@if $(COMPACT_PLACED_CHECK) --def $(COMPACT_DIR)/large_die.def > $(COMPACT_DIR)/check_placed_fault.log; then \
+	@if $(COMPACT_OUTLINE_CHECK) --def $(COMPACT_DIR)/large_die.def > $(COMPACT_DIR)/check_placed_fault.log; then \
 		echo "compact-check-placed-fault: the larger die passed, but it must fail"; exit 1; fi
 	grep 'die area: FAIL' $(COMPACT_DIR)/check_placed_fault.log
 	@echo "compact-check-placed-fault: the die larger than the slot was found"
