@@ -1,11 +1,11 @@
 # Sign-off of the releases
 
-# Routed databases of releases 1.0 to 1.5 against their record
+# Routed databases of releases 1.0 to 1.6 against their record
 # A database that differs from the record has not been signed off, and
 # make signoff-all signs off every release in full.
 ROUTED_RECORD ?= signoff/routed.sha256
 ROUTED_DATABASES := $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(SPARE_PNR_DIR)/7_final.odb $(METAL_PNR_DIR)/7_final.odb \
-	$(POWER_PNR_DIR)/7_final.odb $(GRADE_PNR_DIR)/7_final.odb
+	$(POWER_PNR_DIR)/7_final.odb $(GRADE_PNR_DIR)/7_final.odb $(COMPACT_PNR_DIR)/7_final.odb
 ROUTED_FAULT_RECORD := $(PNR_DIR)/routed_fault.sha256
 ROUTED_FAULT_LOG := $(PNR_DIR)/routed_fault.log
 
