@@ -48,6 +48,7 @@ include flow/power_modes.mk
 include flow/power_breakdown.mk
 include flow/grade.mk
 include flow/compact.mk
+include flow/sramclock.mk
 include flow/signoff.mk
 
 
@@ -171,9 +172,9 @@ power-sources: $(PNR_DIR)/7_final.odb
 	$(PYTHON) flow/power_sources.py $(PNR_DIR)/7_final.def --out signoff/$(DESIGN).sources.toml
 
 # Continuous integration
-CI_TARGETS := verify eco-verify spare-verify metal-verify power-verify grade-verify compact-verify cells synth place check-floorplan \
-	place-checks early equivalence-placed check-cells-fault place-checks-fault check-floorplan-fault compact-check-placed \
-	compact-check-placed-fault compact-place-checks compact-early
+CI_TARGETS := verify eco-verify spare-verify metal-verify power-verify grade-verify compact-verify sramclock-verify cells synth \
+	place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault check-floorplan-fault \
+	compact-check-placed compact-check-placed-fault compact-place-checks compact-early
 ci: $(CI_TARGETS)
 
 clean-pnr:

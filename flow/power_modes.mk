@@ -1,4 +1,4 @@
-# Power by operating mode of releases 1.3 to 1.6
+# Power by operating mode of releases 1.3 to 1.7
 
 # A release is NAME:FOLDER, or NAME:FOLDER:PERIOD for a grade at another core
 # period. Such a grade's func mode takes that period, and its modes are read
@@ -6,7 +6,8 @@
 # function adds that release's folder and its own outline suffix, as in
 # 1v6:compact:10:grade:_compact.
 POWER_MODES ?= whole full no_samples lane0_off lanes_off
-POWER_MODE_RELEASES ?= 1v3:metal 1v4:power 1v5:grade:10 1v6:compact:10:grade:_compact
+POWER_MODE_RELEASES ?= 1v3:metal 1v4:power 1v5:grade:10 1v6:compact:10:grade:_compact \
+	1v7:sramclock:10:grade:_compact
 POWER_MODE_JOBS ?= 4
 POWER_MODE_PARALLEL ?= 2
 

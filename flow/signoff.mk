@@ -43,8 +43,10 @@ routed-hashes-fault:
 # before, so they follow release 1.0 in one build. Releases 1.4 and 1.5 are
 # whole flows from their own netlists and run beside it, and release 1.6
 # starts once both have ended, so that no more than three builds share the
-# cores. The approved cell views, which every build reads, are made first with
-# release 1.0's netlist, so that no two builds write the same file.
+# cores. Release 1.7 is an ECO on release 1.6's routed database and follows it
+# in the same build. The approved cell views, which every build reads, are
+# made first with release 1.0's netlist, so that no two builds write the same
+# file.
 # Each build runs on the flow's 8 threads, not on a share of the cores. The
 # thread count enters no stamp, but the recorded databases were made on 8,
 # and only the stages after placement have given the same database on 4.
@@ -55,7 +57,7 @@ SIGNOFF_LATE_BUILDS := build-1.6
 build-1.0-to-1.3: finish views eco-finish eco-views spare-finish spare-views metal-synth metal-finish metal-views
 build-1.4: power-views
 build-1.5: grade-views
-build-1.6: compact-views
+build-1.6: compact-views sramclock-views
 
 # Start build $$build in the background, adding its process to $$pids
 define start_build
@@ -88,8 +90,9 @@ signoff-builds:
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / 2 )))
-SIGNOFF_CURRENT := $(DESIGN)_grade $(DESIGN)_compact
-SIGNOFF_RELEASES := $(DESIGN) $(DESIGN)_eco $(DESIGN)_spare $(DESIGN)_metal $(DESIGN)_power $(SIGNOFF_CURRENT)
+SIGNOFF_CURRENT := $(DESIGN)_grade $(DESIGN)_sramclock
+SIGNOFF_RELEASES := $(DESIGN) $(DESIGN)_eco $(DESIGN)_spare $(DESIGN)_metal $(DESIGN)_power $(DESIGN)_grade \
+	$(DESIGN)_compact $(DESIGN)_sramclock
 SIGNOFF_CONFIGS ?= $(SIGNOFF_CURRENT)
 .PHONY: signoff-runs
 signoff-runs:
@@ -110,10 +113,10 @@ signoff-runs:
 	exit $$status
 
 # Current releases
-# Every release is rebuilt, releases 1.0 to 1.5 are held to their record, and
-# releases 1.5 and 1.6 are signed off with their own checks.
-CURRENT_CHECKS := grade-checks grade-spef-check compact-checks compact-spef-check grade-equivalence-final \
-	compact-equivalence-final
+# Every release is rebuilt, releases 1.0 to 1.6 are held to their record, and
+# releases 1.5 and 1.7 are signed off with their own checks.
+CURRENT_CHECKS := grade-checks grade-spef-check sramclock-checks sramclock-spef-check grade-equivalence-final \
+	sramclock-equivalence-final
 .PHONY: signoff signoff-all
 signoff:
 	$(MAKE) --no-print-directory signoff-builds
@@ -130,7 +133,7 @@ signoff:
 OWN_CHECKS := check-floorplan check-scan check-reset check-reset-netlist check-clock check-hold check-cells-final \
 	views-check views-check-fault analysis equivalence-routed
 RELEASE_CHECKS := eco-checks spare-checks metal-checks power-checks power-spef-check grade-checks grade-spef-check \
-	compact-checks compact-spef-check
+	compact-checks compact-spef-check sramclock-checks sramclock-spef-check
 signoff-all:
 	$(MAKE) --no-print-directory signoff-builds
 	@status=0; \
