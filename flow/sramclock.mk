@@ -24,7 +24,10 @@ export SRAM_CLOCK_OFFLOAD_TOLERANCE := 0.030
 export SRAM_CLOCK_FEED_REACH := 100
 export SRAM_CLOCK_ROUNDS := 6
 
-# Stages run in a make of their own at release 1.6's period
+# Every target in the release's folder is made at release 1.6's period
+# The stages' stamps record the period, so that a stage called by its file
+# name is not run again at another.
+$(SRAMCLOCK_DIR)/%: CORE_PERIOD := $(COMPACT_PERIOD)
 SRAMCLOCK_MAKE = $(MAKE) --no-print-directory CORE_PERIOD=$(COMPACT_PERIOD)
 
 .PHONY: sramclock-route sramclock-eco sramclock-finish sramclock-views
