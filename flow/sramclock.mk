@@ -91,21 +91,33 @@ SRAM_CLOCK_LIMIT_PS := 150
 
 # Measure the SRAM clock pins of database $(1) with parasitics $(2)PVT.spef
 # at corner $(3), held to limit $(4), into $(5)_$(3), against the arrivals
-# of $(6)_$(3).csv when given
+# of $(6)_$(3).csv when given, with pins $(7) no later than there
 sram_clock_slew = CORE_PERIOD=$(COMPACT_PERIOD) SRAM_CLOCK_DB=$(1) SRAM_CLOCK_SPEF=$(2)$($(shell echo $(3) | tr a-z A-Z)_PVT).spef \
 	SRAM_CLOCK_CORNER=$(3) SRAM_CLOCK_LIMIT_PS=$(4) SRAM_CLOCK_REPORT=$(5)_$(3).csv \
-	SRAM_CLOCK_REFERENCE=$(if $(6),$(6)_$(3).csv) $(PNR) scripts/sram_clock_slew.tcl 2>&1 \
+	SRAM_CLOCK_REFERENCE=$(if $(6),$(6)_$(3).csv) SRAM_CLOCK_HELD_PINS="$(7)" $(PNR) scripts/sram_clock_slew.tcl 2>&1 \
 	| tee $(5)_$(3).log | grep -e '^sram_clock_slew' -e '^SRAM CLOCK'
 
 # Release 1.6's pins are measured first, with its views' parasitics, for the
-# change of each pin's arrival.
+# change of each pin's arrival. At ss no listed pin may come later than in
+# release 1.6.
 .PHONY: sramclock-slew sramclock-slew-fault
 sramclock-slew:
 	@mkdir -p $(SRAMCLOCK_CHECKS_DIR)
 	$(call sram_clock_slew,$(COMPACT_PNR_DIR)/7_final.odb,$(COMPACT_PNR_DIR)/views/$(DESIGN).,typical,,$(SRAMCLOCK_CHECKS_DIR)/release_1v6)
 	$(call sram_clock_slew,$(COMPACT_PNR_DIR)/7_final.odb,$(COMPACT_PNR_DIR)/views/$(DESIGN).,slow,,$(SRAMCLOCK_CHECKS_DIR)/release_1v6)
 	$(call sram_clock_slew,$(SRAMCLOCK_PNR_DIR)/7_final.odb,$(SRAMCLOCK_SIGNOFF_DIR)/parasitics/,typical,$(SRAM_CLOCK_LIMIT_PS),$(SRAMCLOCK_CHECKS_DIR)/release_1v7,$(SRAMCLOCK_CHECKS_DIR)/release_1v6)
-	$(call sram_clock_slew,$(SRAMCLOCK_PNR_DIR)/7_final.odb,$(SRAMCLOCK_SIGNOFF_DIR)/parasitics/,slow,,$(SRAMCLOCK_CHECKS_DIR)/release_1v7,$(SRAMCLOCK_CHECKS_DIR)/release_1v6)
+	$(call sram_clock_slew,$(SRAMCLOCK_PNR_DIR)/7_final.odb,$(SRAMCLOCK_SIGNOFF_DIR)/parasitics/,slow,,$(SRAMCLOCK_CHECKS_DIR)/release_1v7,$(SRAMCLOCK_CHECKS_DIR)/release_1v6,$(SRAM_CLOCK_PINS))
+
+# Show that the check fails on a held pin that comes later
+# The copied reference has every arrival 200 ps earlier than release 1.6's.
+.PHONY: sramclock-slew-late-fault
+sramclock-slew-late-fault: sramclock-slew
+	awk -F, -v OFS=, 'NR > 1 { $$10 = sprintf("%.4f", $$10 - 0.2) } { print }' $(SRAMCLOCK_CHECKS_DIR)/release_1v6_slow.csv \
+		> $(SRAMCLOCK_CHECKS_DIR)/early_reference_slow.csv
+	@if $(call sram_clock_slew,$(SRAMCLOCK_PNR_DIR)/7_final.odb,$(SRAMCLOCK_SIGNOFF_DIR)/parasitics/,slow,,$(SRAMCLOCK_CHECKS_DIR)/late_fault,$(SRAMCLOCK_CHECKS_DIR)/early_reference,$(SRAM_CLOCK_PINS)) \
+			> /dev/null; then echo "sramclock-slew-late-fault: the later pins passed, but they must fail"; exit 1; fi
+	grep -m 3 'later than in the reference' $(SRAMCLOCK_CHECKS_DIR)/late_fault_slow.log
+	@echo "sramclock-slew-late-fault: the later pins were found"
 
 # Show that the check fails on release 1.6's layout
 # make signoff does not sign off release 1.6, so its views' parasitics stand
@@ -208,18 +220,22 @@ sramclock-model-arcs-fault: sramclock-views compact-views
 SRAM_WINDOW := --low 18 --high 72
 SRAMCLOCK_BUDGET_VIEWS = $(foreach corner,$(VIEW_CORNERS),--views-log $(SRAMCLOCK_PNR_DIR)/8_views_$(corner).log)
 .PHONY: sramclock-sram-budget sramclock-sram-budget-fault
-sramclock-sram-budget: sramclock-finish sramclock-views
-	$(MAKE) --no-print-directory compact-sram-budget
-	$(MAKE) --no-print-directory sram-budget ANALYSIS_DB=$(SRAMCLOCK_PNR_DIR)/7_final.odb ANALYSIS_DIR=$(SRAMCLOCK_DIR)/analysis \
-		CORE_PERIOD=$(COMPACT_PERIOD)
-	$(PYTHON) scripts/compare_sram_budget.py $(COMPACT_DIR)/analysis/sram_budget_func.rpt \
+# Both layouts are timed with their views' parasitics, which are extracted as
+# sign-off extracts, because the router's extraction leaves the read paths
+# about 12 ps more room.
+sram_budget_of = $(MAKE) --no-print-directory sram-budget ANALYSIS_DB=$(1)/7_final.odb ANALYSIS_DIR=$(2) \
+	SLOW_SPEF=$(1)/views/$(DESIGN).$(SLOW_PVT).spef FAST_SPEF=$(1)/views/$(DESIGN).$(FAST_PVT).spef CORE_PERIOD=$(COMPACT_PERIOD)
+sramclock-sram-budget: sramclock-finish sramclock-views compact-views
+	$(call sram_budget_of,$(COMPACT_PNR_DIR),$(SRAMCLOCK_DIR)/analysis_1v6)
+	$(call sram_budget_of,$(SRAMCLOCK_PNR_DIR),$(SRAMCLOCK_DIR)/analysis)
+	$(PYTHON) scripts/compare_sram_budget.py $(SRAMCLOCK_DIR)/analysis_1v6/sram_budget_func.rpt \
 		$(SRAMCLOCK_DIR)/analysis/sram_budget_func.rpt $(SRAM_WINDOW) $(SRAMCLOCK_BUDGET_VIEWS)
 
 # Show that the comparison fails on a budget whose read paths allow 71.5% only
 sramclock-sram-budget-fault:
 	sed 's/a high phase of [0-9.]* %/a high phase of 71.5 %/' $(SRAMCLOCK_DIR)/analysis/sram_budget_func.rpt \
 		> $(SRAMCLOCK_DIR)/narrow_budget.rpt
-	@if $(PYTHON) scripts/compare_sram_budget.py $(COMPACT_DIR)/analysis/sram_budget_func.rpt $(SRAMCLOCK_DIR)/narrow_budget.rpt \
+	@if $(PYTHON) scripts/compare_sram_budget.py $(SRAMCLOCK_DIR)/analysis_1v6/sram_budget_func.rpt $(SRAMCLOCK_DIR)/narrow_budget.rpt \
 			$(SRAM_WINDOW) $(SRAMCLOCK_BUDGET_VIEWS) > $(SRAMCLOCK_DIR)/sram_budget_fault.log; then \
 		echo "sramclock-sram-budget-fault: the narrow budget passed, but it must fail"; exit 1; fi
 	grep -e 'fail:' -e 'SRAM BUDGET' $(SRAMCLOCK_DIR)/sram_budget_fault.log
@@ -241,7 +257,7 @@ SRAMCLOCK_OWN_CHECKS := sramclock-check-floorplan sramclock-check-floorplan-faul
 	check-clock check-hold views-check views-check-fault
 SRAMCLOCK_RELEASE_CHECKS := sramclock-lef-check-fault sramclock-pin-check sramclock-port-arrival sramclock-port-arrival-fault \
 	sramclock-model-arcs sramclock-model-arcs-fault sramclock-sram-budget sramclock-sram-budget-fault sramclock-slew \
-	sramclock-slew-fault sramclock-masks
+	sramclock-slew-late-fault sramclock-slew-fault sramclock-masks
 .PHONY: sramclock-checks
 sramclock-checks: sramclock-views
 	@status=0; \

@@ -104,3 +104,18 @@ doppler_tracker_spare,setup_slack_ns,0.173599
 doppler_tracker_spare,synth_cells,33976
 doppler_tracker_spare,timed_endpoints,45864
 doppler_tracker_spare,wire_length_um,2.46922e+06
+doppler_tracker_sramclock,bench_loop_cycles,17
+doppler_tracker_sramclock,bench_msps,200
+doppler_tracker_sramclock,cell_area_um2,618872
+doppler_tracker_sramclock,core_area_um2,3.93395e+06
+doppler_tracker_sramclock,die_area_um2,3.99879e+06
+doppler_tracker_sramclock,excepted_endpoints,852
+doppler_tracker_sramclock,exceptions,14
+doppler_tracker_sramclock,hold_slack_ns,0.054289
+doppler_tracker_sramclock,max_delays_ns,22.5
+doppler_tracker_sramclock,period_ns,10
+doppler_tracker_sramclock,power_mw,144.046
+doppler_tracker_sramclock,setup_slack_ns,0.32236
+doppler_tracker_sramclock,synth_cells,36191
+doppler_tracker_sramclock,timed_endpoints,45888
+doppler_tracker_sramclock,wire_length_um,2.56608e+06

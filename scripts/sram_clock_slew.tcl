@@ -49,6 +49,8 @@ proc wire_lengths {net} {
 }
 
 # Read the arrivals of an earlier layout, to give each pin's change
+# The pins listed as held must not come later than there.
+set held [expr {[info exists ::env(SRAM_CLOCK_HELD_PINS)] ? $::env(SRAM_CLOCK_HELD_PINS) : ""}]
 set reference {}
 if {[info exists ::env(SRAM_CLOCK_REFERENCE)] && $::env(SRAM_CLOCK_REFERENCE) ne ""} {
   set file [open $::env(SRAM_CLOCK_REFERENCE)]
@@ -128,6 +130,10 @@ foreach inst [$block getInsts] {
       set change [expr {1000 * ($arrival_rise - [dict get $reference $name])}]
       lappend changes $change
       append verdict [format ", %+.1f ps against the reference" $change]
+      if {$name in $held && $change > 0} {
+        append verdict ", later"
+        lappend failures [format "%s comes %.1f ps later than in the reference" $name $change]
+      }
     }
     if {$limit_ps ne "" && $slew > $limit_ps} {
       set verdict " over $limit_ps ps"

@@ -13,17 +13,19 @@ synth = "build/compact/synth/doppler_tracker.v"
 def = "build/sramclock/pnr/7_final.def"
 gds = "build/sramclock/pnr/7_final.gds"
 
-# Own clock drivers for ten SRAM clock pins, on release 1.6's routed layout
-# Each new driver is a copy of the cell that drove its pin, so the logic
-# gains only cloned clock gates and one clock buffer, and no start cell moves.
-# The clock tree and the netlist are not kept, because the new drivers join
-# the tree and take the ten pins from their old drivers. The rerouted nets and
-# the new cells change the base layers, and the fill is placed again round
-# the new cells.
+# Own clock drivers for nine SRAM clock pins, and relief for a tenth pin's
+# driver, on release 1.6's routed layout
+# Each new cell is a copy of an existing clock driver with its inputs, so the
+# logic gains only cloned clock gates and one clock buffer, and no start cell
+# moves. The clock tree and the netlist are not kept, because the new cells
+# join the tree: nine take an SRAM clock pin from their old driver, and one
+# takes two registers from the driver of lane 1's freq_ram clk0. The rerouted
+# nets and the new cells change the base layers, and the fill is placed again
+# round the new cells.
 [frozen]
 start = "build/compact/pnr/7_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
-reason = "the ten SRAM clock drivers are copies of their pins' old drivers, added at free sites with every start cell held, so only the clock tree, the netlist and the base layers change"
+reason = "ten copies of existing clock drivers are added at free sites with every start cell held; nine drive an SRAM clock pin each and one takes two registers from an SRAM pin's driver, so only the clock tree, the netlist and the base layers change"
 
 # Size of the change
 [[goal]]
