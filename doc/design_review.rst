@@ -47,6 +47,13 @@ release 1.6's plan, which had the requirements, the specification with the
 plan's Release 1.6 section, the floorplan study of run r22 and the routed
 layout of run r22.
 
+E-1 to E-5 come from the review of the order for release 1.7 (drivers of
+their own for the SRAM clock pins), before the plan was written, and R17-1
+onward from the review of release 1.7's plan, which had the requirements, the
+specification with the plan's Release 1.7 section, release 1.6's routed
+layout with the sign-off reports of run r23, and the first and the final
+routed layouts of the fix (run r26).
+
 The last column names what covers each finding: a testbench run by its
 ``+test`` name, with the step of the run where it matters, or a flow run whose
 record is in ``runs/``. The column says what exercises the case, not that it
@@ -919,6 +926,132 @@ passes.
      - low
      - The text describes the built route, about 2,910 um.
      - ``check-clock``
+   * - E-1
+     - Release 1.6's SRAM budget lets the falling edge at the SRAMs come
+       2.219 ns late at ss (72.2% high phase) against the 72% promised, about
+       19 ps. A leaf cell that adds its delay in front of an SRAM clock pin
+       takes more than that from the read data.
+     - high
+     - No SRAM clock may come later than in release 1.6 at ss, and the
+       budget stays among what is kept. The ECO stage stops on a later edge,
+       and a clock buffer after each new driver, which was tried, came 78 to
+       118 ps late and was not taken.
+     - ``sramclock-sram-budget`` against release 1.6's report with its fault
+       run, and ``sramclock-slew`` with each pin's arrival against release
+       1.6's (run r26)
+   * - E-2
+     - A full ``make signoff`` and ``make signoff-all`` after the ECO do not
+       fit one session with any rerun.
+     - high
+     - ``make signoff-all`` runs once in a session of its own after release
+       1.7's files are committed.
+     - The README's wall times, each with its run
+   * - E-3
+     - A new tree from release 1.6's placed database, the second attempt of
+       the order, cannot keep ``placement`` against release 1.6's routed DEF.
+     - medium
+     - That attempt keeps ``ports``, ``pins``, ``pin_order``, ``outline`` and
+       ``logic``. The ECO kept every pin in place, so it was not made.
+     - Sign-off's frozen check on release 1.7's configuration (run r26)
+   * - E-4
+     - Three of the review's cases need the layout.
+     - medium
+     - The reviewer had release 1.6's routed layout with run r23's reports
+       and the first and final routed layouts of the fix.
+     - The R17 rows below
+   * - E-5
+     - The compact limits cap the area only, and the outline comes from the
+       compact settings.
+     - low
+     - The die is held by the frozen ``outline`` item and the compact
+       floorplan check.
+     - Sign-off's frozen check and ``sramclock-check-floorplan`` (run r26)
+   * - R17-1
+     - The two registers moved to the relief copy come within the stage's
+       30 ps on the router's extraction (+25 and +26 ps), but 40 ps and
+       42 ps later at ss on sign-off's parasitics. Hold at
+       ``write_phase[27]`` falls from 0.276 to 0.223 ns at ff.
+     - medium
+     - The plan and the stage's settings give the tolerance as a router
+       figure beside sign-off's. The paths keep their slack.
+     - Sign-off's timing (run r26). Open: no own check holds a moved
+       register's arrival on sign-off's parasitics.
+   * - R17-2
+     - The duty-cycle window's room was read on the router's extraction
+       (2.219 ns, 72.2%, about 19 ps). Sign-off's parasitics give 2.207 ns,
+       72.07%, about 7 ps, in release 1.6 and in release 1.7.
+     - medium
+     - ``sramclock-sram-budget`` times both releases with their views'
+       parasitics, which are extracted as sign-off extracts, and the notes
+       give those figures. Release 1.6's published table stays as it was
+       run.
+     - ``sramclock-sram-budget`` and its fault run (runs r26 and r27)
+   * - R17-3
+     - Each new cell loads the tree net above it. At ss 404 register clock
+       pins come 1 ps or more later and 85 earlier, and the 56 registers
+       under the relief's feed net come 22 to 24 ps later. The plan said
+       only that no start cell moves.
+     - low
+     - The plan gives the side effect with its range. Setup and hold are
+       unchanged at sign-off.
+     - Sign-off's timing and ``check-clock`` (run r26)
+   * - R17-4
+     - The stage stops on a later edge only at the ten listed pins.
+     - low
+     - ``sramclock-slew`` holds the ten listed pins to release 1.6's arrival
+       at ss on sign-off's parasitics and reports all twenty. The others come
+       at most 0.1 ps later, which the check reports without a bar.
+     - ``sramclock-slew`` and ``sramclock-slew-late-fault`` (run r26)
+   * - R17-5
+     - A call of ``make sramclock-map`` at the top restamped the ECO stages
+       with an empty period and ran the timing ECO and fill stages at
+       12.5 ns. The layout did not change, since neither stage changed
+       anything.
+     - low
+     - Every target in release 1.7's folder takes release 1.6's period
+       (commit 523cca8). The stage was run again at 10.0 ns and gave the
+       same database as before.
+     - The database hash of run r26 and the rebuild of run r27
+   * - R17-6
+     - The stage's change list has 49 nets, and sign-off counts 62 rerouted
+       nets: the router moves 13 neighbours by up to 1.4 um.
+     - low
+     - The plan says so.
+     - Sign-off's ``nets_rerouted`` and ``sramclock-masks`` (run r26)
+   * - R17-7
+     - The plan gave the router's figures (edges 98 to 156 ps earlier, new
+       nets 5 to 8 um).
+     - low
+     - The plan gives sign-off's figures (96 to 148 ps, 5.7 to 9.8 um) and
+       names the extraction where the router's stay.
+     - ``sramclock-slew`` at tt and ss (run r26)
+   * - R17-8
+     - The margins left are thin: lane 1's ``cfg`` ``clk1``, not listed,
+       stays at 143.6 ps, and the relief pin is at 133.2 ps. Every SRAM clock
+       transition still lies beyond the view's 40 ps table edge.
+     - low
+     - The README and the integration notes say so.
+     - ``sramclock-slew`` (run r26)
+   * - R17-9
+     - The clock-to-output arc of ``scan_out[6]`` moves about 40 ps at ss
+       against the 50 ps allowed.
+     - low
+     - None. The notes give the margin.
+     - ``sramclock-model-arcs`` (run r26)
+   * - R17-10
+     - The enable and test-enable nets that gain a pin are routed again
+       whole, which moves their masks along their length and raises an
+       enable slew at ss from 312 to 331 ps. The worst clock-gate enable
+       setup stays 1.031 ns.
+     - low
+     - The plan says so.
+     - ``sramclock-masks`` and sign-off's timing (run r26)
+   * - R17-11
+     - The frozen table's reason said that all ten new cells drive SRAM
+       pins. The relief copy drives two registers.
+     - low
+     - The reason names the relief copy.
+     - Sign-off's frozen check (run r27)
 
 A testbench run is selected by its ``+test`` name. Ring with gaps is the
 ``ring`` run with ``+ring_ns=47.3 +ring_gaps=1``, a ring clock off the

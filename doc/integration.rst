@@ -10,11 +10,128 @@ wide as tall, round the core of 3,269.22 um by 1,634.72 um that the plan
 (Floorplan) derives from the synthesized area at RTL freeze. The outline, pin
 placement and grid are fixed for releases 1.0 to 1.5. Release 1.6 is the same
 block in a smaller outline of 2,828 um by 1,414 um (3.999 mm2) for a chip
-whose slot for it is at most 4.0 mm2.
+whose slot for it is at most 4.0 mm2, and release 1.7 is release 1.6 with
+drivers of their own for the SRAM clock pins.
 
 Every figure below names the run that made it, and the runs are recorded in
 ``runs/``. Figures that rest on the SRAM's timing are estimates, because
 the kit gives the SRAM a typical view only.
+
+Release 1.7
+===========
+
+Release 1.7 is release 1.6 with clean clock edges at the SRAM clock pins, as
+a drop-in for release 1.6. Its function, abstract, pins, port timing, SRAM
+timing budget and grid are release 1.6's, so nothing that you built round
+release 1.6 changes. Take its views instead of release 1.6's, and use it
+wherever you would use release 1.6 (plan, Release 1.7, SRAM clock drivers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Release 1.7 against release 1.6
+   * - Stays the same
+     - Function cycle for cycle, every port, the abstract (the LEF equals
+       release 1.6's byte for byte: outline, pin shapes and obstructions),
+       the port budgets, programming, the spare set (none used), ``clk`` at
+       100 MHz, the scan chains and their order, the met4 and met5 grid and
+       the feed points
+   * - Port timing
+     - The mean clock arrival at the port registers moves by -0.2 ps at ss
+       and -0.1 ps at ff (2.848 ns and 1.138 ns, ``make
+       sramclock-port-arrival``, run r26). Every delay and constraint of the
+       timing models stays within 50 ps of release 1.6's at ss, tt and ff
+       (``make sramclock-model-arcs``). The largest change is the
+       clock-to-output of ``scan_out[5]`` and ``scan_out[6]``, 39.9 ps
+       earlier at ss, and the model's shortest ``clk`` tree path moves
+       3 ps.
+   * - SRAM clock pins
+     - Every pin is within 150 ps of slew at tt in the SRAM view's measure
+       (10% to 90%), the worst lane 1's ``cfg`` ``clk1`` at 143.6 ps, against
+       194.0 ps and ten pins above 150 ps in release 1.6. Nine pins have a
+       driver of their own, and lane 1's ``freq`` ``clk0`` keeps its driver,
+       relieved of two registers. No listed pin is clocked later than in
+       release 1.6 at ss. The others move by at most 0.1 ps.
+   * - SRAM timing budget
+     - Kept. The table below gives release 1.7's budget beside release
+       1.6's, both from the views' parasitics.
+   * - Cells added
+     - Nine copies of existing clock drivers (``u_laneN.RAM.clkP_driver``),
+       eight of them clones of a lane's clock gate and one a leaf buffer of
+       the ungated branch, and the relief copy
+       ``u_lane1.freq_ram.clk0_relief``. No cell is removed, resized or
+       moved.
+   * - Masks
+     - 28 layers change (``make sramclock-masks``, run r26): the base layers
+       where the ten cells and the refilled rows stand (diffusion, poly,
+       wells, implants, ``licon``, ``li1``) and met1 to met4 with their vias.
+       met5 and ``via4`` are unchanged.
+   * - Views
+     - Take the timing views, netlists, SPEF and SDC from
+       ``build/sramclock/pnr/views/``.
+   * - Timing
+     - Setup +0.322 ns and hold +0.054 ns at sign-off at 10.0 ns, as in
+       release 1.6. Flop clock-pin slew 138.7 ps at tt (release 1.6:
+       145.5 ps). ``clk`` insertion 2.545 to 2.851 ns at ss over every sink,
+       SRAM clock pins included, skew 0.306 ns (``check-clock``). The routed
+       layout also meets 9.68 ns (setup +0.002 ns),
+       as release 1.6 does.
+   * - Power
+     - 144.0 mW on the workload and 211.1 mW at full load at tt (release 1.6:
+       144.0 and 211.0). The drop in the full-load window is 0.70% on
+       ``VDD`` and 0.68% on ``VSS``, as in release 1.6 (run r26).
+
+.. list-table:: SRAM timing that releases 1.6 and 1.7 tolerate at 10.0 ns, views' parasitics (run r26, ns)
+   :header-rows: 1
+
+   * - Pins
+     - Figure
+     - Release 1.6, ss and ff
+     - Release 1.7, ss and ff
+   * - ``addr0``
+     - Largest setup, largest hold
+     - 5.740, 1.184 and 8.256, 0.360
+     - 5.651, 1.184 and 8.220, 0.383
+   * - ``addr1``
+     - Largest setup, largest hold
+     - 3.696, 1.635 and 7.509, 0.537
+     - 3.693, 1.658 and 7.508, 0.553
+   * - ``din0``
+     - Largest setup, largest hold
+     - 7.175, 0.458 and 8.781, 0.101
+     - 7.081, 0.474 and 8.744, 0.101
+   * - ``csb0``, ``web0``
+     - Largest setup, largest hold
+     - 7.452, 1.096 and 8.854, 0.310
+     - 7.363, 1.126 and 8.818, 0.327
+   * - ``csb1``
+     - Largest setup, largest hold
+     - 4.690, 1.923 and 7.944, 0.603
+     - 4.558, 1.923 and 7.892, 0.603
+   * - ``dout0``
+     - Latest read data after the falling edge
+     - 3.607 and 4.294
+     - 3.607 and 4.294
+   * - ``dout1``
+     - Latest read data after the falling edge
+     - 2.642 and 3.914
+     - 2.642 and 3.915
+
+Each figure is the worse lane. The moved SRAM clocks come 96 ps to 148 ps
+earlier at ss, so the SRAM input pins at those SRAMs have up to 134 ps less
+setup and up to 99 ps more hold, and their read data more time. The setup
+tolerances stay above 3.6 ns, far above what the view asks. The read paths
+let the falling edge of ``clk`` at the SRAMs come 2.207 ns late at ss, a high
+phase of 72.07%, in both releases, and the slow model's pulse widths ask for
+1.750 ns high (17.5%). Keep the high phase of ``clk`` at the block between
+18% and 72%, as for release 1.6. These figures come from the views'
+parasitics, which are extracted as sign-off extracts. Release 1.6's table
+below came from the router's extraction, which leaves the read paths about
+12 ps more room (2.219 ns, 72.2%). Every SRAM clock transition still lies
+beyond the SRAM view's tables, which end at 40 ps, so these figures stay
+estimates.
 
 Release 1.6
 ===========

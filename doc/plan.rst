@@ -2525,11 +2525,283 @@ hold buffers. Timed at 9.68 ns, the same layout still passes sign-off's slack
 check with +0.002 ns, so its fastest period is about 9.7 ns (103 MHz),
 against 9.61 ns for release 1.5.
 
+Release 1.7, SRAM clock drivers
+===============================
+
+Release 1.7 is release 1.6 with the SRAM clock pins as clean as the register
+clock pins. It keeps release 1.6's function cycle for cycle, its abstract,
+pins, port budgets, port timing, SRAM timing budget, spare set and grid. The
+change is a clock ECO on release 1.6's routed database in ``build/sramclock``
+(``make sramclock-views``), in the manner of the ECO stages of releases 1.1
+to 1.3: new cells placed with every other cell held, the changed clock nets
+routed again, the timing ECO stage of the release flow and fill.
+
+Cause
+-----
+
+The tree builder (``flow/cts.tcl``) takes each SRAM clock pin as a sink like
+a register's. It clusters the sinks in leaves of up to eight within 120 um
+under a clone of the lane's clock gate (or a leaf buffer of the ungated
+branch for the ``cfg`` SRAMs), holds each leaf's slew to 0.2 ns at ss on
+placement estimates, and balances the tree by padding and by the leaves' own
+loads. After routing, sign-off's clock slew figure counts register clock pins
+only, so no check looked at the SRAM pins. ``scripts/sram_clock_slew.tcl``
+measures them on release 1.6's routed layout with sign-off's parasitics of run
+r23 (run r25). The table lists the ten pins above 150 ps at tt.
+
+.. list-table:: Release 1.6's SRAM clock pins above 150 ps at tt (run r25)
+   :header-rows: 1
+   :widths: 28 20 8 16 10 10 8
+
+   * - Pin
+     - Driver
+     - Sinks
+     - Wire, of it met1 (um)
+     - tt (ps)
+     - ss (ps)
+     - Arrival at ss (ns)
+   * - Lane 0 ``cfg`` ``clk1``
+     - ``clock_ungated_leaf148``
+     - 6
+     - 117, 71
+     - 156.5
+     - 252.3
+     - 2.861
+   * - Lane 0 ``integ`` ``clk0``
+     - clone 97
+     - 8
+     - 101, 4
+     - 154.9
+     - 260.2
+     - 2.786
+   * - Lane 0 ``prev`` ``clk0``
+     - clone 238
+     - 8
+     - 112, 51
+     - 151.8
+     - 254.7
+     - 2.924
+   * - Lane 1 ``freq`` ``clk0``
+     - clone 335
+     - 8
+     - 112, 54
+     - 160.2
+     - 269.4
+     - 2.695
+   * - Lane 1 ``freq`` ``clk1``
+     - clone 12
+     - 6
+     - 101, 48
+     - 152.2
+     - 255.7
+     - 2.827
+   * - Lane 1 ``integ`` ``clk0``
+     - clone 153
+     - 8
+     - 136, 69
+     - 163.4
+     - 274.0
+     - 2.869
+   * - Lane 1 ``integ`` ``clk1``
+     - clone 18
+     - 7
+     - 166, 60
+     - 194.0
+     - 328.2
+     - 2.875
+   * - Lane 1 ``phase`` ``clk0``
+     - clone 46
+     - 6
+     - 139, 71
+     - 158.5
+     - 268.3
+     - 2.859
+   * - Lane 1 ``prev`` ``clk0``
+     - clone 252
+     - 8
+     - 113, 52
+     - 152.9
+     - 256.9
+     - 2.881
+   * - Lane 1 ``prev`` ``clk1``
+     - clone 20
+     - 8
+     - 138, 67
+     - 183.6
+     - 306.4
+     - 2.893
+
+A clone is a clone of the lane's clock gate (``sdlclkp_4``), and every
+driver drives the SRAM pin with all its other sinks on one net. Three causes
+add up:
+
+* The SRAM's view measures a transition from 10% to 90% of the supply, the
+  cells from 20% to 80%, so the timer gives the SRAM pin 4/3 of the figure it
+  gives the registers on the same edge. At lane 1's ``integ`` ``clk1`` the
+  six registers see 145.4 ps and the SRAM pin 194.0 ps. The 150 ps that the
+  block holds register clock pins to allows 200 ps in the SRAM's measure, and
+  every pin is within that. This release holds the SRAM pins to 150 ps in
+  their own view's measure, which is what the view's tables read.
+* Each failing pin shares its driver with 5 to 7 registers and 101 um to
+  166 um of wire, 36% to 62% of it on met1. The channel pins (``clk1`` of
+  lane 1 in the south channel, lane 0's ``cfg`` in the north channel) reach
+  their registers along the channel's row ends, and the band-face pins
+  (``clk0``) reach registers up to 50 um into the band. Of the other pins,
+  those whose leaf has at most four sinks and 104 um stay under 132 ps, and
+  lane 1's ``cfg`` ``clk1`` (six sinks, 91 um) has 143.6 ps.
+* The builder judged each leaf at 0.2 ns at ss on placement estimates, and
+  the routed channel nets came out longer and lower. Lane 1 has eight of the
+  ten, because its south channel holds the read registers of three SRAMs under
+  shared leaves.
+
+Fix
+---
+
+Each failing pin gets a copy of its driver: the same master, fed from the
+same clock, enable and test-enable nets, so a lane gate's copy is one more
+clone of that gate, and the ungated leaf's copy one more leaf buffer of the
+branch. The copy drives the SRAM pin alone, and the old driver keeps its
+registers. ``flow/sram_clock_eco.tcl`` puts each copy in the row just
+outside the SRAM's edge at the pin and legalizes it with every other cell
+locked, so no start cell moves. The row just outside each SRAM edge is
+nearly empty in release 1.6: within 20 um of each new cell it holds 1 um to
+7 um of cells, which leaves 70 to 83 of its 86 sites free, so each copy
+lands 4 um to 15 um from its pin. The new
+nets are 5.7 um to 9.8 um long, on met2 to met4 past the read-data wires at
+the far edge. The nets whose pins change are routed again whole: the old
+leaves, the new ones, and the clock, enable and test-enable nets that gain a
+pin, so an enable net can move along its whole length (lane 1's clone 18
+enable, 567 um, now runs 226 um on met3 against 84 um). The router also
+moves 13 neighbouring nets by up to 1.4 um, so sign-off counts 62 rerouted
+nets against the 49 of the stage's change list.
+
+Unloaded, a copy clocks its SRAM earlier than the old driver did, by 96 ps to
+148 ps at ss on sign-off's parasitics (98 ps to 156 ps on the router's,
+which the stage reads), because the tree was balanced with the old driver's
+heavy load.
+No SRAM clock may come later than in release 1.6 at ss, since the read data
+of the SRAMs leaves the high phase about 19 ps of room, and the stage stops
+if one does. An earlier SRAM clock gives the read data more time and the
+SRAM input pins more hold, and takes the same amount from their setup, which
+has at least 3.4 ns at ss. The address pins keep their driver chains of
+release 1.0 (Drivers for the SRAM address pins), since their data timing is
+untouched.
+
+The new cells also move leaves that they do not drive. Each adds a pin and
+wire to the tree net that feeds it, and the old drivers lose load. On
+sign-off's parasitics at ss, 404 register clock pins come 1 ps or more later
+and 85 earlier. The old drivers' registers come up to 31 ps earlier (lane 1's
+clone 18), and the 56 registers under the net that feeds the relief copy
+below come 22 ps to 24 ps later. The port registers' mean arrival moves by
+0.1 ps.
+
+Lane 1's ``freq`` ``clk0`` is the exception. Its driver is the tree's
+earliest leaf, and a copy of its own would clock that SRAM 85 ps before every
+other sink at ss, which moves the timing model's shortest clock tree path by
+80 ps (first routed layout, run r26), beyond the 50 ps that the model's arcs
+may move. That pin stays on its driver, and the driver's two farthest
+registers move to a copy of their own (``u_lane1.freq_ram.clk0_relief``),
+until the pin's slew at ss is within 0.24 ns on the router's extraction. Fed
+from the same net, the two registers would come 77 ps early, so the copy is
+fed from a later net of the lane's tree within 100 um, which brings them
+within the stage's tolerance of 30 ps on the router's extraction. On
+sign-off's parasitics they come 40 ps and 42 ps later at ss (18 ps at tt,
+6 ps at ff), and their paths keep their slack (hold at ff at least
+0.223 ns).
+
+Other ways were tried on the way (run r26). A clock buffer after each copy
+brought every pin 78 ps to 118 ps later than in release 1.6. Feeding each
+copy from a later net of the tree found no net within 100 um whose edge lands
+between release 1.6's earliest sink and the pin's old arrival. Splitting the
+registers of lane 1's ``freq`` leaf between its driver and a copy that also
+drives the pin found no share that kept both within 35 ps of the earliest
+sink.
+
+Result
+------
+
+The stage runs in about a minute on 8 threads and gives the same database
+each time (run r26). On sign-off's parasitics every SRAM clock pin is within
+150 ps at tt, and each listed pin comes earlier at ss than in release 1.6.
+
+.. list-table:: The ten listed pins, release 1.6 against release 1.7, sign-off's parasitics (run r26)
+   :header-rows: 1
+   :widths: 28 16 16 16
+
+   * - Pin
+     - tt (ps)
+     - ss (ps)
+     - Arrival at ss (ps)
+   * - Lane 0 ``cfg`` ``clk1``
+     - 156.5 to 55.3
+     - 252.3 to 95.2
+     - -99.0
+   * - Lane 0 ``integ`` ``clk0``
+     - 154.9 to 61.2
+     - 260.2 to 113.0
+     - -97.7
+   * - Lane 0 ``prev`` ``clk0``
+     - 151.8 to 61.4
+     - 254.7 to 113.1
+     - -97.4
+   * - Lane 1 ``freq`` ``clk0`` (relief)
+     - 160.2 to 133.2
+     - 269.4 to 227.4
+     - -21.9
+   * - Lane 1 ``freq`` ``clk1``
+     - 152.2 to 60.7
+     - 255.7 to 111.9
+     - -96.1
+   * - Lane 1 ``integ`` ``clk0``
+     - 163.4 to 60.0
+     - 274.0 to 110.8
+     - -104.0
+   * - Lane 1 ``integ`` ``clk1``
+     - 194.0 to 61.6
+     - 328.2 to 113.3
+     - -147.7
+   * - Lane 1 ``phase`` ``clk0``
+     - 158.5 to 62.5
+     - 268.3 to 114.9
+     - -102.4
+   * - Lane 1 ``prev`` ``clk0``
+     - 152.9 to 60.7
+     - 256.9 to 112.0
+     - -100.7
+   * - Lane 1 ``prev`` ``clk1``
+     - 183.6 to 59.8
+     - 306.4 to 110.5
+     - -133.9
+
+The other ten pins keep their drivers and figures. The worst of them is
+lane 1's ``cfg`` ``clk1`` at 143.6 ps at tt, and none comes more than 0.1 ps
+later at ss. Every SRAM clock transition still lies beyond the SRAM view's
+tables, which end at 40 ps, so the SRAM's own timing stays an estimate.
+
+Timed with the views' parasitics, which are extracted as sign-off extracts,
+the read paths let the falling edge at the SRAMs come 2.207 ns late at ss in
+both releases, a high phase of 72.07%, so the 18% to 72% window keeps about
+7 ps. The binding read path (lane 0's ``prev`` ``dout1``) has no moved clock.
+The router's extraction, which the earlier budget runs read, gives 2.219 ns
+and 72.2%. The SRAM input pins' setup tolerances at the moved SRAMs shrink by
+up to 134 ps at ss and their hold tolerances grow by up to 99 ps. The timing
+model's shortest clock tree path moves 3 ps at ss. Its largest arc change
+is the clock-to-output of ``scan_out[5]`` and ``scan_out[6]``, 39.9 ps at ss
+by the project's comparison (42.6 ps by the review's, which reads the tables
+differently). The last register of ``scan_out[6]`` hangs on clone 18, which
+lost lane 1's ``integ`` ``clk1`` and now clocks it 30 ps earlier. The abstract equals release
+1.6's byte for byte.
+
+Sign-off gives the same setup (+0.322 ns) and hold (+0.054 ns) as release
+1.6, with the flop clock-pin slew down from 145.5 ps to 138.7 ps because the
+old drivers lost load, 10 cells added and none removed, resized or moved, and
+62 nets rerouted.
+
 Open points
 ===========
 
 Releases 1.0 to 1.5 keep the outline fixed at RTL freeze, with the pins and
-the grid, and release 1.6 the chip's slot. The SRAM read timing, the SRAM hold
+the grid, and releases 1.6 and 1.7 the chip's slot. The SRAM read timing, the SRAM hold
 figures at ff and the SRAM clock pin loads rest on the macro's typical-only
 view and stay estimates through sign-off. The SRAMs' power is their
 typical view's plus the specification's 4 mW each (Power).

@@ -37,3 +37,5 @@ Records:
 - `r22: hashes of 1.4 and 1.5, and the compact floorplan <r22_compact_floorplan.rst>`_
 - `r23: sign-off of release 1.6 <r23_compact_signoff.rst>`_
 - `r24: make signoff of releases 1.5 and 1.6, clean clone <r24_make_signoff.rst>`_
+- `r25: release 1.6's hash and its SRAM clock pins measured <r25_sram_clock_cause.rst>`_
+- `r26: release 1.7, the SRAM clock drivers <r26_sram_clock_eco.rst>`_

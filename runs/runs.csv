@@ -41,3 +41,6 @@ r22_compact_floorplan,b1b8a82,routed floorplan E (release 1.6),+0.186 (ECO stage
 r23_compact_signoff,f624619,full sign-off of release 1.6 (--record in the project),+0.322 (sign-off),0.000,+0.054 (sign-off),none,0,"47,103","618,662 (sign-off, no taps)","SIGNOFF PASS at 10.0 ns in 3,998,792 um2; 9.68 ns also met (+0.002); 144.0 mW on the workload, 211.0 mW at full load, drop 0.70% at full load; own checks pass after the port-arrival comparison became a measurement; 716 of 716 routed points proved"
 r24_make_signoff,a46243b,make signoff from a clean clone,+0.398 (1.5) / +0.322 (1.6),0.000,+0.079 / +0.054,none,0,"46,133 / 47,103","608,391 / 618,662 (sign-off, no taps)","SIGNOFF PASS for 1.5 and 1.6 at the release bars; 1.0 to 1.5 databases equal to their record; every own check and fault run as required; 56 minutes (builds 17, sign-offs 27, checks 12)"
 r24_make_signoff,607729c,CI from a clean clone,,,,,,,,"make ci passed in 633 s with an empty HOME, release 1.6's placed-design checks included"
+r25_sram_clock_cause,da315c3,release 1.6 rebuilt and its SRAM clock pins measured,,,,,,,,"1.6 database equal to run r24 (ae43e3c6...); 10 SRAM clock pins over 150 ps at tt, 194.0 ps worst; the slew check fails on it as it must"
+r26_sram_clock_eco,e7f7ec1,first routed layout of release 1.7 (a copy at every listed pin),+0.322 (sign-off),0.000,+0.054 (sign-off),none,0,"47,113",,"every SRAM clock pin within 150 ps at tt, but the model's shortest clock tree path -80.4 ps at ss"
+r26_sram_clock_eco,7dae1b6,release 1.7 (nine copies and one relief copy; --record),+0.322 (sign-off),0.000,+0.054 (sign-off),none,0,"47,113","618,872 (sign-off, no taps)","SIGNOFF PASS; SRAM clock pins 143.6 ps worst at tt; listed pins 21.9 to 147.7 ps earlier at ss; LEF equal to 1.6; port arrival -0.2 ps; model arcs within 39.9 ps; 144.0 mW, 211.1 mW at full load, drop 0.70%"
