@@ -5,7 +5,6 @@ source flow/corners.tcl
 source flow/incremental_eco.tcl
 source flow/cut_resistances.tcl
 set block [ord::get_db_block]
-set db [ord::get_db]
 set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
@@ -93,11 +92,6 @@ puts [format "sram_clock_eco: earliest sink at ss %.4f ns" $earliest]
 # Start the incremental route ahead of the edits, so that it sees them
 global_route -start_incremental
 
-# Give each listed SRAM clock pin a copy of the cell that drives it
-# The copy has the driver's master and inputs, so a lane gate's leaf stays a
-# clone of that gate, with the same clock, enable and test enable. It drives
-# the SRAM pin from the free sites just outside the SRAM's edge at the pin,
-# and the old driver keeps its registers.
 # Registers by distance from a cell, farthest last
 proc by_distance {cell iterms} {
   lassign [$cell getLocation] x y
@@ -116,6 +110,11 @@ proc centre {iterms} {
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
+# Give each listed SRAM clock pin a copy of the cell that drives it
+# The copy has the driver's master and inputs, so a lane gate's leaf stays a
+# clone of that gate, with the same clock, enable and test enable. It drives
+# the SRAM pin from the free sites just outside the SRAM's edge at the pin,
+# and the old driver keeps its registers.
 set new_cells {}
 set offloaded {}
 set changed {}
