@@ -38,7 +38,7 @@ tenth, lane 1's ``cfg`` ``clk1`` with six sinks and 91 um, is the closest to
 the limit at 143.6 ps.
 
 The free sites round each pin were counted on the same layout without fill
-(``laypnr`` on the routed database): the row just outside the SRAM edge at
+(the layout tool on the routed database): the row just outside the SRAM edge at
 each failing pin holds 1 um to 7 um of cells within 20 um of the pin, so 70
 to 83 of its 86 sites are free.
 
