@@ -111,7 +111,8 @@ sramclock-slew:
 # Show that the check fails on a held pin that comes later
 # The copied reference has every arrival 200 ps earlier than release 1.6's.
 .PHONY: sramclock-slew-late-fault
-sramclock-slew-late-fault: sramclock-slew
+sramclock-slew-late-fault:
+	@test -f $(SRAMCLOCK_CHECKS_DIR)/release_1v6_slow.csv || { echo "sramclock-slew-late-fault: run sramclock-slew first"; exit 1; }
 	awk -F, -v OFS=, 'NR > 1 { $$10 = sprintf("%.4f", $$10 - 0.2) } { print }' $(SRAMCLOCK_CHECKS_DIR)/release_1v6_slow.csv \
 		> $(SRAMCLOCK_CHECKS_DIR)/early_reference_slow.csv
 	@if $(call sram_clock_slew,$(SRAMCLOCK_PNR_DIR)/7_final.odb,$(SRAMCLOCK_SIGNOFF_DIR)/parasitics/,slow,,$(SRAMCLOCK_CHECKS_DIR)/late_fault,$(SRAMCLOCK_CHECKS_DIR)/early_reference,$(SRAM_CLOCK_PINS)) \
