@@ -39,3 +39,4 @@ Records:
 - `r24: make signoff of releases 1.5 and 1.6, clean clone <r24_make_signoff.rst>`_
 - `r25: release 1.6's hash and its SRAM clock pins measured <r25_sram_clock_cause.rst>`_
 - `r26: release 1.7, the SRAM clock drivers <r26_sram_clock_eco.rst>`_
+- `r27: make signoff of releases 1.5 and 1.7, clean clone <r27_make_signoff.rst>`_

@@ -37,6 +37,10 @@ reads 4/3 of that at the pin. The other ten pins are at 54.6 ps to
 tenth, lane 1's ``cfg`` ``clk1`` with six sinks and 91 um, is the closest to
 the limit at 143.6 ps.
 
+Release 1.5's layout, measured the same way with its views' parasitics,
+has 181.3 ps at its worst pin (lane 0's ``freq`` ``clk0``) and five pins
+over 150 ps.
+
 The free sites round each pin were counted on the same layout without fill
 (the layout tool on the routed database): the row just outside the SRAM edge at
 each failing pin holds 1 um to 7 um of cells within 20 um of the pin, so 70

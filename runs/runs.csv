@@ -44,3 +44,5 @@ r24_make_signoff,607729c,CI from a clean clone,,,,,,,,"make ci passed in 633 s w
 r25_sram_clock_cause,da315c3,release 1.6 rebuilt and its SRAM clock pins measured,,,,,,,,"1.6 database equal to run r24 (ae43e3c6...); 10 SRAM clock pins over 150 ps at tt, 194.0 ps worst; the slew check fails on it as it must"
 r26_sram_clock_eco,e7f7ec1,first routed layout of release 1.7 (a copy at every listed pin),+0.322 (sign-off),0.000,+0.054 (sign-off),none,0,"47,113",,"every SRAM clock pin within 150 ps at tt, but the model's shortest clock tree path -80.4 ps at ss"
 r26_sram_clock_eco,7dae1b6,release 1.7 (nine copies and one relief copy; --record),+0.322 (sign-off),0.000,+0.054 (sign-off),none,0,"47,113","618,872 (sign-off, no taps)","SIGNOFF PASS; SRAM clock pins 143.6 ps worst at tt; listed pins 21.9 to 147.7 ps earlier at ss; LEF equal to 1.6; port arrival -0.2 ps; model arcs within 39.9 ps; 144.0 mW, 211.1 mW at full load, drop 0.70%"
+r27_make_signoff,7dae1b6,make signoff from a clean clone,+0.398 (1.5) / +0.322 (1.7),0.000,+0.079 / +0.054,none,0,"46,133 / 47,113","608,391 / 618,872 (sign-off, no taps)","SIGNOFF PASS for 1.5 and 1.7 at the release bars; 1.0 to 1.6 databases equal to their record; 1.7 equal to run r26; every own check and fault run as required; 49 minutes (builds 17, sign-offs 23, checks 9)"
+r27_make_signoff,4444846,CI from a clean clone,,,,,,,,"make ci passed in 539 s with an empty HOME, release 1.7's lock, design and bench checks included"

@@ -13,63 +13,85 @@ clock configures the carriers and reads their status.
 The block comes in three products with the same function, ports, registers
 and programming: the 80 MHz grade (release 1.4) and the 100 MHz grade
 (release 1.5) on a die of 3,298 um x 1,649 um, and the 100 MHz grade in a
-compact die of 2,828 um x 1,414 um (release 1.6). Each is one flat level on
-sky130hd with the approved cell subset, 43,000 to 47,000 placed cells and ten
-`sky130_sram_1kbyte_1rw1r_32x256_8`.
+compact die of 2,828 um x 1,414 um (release 1.7, which replaces release 1.6).
+Each is one flat level on sky130hd with the approved cell subset, 43,000 to
+47,000 placed cells and ten `sky130_sram_1kbyte_1rw1r_32x256_8`.
 
-![Routed layout of release 1.6: lane 0's SRAMs along the north edge, lane 1's along the south edge, the logic band between them](doc/images/layout.png)
+![Routed layout of release 1.7: lane 0's SRAMs along the north edge, lane 1's along the south edge, the logic band between them](doc/images/layout.png)
 
-## Release 1.6, the compact 100 MHz grade
+## Release 1.7, the compact 100 MHz grade
 
-Release 1.6 is release 1.5's block, cycle for cycle, for a chip that gives it
-a slot of at most 4.0 mm2: the same RTL, ports, port budgets, registers,
-programming, spare set and 100 MHz clock, laid out anew in a 2:1 die of
-3.999 mm2, 26.5% smaller than release 1.5's. Each pin keeps its edge and its
-order, and the pin positions, the outline and every mask are new. The ten SRAMs fill
-48.5% of the core, so the specification's 45% starting utilization cannot
-hold. The chip's slot sets the outline, and the design starts at 61.4% and
-places at 64.2% without taps (plan, Release 1.6, the compact 100 MHz grade).
-Five settings of the flow were taken to global route before the full flow
-(run r22). The one taken keeps release 1.0's rows of SRAMs along the north and
-south edges, screens the channels beyond the rows to 20% cell density and
-clocks the strips beside the rows from the band's tree.
+Release 1.7 is release 1.6 with the SRAM clock pins as clean as the register
+clock pins, as a drop-in for release 1.6: the same function cycle for cycle,
+abstract (the LEF is byte for byte release 1.6's), pins, port timing, SRAM
+timing budget and grid. It is a clock ECO on release 1.6's routed database
+(`flow/sram_clock_eco.tcl`, plan, Release 1.7, SRAM clock drivers). Nine of
+the ten SRAM clock pins that were above 150 ps get a copy of their driver
+placed beside them, and the tenth, whose driver was the tree's earliest leaf,
+keeps its driver and hands two of its registers to a copy. No start cell
+moves.
 
-The figures come from sign-off with `--record` on the project's layout and the
-project's own checks (run r23). `make signoff` from a clean clone of commit
-a46243b rebuilt that layout byte for byte and gave SIGNOFF PASS for releases
-1.5 and 1.6 at the release bars, with every own check passing and the
-databases of 1.0 to 1.5 equal to their record (run r24). Power and drop are
-estimates, because the SRAMs have a typical view only.
+The figures come from sign-off with `--record` and the project's own checks
+on the project's layout (run r26). `make signoff` from a clean clone of
+commit 7dae1b6 rebuilt every release, held releases 1.0 to 1.6 to their
+full hashes and gave SIGNOFF PASS for releases 1.5 and 1.7 (run r27). Power,
+drop and every SRAM figure are estimates, because the SRAMs have a typical
+view only.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Die area and shape | <= 4,000,000 um2, exactly 2:1 | 2,828 um x 1,414 um, 3,998,792 um2 |
-| Core clock | period <= 10.0 ns | 10.0 ns; the routed layout also meets 9.68 ns (setup +0.002 ns) |
+| SRAM clock-pin slew at tt, own check (`make sramclock-slew`) | <= 150 ps at all twenty pins | 143.6 ps worst (1.6: 194.0 ps, ten pins over; 1.5: 181.3 ps, five over) |
+| SRAM clock arrival at ss, listed pins | no later than release 1.6 | 21.9 to 147.7 ps earlier; unlisted pins within +0.1 ps |
+| Die, held by the frozen outline and the floorplan check | release 1.6's, <= 4,000,000 um2 | 2,828 um x 1,414 um, 3,998,792 um2 |
+| Core clock | period <= 10.0 ns | 10.0 ns; the routed layout also meets 9.68 ns (setup +0.002 ns), as release 1.6 |
 | Setup at ss 1.60 V 100 C, 0.4 ns uncertainty | slack >= 0 in `func` and `shift` | +0.322 ns worst |
 | Hold at ss and ff, 50 ps uncertainty | slack >= 0 | +0.054 ns worst |
 | Throughput and carrier loop (bench at 10 ns) | >= 200 Msps, loop exactly 17 cycles | 200 Msps, 17 cycles |
-| Clock insertion delay and skew at ss | <= 3.5 ns, <= 0.6 ns | clk 2.595 to 2.851 ns, skew 0.256 ns |
-| Clock-pin slew at tt (sign-off's figure, flop pins) | <= 150 ps | 145.5 ps |
+| Clock insertion and skew at ss over every sink, SRAM pins included | <= 3.5 ns, <= 0.6 ns | clk 2.545 to 2.851 ns, skew 0.306 ns |
+| Flop clock-pin slew at tt (sign-off's figure) | <= 150 ps | 138.7 ps (1.6: 145.5 ps) |
 | Hold buffers | < 8% of cell area | 0.67% |
 | Static drop at full load | <= 3% per rail | VDD 0.70%, VSS 0.68% |
-| Power on the workload and at full load, tt | none set | 144.0 mW and 211.0 mW (1.5: 140.0 and 205.6) |
-| Line and branch coverage, mutants | release bars | 99.7% and 99.6%, 28 of 30 and 18 of 20 |
-| Abstract against release 1.5, own check | every port on its edge, in its order | 186 pins, 3 edges, same order |
+| Abstract against release 1.6 | equal | byte for byte |
+| Port registers' mean clock arrival against release 1.6 | within 50 ps at ss and ff | -0.2 ps and -0.1 ps |
+| Timing models' arcs against release 1.6 | within 50 ps at ss, tt and ff | 39.9 ps worst (`scan_out[5]`, `scan_out[6]` at ss) |
+| SRAM timing budget and duty-cycle window | release 1.6's, high phase 18% to 72% | read paths allow 72.07%, pulse widths 17.5%, in both releases |
+| Power on the workload and at full load, tt | none set | 144.0 mW and 211.1 mW (1.6: 144.0 and 211.0) |
+| Size of the change | no start cell moved or removed | 10 cells added, 62 nets rerouted, 28 mask layers changed |
 | Routed netlist against RTL, own run | every point proved | 716 of 716 compare points |
 
-Build it with `make compact-views`. Sign it off with `signoff run
-signoff/doppler_tracker_compact.toml` and the project's own checks, `make
-compact-checks compact-spef-check compact-equivalence-final`.
+Build it with `make sramclock-views`. Sign it off with `signoff run
+signoff/doppler_tracker_sramclock.toml` and the project's own checks, `make
+sramclock-checks sramclock-spef-check sramclock-equivalence-final`.
 
-What is open in release 1.6:
+What is open in release 1.7:
 
-- The SRAM clock pins see up to 194.0 ps of clock slew at tt (release 1.5:
-  181.3 ps), above the 150 ps that sign-off holds the flop clock pins to
-  (design review R16-2). No check measures them, and the SRAM read figures
-  stay estimates outside the macro view's tables.
-- The two loop targets of the model, `loop_lock_time` and `loop_acquisition`,
-  stand in `signoff/pending` as for releases 1.4 and 1.5, and the four mutants
-  that survive in every release survive here too.
+- Lane 1's `cfg` `clk1`, which had no fix because it was at 143.6 ps, keeps
+  the thinnest margin, and every SRAM clock transition (54.6 ps and up at tt)
+  still lies beyond the SRAM view's tables, which end at 40 ps, so the SRAM
+  timing stays an estimate.
+- The read paths leave the 72% high phase about 7 ps on sign-off's
+  parasitics in releases 1.6 and 1.7. Release 1.6's notes quoted about 19 ps
+  from the router's extraction (design review R17-2).
+- The two registers moved to the relief copy come 40 and 42 ps later at ss on
+  sign-off's parasitics, against the stage's 30 ps on the router's
+  extraction, and no own check holds them (R17-1). Their paths keep their
+  slack.
+- `make signoff-all` has not been run in full; with eight releases it runs
+  in a session of its own.
+- As for releases 1.4 to 1.6, `loop_lock_time` and `loop_acquisition` stand
+  in `signoff/pending`, and the four mutants that survive in every release
+  survive here too.
+
+## Release 1.6
+
+Release 1.6 is release 1.5's block in the chip's 4.0 mm2 slot, a 2:1 die of
+2,828 um x 1,414 um, signed off at 100 MHz with setup +0.322 ns and hold
++0.054 ns (runs r23 and r24). Release 1.7 replaces it. Build it with `make
+compact-views`, and sign it off with `signoff/doppler_tracker_compact.toml`
+and `make compact-checks`. Its database rebuilds byte for byte against its
+full hash in `signoff/routed.sha256` (runs r24 and r25). Its targets table
+and open points are in its notes,
+[doc/releases/release_1v6.rst](doc/releases/release_1v6.rst).
 
 ## Release 1.5, the 100 MHz grade
 
@@ -134,6 +156,7 @@ same in every folder.
 
 | Release | Folder |
 |---|---|
+| 1.7 | `build/sramclock/pnr/views/` |
 | 1.6 | `build/compact/pnr/views/` |
 | 1.5 | `build/grade/pnr/views/` |
 | 1.4 | `build/power/pnr/views/` |
@@ -145,17 +168,17 @@ same in every folder.
 | File | Content |
 |---|---|
 | `doppler_tracker.gds` | Routed layout merged with the cells and SRAM macros |
-| `doppler_tracker.lef` | Abstract: outline, pins, met1 to met4 obstructed, met5 supply straps as pins; pins and obstructions equal in releases 1.0 to 1.5; release 1.6 has its own outline and pin positions, with each pin on release 1.5's edge and in its order |
+| `doppler_tracker.lef` | Abstract: outline, pins, met1 to met4 obstructed, met5 supply straps as pins; pins and obstructions equal in releases 1.0 to 1.5; release 1.6 has its own outline and pin positions, with each pin on release 1.5's edge and in its order, and release 1.7's equals release 1.6's |
 | `doppler_tracker.v`, `doppler_tracker.power.v` | Routed netlist without and with supply ports |
 | `doppler_tracker.{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.lib` | Liberty timing models |
 | `doppler_tracker.{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.spef` | Parasitics, extracted as the sign-off command extracts |
 | `doppler_tracker.func.sdc`, `doppler_tracker.shift.sdc` | Constraints of each mode as the block was timed |
-| `doppler_tracker.spares.csv` | Releases 1.2 to 1.6: each spare's name, type, group and place, and in 1.3 the output nets of each used spare |
+| `doppler_tracker.spares.csv` | Releases 1.2 to 1.7: each spare's name, type, group and place, and in 1.3 the output nets of each used spare |
 | `flow/approved_cells.py` | The script that builds the restricted cell views (`make cells`) |
 
 The integration notes ([doc/integration.rst](doc/integration.rst)) tell you
-what changed in each release, where the spares are, which masks release 1.3
-changes and how to ask for a metal-only fix. They also tell you how to place,
+what changed in each release, where the spares are, which masks releases
+1.3 and 1.7 change and how to ask for a metal-only fix. They also tell you how to place,
 feed, clock, reset, test and program the block, with the SRAM timing budget
 and the measured clock insertion at each corner.
 
@@ -171,9 +194,9 @@ technology).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (633 s from a clean clone of commit 607729c with an empty HOME and an emptied environment, run r24). Bench, coverage and mutants through the sign-off command, the bench of releases 1.1 to 1.6, synthesis, placement, the floorplan and placed-design checks, the early sign-off, equivalence of the placed netlist, release 1.6's placement with its floorplan, constraint and early sign-off checks, and the bad-input demonstrations of the project's own checks. `.ci/run` calls it with `THREADS=8`. |
-| `make signoff` | Rebuilds every release from a clean checkout on 8 threads a build: release 1.0 to 1.3 in one chain beside the whole flows of 1.4 and 1.5, then 1.6 once those two have ended. It holds the routed databases of 1.0 to 1.5 to their full hashes (`signoff/routed.sha256`, with a run that shows a changed hash failing). Then it signs off releases 1.5 and 1.6 at the release bars side by side, and runs their own checks (floorplan with the spare set, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, timing models against the block, abstract against the earlier release, parasitics against sign-off's, port arrival, SRAM budget) and the proof of their routed netlists against the RTL. A full run from a clean clone of commit a46243b took 56 minutes (run r24: builds 17, sign-offs 27, own checks 12). `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
-| `make signoff-all` | As `make signoff`, but signs off all seven releases at the release bars, two at a time, with every release's own checks and the analyses on release 1.0's layout. Its wall time was not measured: no full run with seven releases fits in a session beside the other work. |
+| `make ci` | The test command (539 s from a clean clone of commit 4444846 with an empty HOME and an emptied environment, run r27). Bench, coverage and mutants through the sign-off command, the bench of releases 1.1 to 1.7, synthesis, placement, the floorplan and placed-design checks, the early sign-off, equivalence of the placed netlist, release 1.6's placement with its floorplan, constraint and early sign-off checks, release 1.7's lock, design and bench checks, and the bad-input demonstrations of the project's own checks. `.ci/run` calls it with `THREADS=8`. |
+| `make signoff` | Rebuilds every release from a clean checkout on 8 threads a build: release 1.0 to 1.3 in one chain beside the whole flows of 1.4 and 1.5, then 1.6 and its ECO 1.7 once those two have ended. It holds the routed databases of 1.0 to 1.6 to their full hashes (`signoff/routed.sha256`, with a run that shows a changed hash failing). Then it signs off releases 1.5 and 1.7 at the release bars side by side, and runs their own checks (floorplan with the spare set, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, timing models against the block, abstract against the earlier release, parasitics against sign-off's, port arrival, SRAM budget, and for 1.7 the SRAM clock pins, the model arcs and the masks against 1.6) and the proof of their routed netlists against the RTL. A full run from a clean clone of commit 7dae1b6 took 49 minutes (run r27: builds 17, sign-offs 23, own checks 9). `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
+| `make signoff-all` | As `make signoff`, but signs off all eight releases at the release bars, two at a time, with every release's own checks and the analyses on release 1.0's layout. It has never run in full. Its first full run, about three hours, is planned for a session of its own with the machine to itself. |
 | `make bench` | The testbench alone, through the sign-off command |
 
 The notes of each release list its build and check commands, and those of
@@ -188,9 +211,9 @@ releases 1.0, 1.1 and 1.3 the loop-figure commands.
 | `eco/` | Patches of the later releases, which `make` applies in order to a copy: release 1.1's RTL, model and test patches, on which release 1.2 builds, release 1.3's (`metal_*.patch`) and release 1.4's (`power_rtl.patch`), each with the design description of its patched copy, and release 1.5's design description (`grade_design.json`), whose RTL is release 1.4's and which release 1.6 shares |
 | `tb/`, `model/`, `tests/` | Testbench, bit-exact reference model with its loop-figure script, the cases that the model generates, and the scripts of the releases' own cases (`bypass_cases.py`, `power_cases.py`, `grade_cases.py`) |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | Make-driven Tcl stages, Python for floorplan, pins, approved cells, supply feed points, the spare plan (`spares.toml`, `spare_plan.py`) and the metal-only fix (`metal_fix.toml`, `metal_fix.py`, `metal_eco.tcl`) |
+| `flow/` | Make-driven Tcl stages, Python for floorplan, pins, approved cells, supply feed points, the spare plan (`spares.toml`, `spare_plan.py`), the metal-only fix (`metal_fix.toml`, `metal_fix.py`, `metal_eco.tcl`) and the SRAM clock ECO (`sram_clock_eco.tcl`, `sramclock.mk`) |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configurations of the releases and the power modes, the locked limits (the block's and the compact outline's), the supply feed points of releases 1.0 to 1.5 and of release 1.6, the frozen tables of releases 1.1 and 1.3, and `pending` |
+| `signoff/` | Sign-off configurations of the releases and the power modes, the locked limits (the block's and the compact outline's), the supply feed points of releases 1.0 to 1.5 and of releases 1.6 and 1.7, the frozen tables of releases 1.1 and 1.3, the routed databases' hashes, and `pending` |
 | `doc/` | Specification (`plan.rst`), interface, design review, integration notes, carrier loop figures, and the notes of each release (`releases/`) |
 | `runs/` | Table and records of the runs that decided something |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
