@@ -16,8 +16,10 @@ SRAM_CLOCK_PINS := u_lane0.cfg_ram.memory/clk1 u_lane0.integ_ram.memory/clk0 u_l
 # the timing model's shortest clock tree path by more than 50 ps. That pin
 # stays on its driver, whose farthest registers move to a copy fed from a
 # later tree net, until the pin's slew at ss is within the bound; the moved
-# registers must keep their edges within the tolerance. The slew bound at ss
-# with the router's extraction keeps the pin near 135 ps at tt.
+# registers must keep their edges within the tolerance. Both figures are read
+# on the router's extraction. The slew bound keeps the pin near 135 ps at tt,
+# and the moved registers, within 30 ps there, come 40 and 42 ps later on
+# sign-off's parasitics.
 export SRAM_CLOCK_OFFLOAD_PINS := u_lane1.freq_ram.memory/clk0
 export SRAM_CLOCK_SLOW_SLEW := 0.24
 export SRAM_CLOCK_OFFLOAD_TOLERANCE := 0.030
