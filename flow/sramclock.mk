@@ -236,7 +236,7 @@ sramclock-sram-budget: sramclock-finish sramclock-views compact-views
 
 # Show that the comparison fails on a budget whose read paths allow 71.5% only
 sramclock-sram-budget-fault:
-	sed 's/a high phase of [0-9.]* %/a high phase of 71.5 %/' $(SRAMCLOCK_DIR)/analysis/sram_budget_func.rpt \
+	sed 's/can come [0-9.]* ns late/can come 2.150 ns late/' $(SRAMCLOCK_DIR)/analysis/sram_budget_func.rpt \
 		> $(SRAMCLOCK_DIR)/narrow_budget.rpt
 	@if $(PYTHON) scripts/compare_sram_budget.py $(SRAMCLOCK_DIR)/analysis_1v6/sram_budget_func.rpt $(SRAMCLOCK_DIR)/narrow_budget.rpt \
 			$(SRAM_WINDOW) $(SRAMCLOCK_BUDGET_VIEWS) > $(SRAMCLOCK_DIR)/sram_budget_fault.log; then \

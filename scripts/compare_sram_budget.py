@@ -18,9 +18,12 @@ def read_budget(path):
             continue
         if not line.strip() or line.startswith("An earliest") or line.startswith("Classes with"):
             section = None
-        match = re.search(r"a high phase of ([0-9.]+) %", line)
+        # The report rounds the high phase to 0.1%, so it is worked out again
+        # from the falling edge's lateness and the period, both given in ns.
+        match = re.search(r"can come ([0-9.]+) ns late, a high phase of [0-9.]+ % of the ([0-9.]+) ns period", line)
         if match:
-            high_phase = float(match.group(1))
+            late, period = float(match.group(1)), float(match.group(2))
+            high_phase = 100.0 * (period / 2 + late) / period
         if section != "tolerated" or line.startswith("class"):
             continue
         match = re.match(r"(\S+)\s+(\d)\s+(.+?)\s{2,}(\S+)\s+(\S+)$", line.rstrip())
@@ -79,9 +82,9 @@ for key in sorted(before):
 
 # Judge the duty-cycle window
 failures = []
-print(f"compare_sram_budget: read paths allow a high phase up to {before_high:.1f}% before, {after_high:.1f}% after")
+print(f"compare_sram_budget: read paths allow a high phase up to {before_high:.2f}% before, {after_high:.2f}% after")
 if after_high < arguments.high:
-    failures.append(f"read paths allow a high phase up to {after_high:.1f}% only, not {arguments.high:.1f}%")
+    failures.append(f"read paths allow a high phase up to {after_high:.2f}% only, not {arguments.high:.1f}%")
 for path, low, high in read_pulse_windows(arguments.views_log):
     print(f"compare_sram_budget: pulse widths allow {low:.1f}% to {high:.1f}% ({path})")
     if low > arguments.low or high < arguments.high:

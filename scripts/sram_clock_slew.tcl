@@ -136,7 +136,7 @@ foreach inst [$block getInsts] {
       }
     }
     if {$limit_ps ne "" && $slew > $limit_ps} {
-      set verdict " over $limit_ps ps"
+      append verdict " over $limit_ps ps"
       lappend failures [format "%s has %.1f ps" $name $slew]
     }
     puts [format "sram_clock_slew: %-32s %6.1f ps rise %6.1f ps fall, arrival %.4f ns, %d loads, %.0f um of wire, driver %s%s" \
