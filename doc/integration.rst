@@ -746,8 +746,9 @@ has the low phase to reach its register. The falling edge at the SRAMs can
 come 3.898 ns late, a high phase of 81.2% of the period, before a read path
 fails at ss (``make sram-budget``, run r08, an estimate on the typical-only
 SRAM view). The models' pulse-width checks ask for at least 1.733 ns high and
-1.187 ns low at ss. Keep the high phase of ``clk`` at the block between 14%
-and 81% of the period at every corner.
+1.187 ns low at ss. For releases 1.0 to 1.4 at 80 MHz, keep the high phase
+of ``clk`` at the block between 14% and 81% of the period at every corner.
+Release 1.5 allows 18% to 76%, and releases 1.6 and 1.7 allow 18% to 72%.
 
 .. list-table::
    :header-rows: 1

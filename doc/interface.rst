@@ -23,7 +23,7 @@ lane 1 is ``ch1`` in and ``dm1`` out. Sample data is two's complement.
      - 1
      -
      - south
-     - Core clock, 80 MHz (release 1.4) or 100 MHz (releases 1.5 and 1.6)
+     - Core clock, 80 MHz (release 1.4) or 100 MHz (releases 1.5 to 1.7)
    * - ``rst_n``
      - in
      - 1
@@ -146,7 +146,7 @@ block's registers, so the block's share shrinks in the faster grade.
    * - Ports
      - Outside the block
      - Block's share at 80 MHz (12.5 ns)
-     - Block's share at 100 MHz (10.0 ns, releases 1.5 and 1.6)
+     - Block's share at 100 MHz (10.0 ns, releases 1.5 to 1.7)
    * - ``ch*`` inputs
      - 5.6 ns
      - 6.9 ns
@@ -437,8 +437,9 @@ only if the station still sees the core running and the sweep done. Otherwise
 it is dropped, even after an OK answer.
 
 A packet cut short by a new sop passes on unanswered and nothing is done, and
-the new sop starts a new packet. Bytes after byte 7 and before the next sop
-pass unchanged and are ignored.
+the new sop starts a new packet. An OK read cut short still carries the word
+in those of bytes 3 to 6 that passed before the cut. Bytes after byte 7 and
+before the next sop pass unchanged and are ignored.
 
 Answers
 -------
@@ -473,9 +474,9 @@ The first row that applies gives the answer.
      - RETRY
 
 A station holds at most one fetched word, tagged with its 16-bit address. You
-read a register by repeating the read until it answers OK. Reads of two
-addresses in alternation are served one after the other, so neither shuts the
-other out.
+read a register by repeating the read until it answers OK. Reads of two or
+more addresses in rotation are each served in turn, so none shuts the others
+out.
 
 The held word is dropped, and a pending fetch is abandoned with its answer
 discarded, in these cases:
@@ -662,8 +663,8 @@ Requests that meet
        the sweep.
    * - A ring read of a carrier's state at full load
      - Served from ``lane_monitor``, never from a state SRAM port
-   * - ``MON_SELECT`` written at the edge of a write-back of the newly selected
-       carrier
+   * - ``MON_SELECT`` written at the edge of a write-back of the newly or
+       previously selected carrier
      - The selection wins. The write-back is not copied, and ``valid`` is 0
        after the edge.
    * - ``COLLISIONS`` cleared at the edge of a collision
@@ -689,7 +690,8 @@ Requests that meet
      - The estimator takes the write-back only if ``beacon_enable`` is 1
        after edges S + 8 and S + 9 of the sample. A clear at edge S + 10 still
        lets it take the write-back, and a set at edge S + 9 or later does not.
-       A candidate taken before a clear is never published.
+       A candidate taken before a clear is never published at a later
+       write-back.
    * - R, ``beacon_enable`` or ``BEACON_SELECT`` change during a sample
      - The aid of the sample uses all three as they stand after its edge 3.
        A sample whose carrier becomes the beacon after its edge 3 is still
@@ -751,9 +753,9 @@ is discarded. An access that it had not taken is carried out once or not at
 all.
 
 Count ``ring_clk`` rising edges from the first one at which ``ring_rst_n`` is
-sampled high. Bytes at edges 1 and 2 are ignored, and bytes from edge 3 on
-are taken. A packet whose byte 0 is ignored
-passes on unanswered. After the release a station gives RETRY to writes,
+sampled high. Bytes at edges 1 and 2 are ignored and not passed on, and bytes
+from edge 3 on are taken. A packet whose byte 0 is ignored passes on
+unanswered. After the release a station gives RETRY to writes,
 restarts and fetches until it has seen ``ack`` low.
 
 Both resets

@@ -103,7 +103,8 @@ lane or to ``global_registers``, which answers within 50 ``clk`` cycles. A
 ``CFG`` write or restart reaches the ``cfg`` SRAM 6 edges after the lane takes
 the request, and the lane answers one edge earlier. A request that arrives
 during the sweep waits for its end. Every other lane register answers one edge
-after the request.
+after the request, and a write of it, or of a global register, takes effect at
+the edge of its answer.
 
 ``CORDIC_ITERATIONS`` (N) is 14, and any value from 12 to 16 is legal. Each
 CORDIC has S = ceil(N/2) stages, 7 at N = 14. Trial synthesis at N = 12, 14
@@ -137,6 +138,8 @@ derotator's output on moves by S - 7.
      - State reaches the pipeline, with the idle and restart substitution. The
        beacon-aiding multiply starts, off the recurrence, with R,
        ``beacon_enable`` and ``BEACON_SELECT`` as they stand after this edge.
+   * - 4
+     - ``COLLISIONS`` counts a sample dropped as a collision.
    * - 1 to 8
      - Vectoring CORDIC on the raw sample, seven stages, then the stored phase
        is subtracted.
