@@ -941,16 +941,17 @@ figures, Beacon rate).
 Resets
 ======
 
-``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
-domain. Both are active low and asserted asynchronously, and the block
-releases each one through its own synchronizer, so you can drive them from
-any source and in any order, alone or together. Each must stay low for at
-least 200 ns (four ``ring_clk`` periods) with both clocks running, because a
-ring station must see a core reset through its synchronizer before the core
-leaves it. After ``rst_n`` is released, the block clears its state memory for
-256 ``clk`` cycles (3.2 us) and only then accepts samples and register
-accesses. The interface document (Resets) gives what each reset does alone,
-and how the minimum length follows.
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain.
+Both are active low and asserted asynchronously, and the block releases each
+one through its own synchronizer, so you can drive them from any source and in
+any order, alone or together. Each must stay low for at least 200 ns (four
+``ring_clk`` periods) with both clocks running, which is the length at which
+the block is verified. The block needs less, because a ring station sees even a
+short core reset at its first ``ring_clk`` edge after ``rst_n`` falls. After
+``rst_n`` is released, the block clears its state memory for 256 ``clk`` cycles
+(3.2 us) and only then accepts samples and register accesses. The interface
+document (Resets) gives what each reset does alone, and why the minimum length
+covers both.
 
 Supply pins and power
 =====================

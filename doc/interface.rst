@@ -623,17 +623,17 @@ The crossing is busy from step 1 to step 6. The ring side keeps the op,
 address and data stable while ``req`` is high, and the core side keeps the read
 data stable while ``ack`` is high.
 
-Each handshake flop is reset asynchronously by its own domain's reset only,
-and each side sees the other domain only through synchronizers. The core side
-passes two states to the ring side: ``core_running`` (0 in core reset) and
-``core_ready`` (the sweep is done). A lane station takes ``core_ready`` from
-its own lane's sweep, and the global station and ``STATUS[0]`` from both
-lanes' sweeps. The core side's ``req`` synchronizer and its flop that holds
-the previous ``req`` both reset to 1, so a request that is still high after a
-core reset shows no rising edge and is never taken. The ring side's ``ack``
-synchronizer resets to 1, so after a ring
-reset the station waits until it sees ``ack`` low before it raises a new
-request.
+Each handshake flop is reset asynchronously by its own domain's reset. The ring
+side's ``core_running`` synchronizer is cleared by either reset, and its
+release passes both of its ``ring_clk`` flops. Each side sees the other domain
+only through synchronizers. The core side passes two states to the ring side:
+``core_running`` (0 in core reset) and ``core_ready`` (the sweep is done). A
+lane station takes ``core_ready`` from its own lane's sweep, and the global
+station and ``STATUS[0]`` from both lanes' sweeps. The core side's ``req``
+synchronizer and its flop that holds the previous ``req`` both reset to 1, so a
+request that is still high after a core reset shows no rising edge and is never
+taken. The ring side's ``ack`` synchronizer resets to 1, so after a ring reset
+the station waits until it sees ``ack`` low before it raises a new request.
 
 Requests that meet
 ==================
@@ -734,12 +734,17 @@ registered up to edge 258 are ignored, and samples registered from edge 259 on
 are handled as in Sample stream. ``dm*_valid`` stays 0 through the reset and
 the sweep.
 
-The ring keeps running. Each station sees the core reset through its
-synchronizer within three ``ring_clk`` cycles. It then answers ERROR, drops its
-held word and any pending fetch, and lowers ``req``. Once the core leaves
-reset it answers RETRY until it sees the sweep done. An access that the
-station accepted before it saw the reset is carried out before the reset or not
-at all, and never after the sweep.
+The ring keeps running. Each station sees the core reset from its first
+``ring_clk`` edge after ``rst_n`` falls. An assertion that meets a ``ring_clk``
+edge is seen at that edge or the next, so an access whose byte 3 meets it gets
+OK or ERROR, and either is correct. From that edge the station answers ERROR
+to any access. At that edge it also drops its held word and any pending fetch
+and lowers ``req``. It sees the core in reset until two ``ring_clk`` edges
+after ``core_running`` rises again, and then answers RETRY until it sees the
+sweep done. A station therefore never answers OK, and never serves a held
+word, while the core is in reset. An access that the station accepted before
+it saw the reset is carried out before the reset or not at all, and never
+after the sweep.
 
 Ring reset alone
 ----------------
@@ -770,26 +775,30 @@ No transfer in reset
 
 No port accepts a transfer while the logic behind it is in reset. The ``ch``
 ports are ignored in core reset and in the sweep, ``ring_in`` is ignored in
-ring reset, and a ring access to a core in reset gets ERROR. The exception is
-the station's view through its synchronizer. In the three ``ring_clk`` cycles
-before a station sees the core reset it can still answer OK, and such an
-access is never carried out after the reset.
+ring reset, and a ring access to a core in reset gets ERROR.
 
 Minimum lengths
 ---------------
 
-Each reset must stay asserted for at least four ``ring_clk`` periods (200 ns).
-For ``rst_n`` this follows from the stations' view of the core. The first
-``ring_clk`` edge after the assertion comes within one period, the
-``core_running`` synchronizer adds two, and the station needs one more to drop
-its held word and lower ``req``. The station has therefore lowered any request
-before the core leaves reset. A shorter core reset can go unseen by a station
-that raised a request during it. The core side, whose previous-``req`` flop
-was reset to 1, then never takes that request, and the crossing stays busy
-until a ring reset.
+Each reset must stay asserted for at least four ``ring_clk`` periods (200 ns),
+alone or together.
 
-For ``ring_rst_n`` the need is smaller. The core side sees ``req`` fall within
-three ``clk`` periods (37.5 ns at 80 MHz, 30 ns at 100 MHz), and the ring side waits for ``ack`` to fall
-after the release. The same 200 ns serves both resets, alone and together.
+``rst_n`` clears the ``clk`` domain and every station's ``core_running``
+synchronizer at once, and the synchronizer passes the release through both of
+its ``ring_clk`` flops. A station therefore sees even a short core reset at its
+next ``ring_clk`` edge, and lowers ``req`` and drops its held word there,
+before it can see the core running again. A request that is still high when
+the core leaves reset is never taken, because the core side's ``req``
+synchronizer and previous-``req`` flop reset to 1 and see no rising edge. The
+station raises no new request until it sees the sweep done. Nothing in the
+stations or the crossings therefore needs ``rst_n`` to last a number of clock
+periods.
+
+``ring_rst_n`` lowers ``req`` at once. The core side sees it fall within three
+``clk`` periods (37.5 ns at 80 MHz, 30 ns at 100 MHz), which is before the
+ring side's reset synchronizer releases, at least one ``ring_clk`` period
+after ``ring_rst_n`` rises. The ring side then waits for ``ack`` to fall
+before it raises a new request. A ring reset therefore needs no length of its
+own either, and the 200 ns covers both resets with margin.
 The sweep adds 256 ``clk`` cycles (3.2 us at 80 MHz, 2.56 us at 100 MHz) after ``rst_n`` is released, and
 the block accepts samples and register accesses only after it.
