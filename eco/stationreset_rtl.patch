@@ -1,33 +1,53 @@
 diff -ru a/rtl/doppler_tracker.sv b/rtl/doppler_tracker.sv
 --- a/rtl/doppler_tracker.sv
 +++ b/rtl/doppler_tracker.sv
-@@ -289,7 +289,8 @@
+@@ -47,6 +47,7 @@
+ 
+     logic        core_rst_n;
+     logic        ring_domain_rst_n;
++    logic        station_core_rst_n;
+ 
+     logic        lane0_enable;
+     logic        lane1_enable;
+@@ -149,6 +150,11 @@
+         .rst_n_out(ring_domain_rst_n)
+     );
+ 
++    // Core reset for the ring stations
++    // test_mode keeps it out of the ring domain, so that in scan every ring
++    // flop takes its reset from ring_rst_n alone.
++    assign station_core_rst_n = core_rst_n || test_mode;
++
+     // Lanes
+     lane #(
+         .CORDIC_ITERATIONS(CORDIC_ITERATIONS)
+@@ -289,7 +295,8 @@
          .acknowledge(global_acknowledge),
          .read_data(global_read_data),
          .core_running(global_core_running),
 -        .core_ready(global_core_ready)
 +        .core_ready(global_core_ready),
-+        .core_rst_n(core_rst_n)
++        .core_rst_n(station_core_rst_n)
      );
  
      ring_station #(
-@@ -310,7 +311,8 @@
+@@ -310,7 +317,8 @@
          .acknowledge(lane0_acknowledge),
          .read_data(lane0_read_data),
          .core_running(lane0_core_running),
 -        .core_ready(lane0_core_ready)
 +        .core_ready(lane0_core_ready),
-+        .core_rst_n(core_rst_n)
++        .core_rst_n(station_core_rst_n)
      );
  
      ring_station #(
-@@ -331,7 +333,8 @@
+@@ -331,7 +339,8 @@
          .acknowledge(lane1_acknowledge),
          .read_data(lane1_read_data),
          .core_running(lane1_core_running),
 -        .core_ready(lane1_core_ready)
 +        .core_ready(lane1_core_ready),
-+        .core_rst_n(core_rst_n)
++        .core_rst_n(station_core_rst_n)
      );
  
      // Core sides of the crossings

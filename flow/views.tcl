@@ -16,12 +16,16 @@ set_thread_count $::env(THREADS)
 # Constraints of one mode
 # The mode's SDC is read after the parasitics of the flow's corners, so that
 # each port budget counts from the register nearest the mean arrival of the
-# routed tree at both corners.
+# routed tree at both corners. A release that adds constraints of its own
+# names their file in RELEASE_SDC, which the functional mode reads too.
 if {[info exists ::env(VIEWS_MODE)]} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $view.$::env([string toupper $corner]_PVT).spef
   }
   read_sdc constraints/$::env(VIEWS_MODE).sdc
+  if {$::env(VIEWS_MODE) eq "func" && [info exists ::env(RELEASE_SDC)]} {
+    read_sdc $::env(RELEASE_SDC)
+  }
   set_propagated_clock [all_clocks]
   set sdc_file $view.$::env(VIEWS_MODE).sdc
   write_sdc -digits 4 $sdc_file
@@ -48,6 +52,9 @@ read_spef $view.$pvt.spef
 
 # Time it with the model's constraints
 read_sdc $::env(FUNC_SDC)
+if {[info exists ::env(RELEASE_SDC)]} {
+  read_sdc $::env(RELEASE_SDC)
+}
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

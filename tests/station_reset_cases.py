@@ -22,9 +22,11 @@ RESET_AHEAD = 2
 FALL_LEADS_NS = (6.2, 16.2, 26.2, 36.2, 46.2)
 
 # The reset op asserts 1 ps after a falling clk edge, so at 10 ns rst_n falls
-# at least 3.8 ns away from every ring edge. A station then takes byte 3
-# either before the fall or after it, and each trial has one right answer.
-# Only a fall at the edge itself would make both OK and ERROR right.
+# at least 3.8 ns away from every ring edge. A station must answer ERROR at a
+# ring edge that comes at least WINDOW_NS after the fall, and may give either
+# answer at an edge within it, because the clear takes up to that long to
+# reach the station's registers in the layout.
+WINDOW_NS = 15.0
 
 # Byte 3 at ring edges -3 to +3 of the fall, where edge 0 is the first ring
 # edge after rst_n falls. Edge +3 still comes before the end of a reset of the
@@ -101,9 +103,11 @@ def case_reset_station(cases):
             case.packet(read_packet(station, address), (cases.RETRY,))
             case.op(cases.RING_WAIT, data=10)
 
-        # Expect OK before the fall and ERROR from the first edge after it
+        # Expect OK before the fall and ERROR once the window has passed
         if offset < 0:
             allowed = (cases.OK,)
+        elif offset == 0 and FALL_LEADS_NS[lead_index] < WINDOW_NS:
+            allowed = (cases.OK, cases.ERROR)
         else:
             allowed = (cases.ERROR,)
 
