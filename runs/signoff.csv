@@ -119,3 +119,18 @@ doppler_tracker_sramclock,setup_slack_ns,0.32236
 doppler_tracker_sramclock,synth_cells,36191
 doppler_tracker_sramclock,timed_endpoints,45888
 doppler_tracker_sramclock,wire_length_um,2.56608e+06
+doppler_tracker_stationreset,bench_loop_cycles,17
+doppler_tracker_stationreset,bench_msps,200
+doppler_tracker_stationreset,cell_area_um2,618872
+doppler_tracker_stationreset,core_area_um2,3.93395e+06
+doppler_tracker_stationreset,die_area_um2,3.99879e+06
+doppler_tracker_stationreset,excepted_endpoints,876
+doppler_tracker_stationreset,exceptions,16
+doppler_tracker_stationreset,hold_slack_ns,0.053454
+doppler_tracker_stationreset,max_delays_ns,22.5
+doppler_tracker_stationreset,period_ns,10
+doppler_tracker_stationreset,power_mw,144.047
+doppler_tracker_stationreset,setup_slack_ns,0.322359
+doppler_tracker_stationreset,synth_cells,36217
+doppler_tracker_stationreset,timed_endpoints,45888
+doppler_tracker_stationreset,wire_length_um,2.56785e+06

@@ -24,13 +24,16 @@ puts "station_reset_window: $::env(STATION_RESET_DB) at $pvt with $::env(STATION
 # at the clear pins, so the check sets its own clocks. With the clear arcs
 # timed, a path runs from rst_n through both clears to the station's
 # registers, and the window is the time by which rst_n must fall ahead of a
-# ring_clk edge at the port for that edge to see the reset.
+# ring_clk edge at the port for that edge to see the reset. The driver,
+# uncertainty and derates are the functional mode's.
 set ring_period 50.0
 create_clock -name clk -period 10.0 [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 0.4 [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports rst_n]
 set_input_delay 0.0 -clock ring_clk [get_ports rst_n]
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
