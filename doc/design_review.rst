@@ -52,7 +52,13 @@ their own for the SRAM clock pins), before the plan was written, and R17-1
 onward from the review of release 1.7's plan, which had the requirements, the
 specification with the plan's Release 1.7 section, release 1.6's routed
 layout with the sign-off reports of run r23, and the first and the final
-routed layouts of the fix (run r26).
+routed layouts of the fix (run r26). R18-1 to R18-4 come from the review of
+release 1.8's plan, which had the requirements, the specification with the
+plan's Release 1.8 section, the interface, the patch, the mapping, the
+constraint file, the sign-off configuration, the new case and the routed fix
+with the first sign-off run of run r29. R18-5 to R18-8 come from a second
+review of the final fix, with the same documents and the final layout and
+sign-off of run r29.
 
 The last column names what covers each finding: a testbench run by its
 ``+test`` name, with the step of the run where it matters, or a flow run whose
@@ -1052,6 +1058,93 @@ passes.
      - low
      - The reason names the relief copy.
      - Sign-off's frozen check (run r27)
+   * - R18-1
+     - In ``shift`` the tester drives ``rst_n`` 20 ns after ``clk``, and it
+       reached the six flops of the stations' synchronizers through the
+       first layout's multiplexers. The ``shift`` bound of 12.5 ns between
+       the clocks failed their recovery by 19.781 ns at ss, 14.286 ns at tt
+       and 11.974 ns at ff in the first sign-off run. A bound of one
+       ``shift`` period, tried next, breaks the limit of 12.5 ns on every
+       maximum delay.
+     - high
+     - ``test_mode`` holds the core reset off the stations, so that in scan
+       every ring flop takes its reset from ``ring_rst_n`` alone and the path
+       does not exist in ``shift``. Each station's AND gate became an
+       ``o21ai_2`` and an ``inv_2`` of the spare set.
+     - Sign-off's timing and SDC checks (run r29)
+   * - R18-2
+     - ERROR from the first ``ring_clk`` edge after ``rst_n`` falls does not
+       hold in the layout. The clear reaches the answer register 12.35 ns
+       after the fall at ss, so a fall 8 ns ahead of the byte-3 edge still
+       gets OK, and a write then is dropped at byte 7. No check timed the
+       clear arcs, and the bench runs without delays.
+     - medium
+     - The interface gives the window as 15 ns, and the case allows either
+       answer at an edge less than 15 ns after the fall. A new own check
+       times the clear from the port to every register behind the
+       synchronizer and holds the window to 15 ns at ss (13.284 ns).
+     - ``stationreset-window`` with its fault run, ``reset_core,reset_station``
+       (run r29)
+   * - R18-3
+     - The interface was not yet changed for the fix. It still allowed OK in
+       the three ``ring_clk`` cycles before a station sees the core reset and
+       derived the minimum reset length from the old synchronizer, and the
+       plan's Cause said that release 1.7 broke the interface, which allowed
+       that behaviour by its exception.
+     - medium
+     - The interface's Crossing, Core reset alone, No transfer in reset and
+       Minimum lengths and the integration notes' Resets state the fix with
+       the 15 ns window. The Cause cites the requirement.
+     - Documents (run r29)
+   * - R18-4
+     - The crossing entry said that the release passes both ring_clk flops. The
+       clear is released asynchronously with its removal check taken off,
+       and is safe only because ``core_running`` and the first flop are 0 at
+       release. The clear's effect on the station's registers, about 60 of
+       them, is a reset-domain crossing that no check judges.
+     - low
+     - The entry's reason and the plan give the argument. The plan says what
+       the registers can take when the clear meets an edge. Sign-off does not
+       judge reset-domain crossings, and the project has no check of its own
+       for them.
+     - Open: reasoning only
+   * - R18-5
+     - When the clear meets the byte-3 edge of a read of the held word,
+       ``answer`` can take OK while ``word_answer`` or ``out_data`` take the
+       reset, and those registers load only at byte 3. The read is then
+       answered OK with the sender's bytes in place of the word. The layout
+       avoids it only by path order: from the pin where the paths part, the
+       clear settles at ``answer`` about 0.75 ns before it can reach
+       ``word_answer`` at ss. Plain timing with derates on the shared path
+       shows the two overlapping.
+     - medium
+     - Listed. A later RTL release can take the word bytes from one
+       registered decision. No check holds the order.
+     - Open: review measurement of run r29 only
+   * - R18-6
+     - The window check set no clock uncertainty and no driver on
+       ``rst_n``, so it read 12.818 ns at ss where the functional mode's
+       settings give 13.284 ns.
+     - low
+     - The check takes the functional mode's driver, uncertainty and
+       derates.
+     - ``stationreset-window`` (run r29)
+   * - R18-7
+     - The README, the interface and the plan still described the first form
+       (three multiplexers, "at once", "never answers OK while the core is in
+       reset"), and the plan said that a half-taken edge is set right at the
+       next edge, which is false for ``answer`` and ``word_answer``.
+     - low
+     - The documents describe the final gates, the 15 ns window and R18-5.
+     - Documents (run r29)
+   * - R18-8
+     - A wrong ``test_mode`` tap, such as a load of ``scan_en``, would pass
+       the bench, gate simulation, ``shift`` timing and sign-off's
+       equivalence, which holds ``test_mode`` at 0.
+     - low
+     - The project's own proof of the routed netlist holds only ``scan_en``
+       at 0 and compares ``test_mode`` free, so it would find such a tap.
+     - ``stationreset-equivalence-final`` (run r29)
 
 A testbench run is selected by its ``+test`` name. Ring with gaps is the
 ``ring`` run with ``+ring_ns=47.3 +ring_gaps=1``, a ring clock off the
@@ -1075,3 +1168,23 @@ does not reach Rc. The 28-bit update term stays in range because Rc never
 falls below -2^26 + 8. An eight-slot carrier at scale 1/64 gets an aid of 11
 against 10.995, and its own integral path takes the rest. An eight-slot
 carrier returns every 32 cycles against the 17-cycle loop.
+
+In release 1.8's fix these cases held. The core reset's recovery at the
+stations meets the 10 ns bound in ``func`` by 2.205 ns at ss. Taking off its
+removal check is safe, because ``core_running`` rises at least one ``clk``
+edge after the release, about 13 ns at ss against 8.3 ns for the release to
+arrive. ``core_running_seen`` rises two ``ring_clk`` edges after
+``core_running``, three if the first flop goes metastable, and comes from a
+flop, so it cannot glitch. Each input of the final ``o21ai_2`` and inverter
+traces through buffers alone to the core reset, the ring reset or the
+``test_mode`` port. A glitch of the pair needs two inputs to move together,
+and can only pulse the clear while the flops' inputs are 0 or a few ns after
+a recovery-checked ring edge. In ``shift`` no path runs from ``rst_n`` to the
+synchronizers, and the ring reset's recovery and removal there are +27.1 and
++1.45 ns at ss. The scan shift and reset X-check benches hold ``test_mode``
+and both resets as before. A core reset of 20 ns
+leaves no request stuck, a write started at byte 7 before the reset is never
+carried out after it, and the held word and a pending fetch are dropped at the
+first edge that sees the reset. A ring reset alone and both resets together
+keep their behaviour, with the least removal slack of the ring reset +0.14 ns
+at ff. The fix adds, removes, resizes and moves no cell and reroutes 25 nets.

@@ -10,12 +10,66 @@ wide as tall, round the core of 3,269.22 um by 1,634.72 um that the plan
 (Floorplan) derives from the synthesized area at RTL freeze. The outline, pin
 placement and grid are fixed for releases 1.0 to 1.5. Release 1.6 is the same
 block in a smaller outline of 2,828 um by 1,414 um (3.999 mm2) for a chip
-whose slot for it is at most 4.0 mm2, and release 1.7 is release 1.6 with
-drivers of their own for the SRAM clock pins.
+whose slot for it is at most 4.0 mm2, release 1.7 is release 1.6 with
+drivers of their own for the SRAM clock pins, and release 1.8 is release 1.7
+with ring stations that see a core reset at once.
 
 Every figure below names the run that made it, and the runs are recorded in
 ``runs/``. Figures that rest on the SRAM's timing are estimates, because
 the kit gives the SRAM a typical view only.
+
+Release 1.8
+===========
+
+Release 1.8 is release 1.7 with ring stations that see a core reset within
+15 ns, as a drop-in for release 1.7. In release 1.7 a station saw a core reset
+only through its ``core_running`` synchronizer, so for two to three
+``ring_clk`` edges after ``rst_n`` fell it could answer a write OK and drop it,
+or serve a held word fetched before the reset. Take release 1.8's views
+instead of release 1.7's. Nothing that you built round release 1.7 changes
+(plan, Release 1.8, core reset at the ring stations).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Release 1.8 against release 1.7
+   * - Stays the same
+     - Every port, the abstract (the LEF equals release 1.7's byte for byte), the port budgets, programming,
+       ``clk`` at 100 MHz, placement, the clock tree, the scan chains and
+       their order, the met4 and met5 grid and the feed points
+   * - Ring stations in core reset
+     - A station answers ERROR at every ``ring_clk`` edge 15 ns or more
+       after ``rst_n`` falls, drops its held word and lowers ``req`` there,
+       and may answer OK or ERROR at an edge less than 15 ns after the fall
+       (13.284 ns at ss by ``make stationreset-window``, run r29). In release 1.7 it answered OK for two to three edges.
+       With ``test_mode`` at 1 the stations see only ``ring_rst_n``, as
+       before.
+   * - Port timing
+     - The mean clock arrival at the port registers moves by +0.3 ps at ss
+       and 0.0 ps at ff (``make stationreset-port-arrival``, run r29). Every
+       delay and constraint of the timing models stays within 3.8 ps of
+       release 1.7's at ss, tt and ff (``make stationreset-model-arcs``).
+   * - Cells
+     - Six spare cells of the spare set, an ``o21ai_2`` and an ``inv_2``
+       beside each station, now drive the resets of the stations'
+       synchronizers. No cell is added, removed, resized or moved, and the
+       spare map (``doppler_tracker.spares.csv``) gives their use.
+   * - Masks
+     - Nine layers change (``make stationreset-masks``, run r29): ``li1``,
+       ``mcon``, met1 to met4 and ``via`` to ``via3``, where the six cells'
+       pins are reached and 25 nets are routed again. The base layers, met5
+       and ``via4`` are unchanged.
+   * - Views
+     - Take the timing views, netlists, SPEF and SDC from
+       ``build/stationreset/pnr/views/``. The functional SDC carries the core
+       reset's path into the stations with its bound.
+   * - Timing and power
+     - Setup +0.322 ns and hold +0.053 ns at sign-off at 10.0 ns, the
+       same SRAM timing budget (72.07% from the read paths), 144.0 mW on the
+       workload at tt and a drop of 0.46% in the workload window (run r29).
+       The full-load power and drop of release 1.7 were not measured again.
 
 Release 1.7
 ===========
@@ -748,7 +802,7 @@ fails at ss (``make sram-budget``, run r08, an estimate on the typical-only
 SRAM view). The models' pulse-width checks ask for at least 1.733 ns high and
 1.187 ns low at ss. For releases 1.0 to 1.4 at 80 MHz, keep the high phase
 of ``clk`` at the block between 14% and 81% of the period at every corner.
-Release 1.5 allows 18% to 76%, and releases 1.6 and 1.7 allow 18% to 72%.
+Release 1.5 allows 18% to 76%, and releases 1.6 to 1.8 allow 18% to 72%.
 
 .. list-table::
    :header-rows: 1
@@ -947,11 +1001,11 @@ one through its own synchronizer, so you can drive them from any source and in
 any order, alone or together. Each must stay low for at least 200 ns (four
 ``ring_clk`` periods) with both clocks running, which is the length at which
 the block is verified. The block needs less, because a ring station sees even a
-short core reset at its first ``ring_clk`` edge after ``rst_n`` falls. After
-``rst_n`` is released, the block clears its state memory for 256 ``clk`` cycles
-(3.2 us) and only then accepts samples and register accesses. The interface
-document (Resets) gives what each reset does alone, and why the minimum length
-covers both.
+short core reset at its first ``ring_clk`` edge 15 ns or more after ``rst_n``
+falls. After ``rst_n`` is released, the block clears its state memory for 256
+``clk`` cycles (3.2 us) and only then accepts samples and register accesses.
+The interface document (Resets) gives what each reset does alone, and why the
+minimum length covers both.
 
 Supply pins and power
 =====================

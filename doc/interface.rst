@@ -23,7 +23,7 @@ lane 1 is ``ch1`` in and ``dm1`` out. Sample data is two's complement.
      - 1
      -
      - south
-     - Core clock, 80 MHz (release 1.4) or 100 MHz (releases 1.5 to 1.7)
+     - Core clock, 80 MHz (release 1.4) or 100 MHz (releases 1.5 to 1.8)
    * - ``rst_n``
      - in
      - 1
@@ -146,7 +146,7 @@ block's registers, so the block's share shrinks in the faster grade.
    * - Ports
      - Outside the block
      - Block's share at 80 MHz (12.5 ns)
-     - Block's share at 100 MHz (10.0 ns, releases 1.5 to 1.7)
+     - Block's share at 100 MHz (10.0 ns, releases 1.5 to 1.8)
    * - ``ch*`` inputs
      - 5.6 ns
      - 6.9 ns
@@ -624,9 +624,11 @@ address and data stable while ``req`` is high, and the core side keeps the read
 data stable while ``ack`` is high.
 
 Each handshake flop is reset asynchronously by its own domain's reset. The ring
-side's ``core_running`` synchronizer is cleared by either reset, and its
-release passes both of its ``ring_clk`` flops. Each side sees the other domain
-only through synchronizers. The core side passes two states to the ring side:
+side's ``core_running`` synchronizer is cleared by the ring reset, and by the
+core reset while ``test_mode`` is 0. Its clear is released while
+``core_running`` is still 0, and the rise of ``core_running`` then passes both
+of its ``ring_clk`` flops. Each side sees the other domain only through
+synchronizers. The core side passes two states to the ring side:
 ``core_running`` (0 in core reset) and ``core_ready`` (the sweep is done). A
 lane station takes ``core_ready`` from its own lane's sweep, and the global
 station and ``STATUS[0]`` from both lanes' sweeps. The core side's ``req``
@@ -734,17 +736,18 @@ registered up to edge 258 are ignored, and samples registered from edge 259 on
 are handled as in Sample stream. ``dm*_valid`` stays 0 through the reset and
 the sweep.
 
-The ring keeps running. Each station sees the core reset from its first
-``ring_clk`` edge after ``rst_n`` falls. An assertion that meets a ``ring_clk``
-edge is seen at that edge or the next, so an access whose byte 3 meets it gets
-OK or ERROR, and either is correct. From that edge the station answers ERROR
-to any access. At that edge it also drops its held word and any pending fetch
-and lowers ``req``. It sees the core in reset until two ``ring_clk`` edges
+The ring keeps running. Each station sees the core reset at every
+``ring_clk`` edge that comes 15 ns or more after ``rst_n`` falls, because the
+clear takes up to that long to reach its registers. An edge less than 15 ns
+after the fall can still see the core running, so an access whose byte 3
+comes at that edge gets OK or ERROR, and either is correct. From the first
+edge that sees the reset the station answers ERROR to any access. At that
+edge it also drops its held word and any pending fetch and lowers ``req``. It sees the core in reset until two ``ring_clk`` edges
 after ``core_running`` rises again, and then answers RETRY until it sees the
 sweep done. A station therefore never answers OK, and never serves a held
-word, while the core is in reset. An access that the station accepted before
-it saw the reset is carried out before the reset or not at all, and never
-after the sweep.
+word, at an edge 15 ns or more after ``rst_n`` falls. An access that the
+station accepted before it saw the reset is carried out before the reset or
+not at all, and never after the sweep.
 
 Ring reset alone
 ----------------
@@ -775,7 +778,10 @@ No transfer in reset
 
 No port accepts a transfer while the logic behind it is in reset. The ``ch``
 ports are ignored in core reset and in the sweep, ``ring_in`` is ignored in
-ring reset, and a ring access to a core in reset gets ERROR.
+ring reset, and a ring access to a core in reset gets ERROR. The one
+allowance is the 15 ns that the core reset takes to reach a station's
+registers. An access whose byte 3 comes within them meets the reset and can
+still get OK (Core reset alone).
 
 Minimum lengths
 ---------------
@@ -783,11 +789,12 @@ Minimum lengths
 Each reset must stay asserted for at least four ``ring_clk`` periods (200 ns),
 alone or together.
 
-``rst_n`` clears the ``clk`` domain and every station's ``core_running``
-synchronizer at once, and the synchronizer passes the release through both of
-its ``ring_clk`` flops. A station therefore sees even a short core reset at its
-next ``ring_clk`` edge, and lowers ``req`` and drops its held word there,
-before it can see the core running again. A request that is still high when
+``rst_n`` clears the ``clk`` domain at once and every station's
+``core_running`` synchronizer within 15 ns, and the synchronizer shows the core
+running again only two ``ring_clk`` edges after ``core_running`` rises. A
+station therefore sees even a short core reset at its first ``ring_clk`` edge
+15 ns or more after the assertion, and lowers ``req`` and drops its held word
+there, before it can see the core running again. A request that is still high when
 the core leaves reset is never taken, because the core side's ``req``
 synchronizer and previous-``req`` flop reset to 1 and see no rising edge. The
 station raises no new request until it sees the sweep done. Nothing in the

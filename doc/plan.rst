@@ -2800,11 +2800,170 @@ Sign-off gives the same setup (+0.322 ns) and hold (+0.054 ns) as release
 old drivers lost load, 10 cells added and none removed, resized or moved, and
 62 nets rerouted.
 
+Release 1.8, core reset at the ring stations
+============================================
+
+Release 1.8 is release 1.7 with ring stations that see a core reset within
+15 ns. It keeps release 1.7's function in every other
+respect, and its abstract, pins, placement, clock tree, port budgets and SRAM
+timing. The change is a metal-only fix on release 1.7's routed database in
+``build/stationreset`` (``make stationreset-views``), in the manner of release
+1.3: six spare cells connected in the metal and via layers below met5, and
+the changed nets routed again.
+
+Cause
+-----
+
+A station decides its answer at byte 3 from ``core_running_seen``, the output
+of the two-flop synchronizer ``u_running_sync`` in ``ring_crossing_ring``,
+which only the ring reset clears. For two to three ``ring_clk`` edges after
+``rst_n`` falls, the station still sees the core running. A write is then
+answered OK and dropped at byte 7, where the start needs the core up, and a
+read of the held word is answered OK with a word fetched before the reset,
+because the held word is dropped only one edge after the synchronizer shows
+the reset. All three stations share the path. Both outcomes break the
+requirement that no port accepts a transfer while the logic behind it is in
+reset, which release 1.7's interface met only with an exception for those
+edges. Release 1.8 narrows the exception to the 15 ns that the clear takes to
+reach the station's registers.
+
+Fix
+---
+
+The running synchronizer becomes a reset synchronizer on ``core_running``.
+Its two flops are cleared by the ring reset or by the core reset
+(``core_rst_n``, the output of the core's ``reset_sync``, which falls with
+``rst_n`` at once) (``eco/stationreset_rtl.patch``). ``test_mode`` holds the
+core reset off the stations, so that in scan every ring flop takes its reset
+from ``ring_rst_n`` alone, as before. The clear is released while
+``core_running`` and the first flop are still 0, because ``core_running``
+rises at least one ``clk`` edge after the core reset, so the release can meet
+a ``ring_clk`` edge without harm, and the rise of ``core_running`` then passes
+both flops as before. A station then answers ERROR, drops its held word and
+lowers ``req`` at the first ``ring_clk`` edge that the clear reaches in time.
+
+In the routed layout the two flops of each synchronizer take their reset from
+the ring reset tree. Each station gets two free cells of release 1.6's spare
+set, an ``o21ai_2`` and an ``inv_2``, which make ``ring_reset & (core_reset |
+test_mode)`` and drive the reset pins of the two flops
+(``flow/station_reset_fix.toml``). The ring reset is taken from the net on the
+flops' own reset pins, the core reset from the reset pin of the core side's
+``core_running`` register, the nearest sink of the core reset tree, and
+``test_mode`` from the nearest of its three loads.
+
+.. list-table:: Spare cells of the fix (Manhattan distances)
+   :header-rows: 1
+   :widths: 14 22 20 22 22
+
+   * - Station
+     - Spare group
+     - Inverter to the flops (um)
+     - Core reset tap to the gate (um)
+     - ``test_mode`` tap to the gate (um)
+   * - 0 (global)
+     - ``ring_global``
+     - 52 and 75
+     - 96
+     - 337
+   * - 1 (lane 0)
+     - ``ring_lane0``
+     - 97 and 113
+     - 84
+     - 767
+   * - 2 (lane 1)
+     - ``grid_1_0``
+     - 94 and 105
+     - 123
+     - 548
+
+Lane 1's station takes the cells of the grid group, which lies nearer to its
+synchronizer than its own ring group. ``test_mode`` is static in each mode,
+so its long taps carry no timing.
+
+The path from the core reset synchronizer through the core reset tree and the
+two gates to the flops' reset pins is a recovery check in ``ring_clk``
+launched by ``clk``. ``constraints/station_reset.sdc`` bounds it at one core
+period in ``func`` with its reason, as the other crossings between the
+clocks, and takes off its removal check, which the release with the flops'
+inputs at 0 does not need. The sign-off configuration lists it as a reset
+crossing. In ``shift`` the path does not exist, because ``test_mode`` is 1.
+A first layout with a multiplexer as the AND gate and no ``test_mode`` term
+let ``rst_n``, which the tester drives 20 ns after ``clk`` in ``shift``,
+reach the stations' flops, and failed their recovery against the ``shift``
+bound between the clocks by 19.8 ns (run r29). The ring reset's path to the
+flops gains the two gates' delay inside ``ring_clk``. The gates are in no
+scan chain.
+
+The clear reaches a station's registers through the core's reset
+synchronizer, the core reset tree, the two gates and the clear of the
+synchronizer's second flop, which the sign-off timing does not follow. The
+project's own check (``scripts/station_reset_window.tcl``, ``make
+stationreset-window``) times that path on sign-off's parasitics, with the
+clear arcs taken as timing arcs, from a fall of ``rst_n`` at the port to
+every register behind the synchronizer, against the ``ring_clk`` edge at the
+port. The interface gives the window as 15 ns: a station sees the reset at
+every ``ring_clk`` edge 15 ns or more after ``rst_n`` falls, and may answer
+OK or ERROR at an edge within it. The check holds the window to 15 ns at ss.
+When the clear meets a ``ring_clk`` edge, the station's registers can take
+the two views at that edge. ``held_valid``, ``fetch_pending`` and ``req``
+are set right at the next edge, where the station sees the reset. ``answer``,
+``word_answer`` and the byte-3 data load only at byte 3 and are not set right.
+An OK answer whose word bytes were not substituted would come from ``answer``
+taking the old view while ``word_answer`` or ``out_data`` takes the new one.
+In the layout the clear reaches ``answer`` first, about 0.75 ns ahead at ss
+from the point where the paths part, and no check holds that order (design
+review R18-5).
+
+The new case ``reset_station`` (``tests/station_reset_cases.py``) sends writes
+and reads of a held word to every station, with byte 3 at each ``ring_clk``
+edge from three before to three after the fall of a 200 ns core reset, in
+sample traffic. It requires OK before the fall and ERROR at every edge
+15 ns or more after it, allows either answer at an edge within 15 ns, and
+requires every register at its reset value after the sweep. The bench runs it
+after ``reset_core`` at 10 ns, where the simulation has no delays and the
+station answers ERROR from the first edge after the fall.
+
+Result
+------
+
+Sign-off gives SIGNOFF PASS at 10.0 ns with setup +0.322 ns and hold
++0.053 ns, as release 1.7, with no cell added, removed, resized or moved and
+25 nets rerouted (run r29). The abstract equals release 1.7's byte for byte.
+The core reset's recovery at the stations meets its bound by 2.205 ns at ss.
+The window from the fall of ``rst_n`` to the last register of a station that
+takes the reset, on sign-off's parasitics with the functional mode's driver,
+uncertainty and derates, is:
+
+.. list-table:: Core reset window at the stations (run r29, ns)
+   :header-rows: 1
+
+   * - Station
+     - ss
+     - tt
+     - ff
+   * - 0 (global)
+     - 9.507
+     - 5.113
+     - 3.345
+   * - 1 (lane 0)
+     - 12.671
+     - 6.769
+     - 4.436
+   * - 2 (lane 1)
+     - 13.284
+     - 7.102
+     - 4.612
+
+The last register in each station is a bit of ``out_data``, whose byte-3
+data depends on the decision. The answer register itself takes the reset
+within 10.761 ns at ss. The case ``reset_station`` fails on release 1.7's RTL and
+passes on release 1.8's RTL and routed netlist.
+
 Open points
 ===========
 
 Releases 1.0 to 1.5 keep the outline fixed at RTL freeze, with the pins and
-the grid, and releases 1.6 and 1.7 the chip's slot. The SRAM read timing, the SRAM hold
-figures at ff and the SRAM clock pin loads rest on the macro's typical-only
+the grid, and releases 1.6 to 1.8 the chip's slot. The SRAM read timing, the
+SRAM hold figures at ff and the SRAM clock pin loads rest on the macro's typical-only
 view and stay estimates through sign-off. The SRAMs' power is their
 typical view's plus the specification's 4 mW each (Power).

@@ -40,3 +40,5 @@ Records:
 - `r25: release 1.6's hash and its SRAM clock pins measured <r25_sram_clock_cause.rst>`_
 - `r26: release 1.7, the SRAM clock drivers <r26_sram_clock_eco.rst>`_
 - `r27: make signoff of releases 1.5 and 1.7, clean clone <r27_make_signoff.rst>`_
+- `r28: release 1.7 rebuilt, and the station reset case on its RTL <r28_station_reset_case.rst>`_
+- `r29: release 1.8, the stations' core reset fix <r29_station_reset_eco.rst>`_

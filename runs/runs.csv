@@ -46,3 +46,6 @@ r26_sram_clock_eco,e7f7ec1,first routed layout of release 1.7 (a copy at every l
 r26_sram_clock_eco,7dae1b6,release 1.7 (nine copies and one relief copy; --record),+0.322 (sign-off),0.000,+0.054 (sign-off),none,0,"47,113","618,872 (sign-off, no taps)","SIGNOFF PASS; SRAM clock pins 143.6 ps worst at tt; listed pins 21.9 to 147.7 ps earlier at ss; LEF equal to 1.6; port arrival -0.2 ps; model arcs within 39.9 ps; 144.0 mW, 211.1 mW at full load, drop 0.70%"
 r27_make_signoff,7dae1b6,make signoff from a clean clone,+0.398 (1.5) / +0.322 (1.7),0.000,+0.079 / +0.054,none,0,"46,133 / 47,113","608,391 / 618,872 (sign-off, no taps)","SIGNOFF PASS for 1.5 and 1.7 at the release bars; 1.0 to 1.6 databases equal to their record; 1.7 equal to run r26; every own check and fault run as required; 49 minutes (builds 17, sign-offs 23, checks 9)"
 r27_make_signoff,4444846,CI from a clean clone,,,,,,,,"make ci passed in 539 s with an empty HOME, release 1.7's lock, design and bench checks included"
+r28_station_reset_case,817755d,release 1.6 and 1.7 rebuilt; case on RTL,,,,,,,,1.6 and 1.7 databases equal their record and run r26 after the machine's build folder was emptied; reset_station fails on release 1.7's RTL (OK at the first two ring edges after the fall) and passes with the patch
+r29_station_reset_eco,not committed (on 772406f),release 1.8 first form (3 multiplexers),"-19.781 (shift, sign-off)",,+0.054,none,0,"47,113","618,872 (sign-off, no taps)",SIGNOFF FAIL on shift recovery from rst_n into the stations; a 50 ns shift bound then broke the 12.5 ns limit on maximum delays
+r29_station_reset_eco,00299aa,"release 1.8 (six spares, test_mode term; --record)",+0.322 (sign-off),0.000,+0.053 (sign-off),none,0,"47,113","618,872 (sign-off, no taps)","SIGNOFF PASS; core reset window 13.284 ns at ss against 15 ns; LEF equal to 1.7; port arrival +0.3 ps; model arcs within 3.8 ps; 25 nets rerouted, 9 mask layers; equivalence 716 of 716"

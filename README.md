@@ -13,80 +13,97 @@ clock configures the carriers and reads their status.
 The block comes in three products with the same function, ports, registers
 and programming: the 80 MHz grade (release 1.4) and the 100 MHz grade
 (release 1.5) on a die of 3,298 um x 1,649 um, and the 100 MHz grade in a
-compact die of 2,828 um x 1,414 um (release 1.7, which replaces release 1.6).
+compact die of 2,828 um x 1,414 um (release 1.8, which replaces releases 1.6
+and 1.7).
 Each is one flat level on sky130hd with the approved cell subset, 43,000 to
 47,000 placed cells and ten `sky130_sram_1kbyte_1rw1r_32x256_8`.
 
-![Routed layout of release 1.7: lane 0's SRAMs along the north edge, lane 1's along the south edge, the logic band between them](doc/images/layout.png)
+![Routed layout of release 1.8: lane 0's SRAMs along the north edge, lane 1's along the south edge, the logic band between them](doc/images/layout.png)
 
-## Release 1.7, the compact 100 MHz grade
+## Release 1.8, the compact 100 MHz grade
 
-Release 1.7 is release 1.6 with the SRAM clock pins as clean as the register
-clock pins, as a drop-in for release 1.6: the same function cycle for cycle,
-abstract (the LEF is byte for byte release 1.6's), pins, port timing, SRAM
-timing budget and grid. It is a clock ECO on release 1.6's routed database
-(`flow/sram_clock_eco.tcl`, plan, Release 1.7, SRAM clock drivers). Nine of
-the ten SRAM clock pins that were above 150 ps get a copy of their driver
-placed beside them, and the tenth, whose driver was the tree's earliest leaf,
-keeps its driver and hands two of its registers to a copy. No start cell
-moves.
+Release 1.8 is release 1.7 with ring stations that see a core reset within
+15 ns, as a drop-in for release 1.7: the same abstract (the LEF is byte for
+byte release 1.7's), pins, placement, clock tree, port timing, SRAM timing
+budget and grid. In release 1.7 a station saw a core reset only through its
+`core_running` synchronizer, so for two to three `ring_clk` edges after
+`rst_n` fell it could answer a write OK and drop it, or serve a held word
+fetched before the reset. In release 1.8 the core reset also clears that
+synchronizer while `test_mode` is 0, and a station answers ERROR at every
+`ring_clk` edge 15 ns or more after `rst_n` falls (plan, Release 1.8, core
+reset at the ring stations). The change is metal-only on release 1.7's routed
+database: an `o21ai_2` and an `inv_2` of the spare set beside each station
+drive the synchronizer's resets (`flow/station_reset_fix.toml`).
 
 The figures come from sign-off with `--record` and the project's own checks
-on the project's layout (run r26). `make signoff` from a clean clone of
-commit 7dae1b6 rebuilt every release, held releases 1.0 to 1.6 to their
-full hashes and gave SIGNOFF PASS for releases 1.5 and 1.7 (run r27). Power,
-drop and every SRAM figure are estimates, because the SRAMs have a typical
-view only.
+on the project's layout (run r29). Power, drop and every SRAM figure are
+estimates, because the SRAMs have a typical view only.
 
 | Target | Limit | Measured |
 |---|---|---|
-| SRAM clock-pin slew at tt, own check (`make sramclock-slew`) | <= 150 ps at all twenty pins | 143.6 ps worst (1.6: 194.0 ps, ten pins over; 1.5: 181.3 ps, five over) |
-| SRAM clock arrival at ss, listed pins | no later than release 1.6 | 21.9 to 147.7 ps earlier; unlisted pins within +0.1 ps |
-| Die, held by the frozen outline and the floorplan check | release 1.6's, <= 4,000,000 um2 | 2,828 um x 1,414 um, 3,998,792 um2 |
-| Core clock | period <= 10.0 ns | 10.0 ns; the routed layout also meets 9.68 ns (setup +0.002 ns), as release 1.6 |
+| Station answers in a core reset (bench case `reset_station`, all three stations, byte 3 at each ring edge from 3 before to 3 after the fall) | OK before the fall, ERROR at every edge 15 ns or more after it, registers at reset values after the sweep | passes on the RTL and the routed netlist; release 1.7's RTL fails it (sign-off's fault run) |
+| Core reset window at the stations, own check (`make stationreset-window`) | <= 15 ns at ss | 13.284 ns at ss, 7.102 ns at tt, 4.612 ns at ff |
+| Core reset into the stations in `func` | recovery within one core period | +2.205 ns at ss |
+| Die, held by the frozen outline and the floorplan check | release 1.7's | 2,828 um x 1,414 um, 3,998,792 um2 |
+| Core clock | period <= 10.0 ns | 10.0 ns |
 | Setup at ss 1.60 V 100 C, 0.4 ns uncertainty | slack >= 0 in `func` and `shift` | +0.322 ns worst |
-| Hold at ss and ff, 50 ps uncertainty | slack >= 0 | +0.054 ns worst |
+| Hold at ss and ff, 50 ps uncertainty | slack >= 0 | +0.053 ns worst |
 | Throughput and carrier loop (bench at 10 ns) | >= 200 Msps, loop exactly 17 cycles | 200 Msps, 17 cycles |
 | Clock insertion and skew at ss over every sink, SRAM pins included | <= 3.5 ns, <= 0.6 ns | clk 2.545 to 2.851 ns, skew 0.306 ns |
-| Flop clock-pin slew at tt (sign-off's figure) | <= 150 ps | 138.7 ps (1.6: 145.5 ps) |
+| Flop clock-pin slew at tt (sign-off's figure) and SRAM clock-pin slew at tt (own check) | <= 150 ps | 138.7 ps and 143.6 ps, as release 1.7 |
 | Hold buffers | < 8% of cell area | 0.67% |
-| Static drop at full load | <= 3% per rail | VDD 0.70%, VSS 0.68% |
-| Abstract against release 1.6 | equal | byte for byte |
-| Port registers' mean clock arrival against release 1.6 | within 50 ps at ss and ff | -0.2 ps and -0.1 ps |
-| Timing models' arcs against release 1.6 | within 50 ps at ss, tt and ff | 39.9 ps worst (`scan_out[5]`, `scan_out[6]` at ss) |
-| SRAM timing budget and duty-cycle window | release 1.6's, high phase 18% to 72% | read paths allow 72.07%, pulse widths 17.5%, in both releases |
-| Power on the workload and at full load, tt | none set | 144.0 mW and 211.1 mW (1.6: 144.0 and 211.0) |
-| Size of the change | no start cell moved or removed | 10 cells added, 62 nets rerouted, 28 mask layers changed |
+| Static drop on the workload (sign-off) | <= 3% per rail | 0.46% |
+| Abstract against release 1.7 | equal | byte for byte |
+| Port registers' mean clock arrival against release 1.7 | within 50 ps at ss and ff | +0.3 ps and 0.0 ps |
+| Timing models' arcs against release 1.7 | within 50 ps at ss, tt and ff | 3.8 ps worst (`ring_clk` minimum period) |
+| SRAM timing budget and duty-cycle window | release 1.7's, high phase 18% to 72% | read paths allow 72.07%, pulse widths 17.5%, in both releases |
+| Power on the workload, tt | none set | 144.0 mW, as release 1.7 |
+| Size of the change | metal only, no cell added, removed, resized or moved | 6 spares used, 25 nets rerouted, 9 mask layers changed (`li1`, `mcon`, met1 to met4 and their vias) |
 | Routed netlist against RTL, own run | every point proved | 716 of 716 compare points |
 
-Build it with `make sramclock-views`. Sign it off with `signoff run
-signoff/doppler_tracker_sramclock.toml` and the project's own checks, `make
-sramclock-checks sramclock-spef-check sramclock-equivalence-final`.
+Build it with `make stationreset-views`. Sign it off with `signoff run
+signoff/doppler_tracker_stationreset.toml` and the project's own checks, `make
+stationreset-checks stationreset-spef-check stationreset-equivalence-final`.
 
-What is open in release 1.7:
+What is open in release 1.8:
 
-- Lane 1's `cfg` `clk1`, which had no fix because it was at 143.6 ps, keeps
-  the thinnest margin, and every SRAM clock transition (54.6 ps and up at tt)
-  still lies beyond the SRAM view's tables, which end at 40 ps, so the SRAM
-  timing stays an estimate.
-- The read paths leave the 72% high phase about 7 ps on sign-off's
-  parasitics in releases 1.6 and 1.7. Release 1.6's notes quoted about 19 ps
-  from the router's extraction (design review R17-2).
-- The two registers moved to the relief copy come 40 and 42 ps later at ss on
-  sign-off's parasitics, against the stage's 30 ps on the router's
-  extraction, and no own check holds them (R17-1). Their paths keep their
-  slack.
-- `make signoff-all` has not been run in full; with eight releases it runs
-  in a session of its own.
-- As for releases 1.4 to 1.6, `loop_lock_time` and `loop_acquisition` stand
+- Releases 1.0 to 1.7, the 80 MHz grade (1.4) and the 100 MHz grade in
+  release 1.0's outline (1.5) among them, keep the old station behaviour.
+  Only release 1.8 has the fix.
+- When the clear meets the byte-3 edge of a read of the held word, the
+  station could answer OK without the word if its answer register took the
+  old view and its word registers the new one. The layout orders the clear's
+  arrival against it by about 0.75 ns at ss, and no check holds that order
+  (design review R18-5). The clear's effect on each station's registers is a
+  reset-domain crossing, which sign-off does not judge (R18-4).
+- The case `reset_station` holds at 10 ns without ring gaps only, and the
+  bench runs without delays, so the 15 ns window rests on the own timing check
+  alone.
+- Release 1.7's open points stand: lane 1's `cfg` `clk1` at 143.6 ps, SRAM
+  clock transitions beyond the SRAM view's tables, about 7 ps of room in the
+  72% high phase, the relief registers 40 and 42 ps later at ss (R17-1).
+- `make signoff-all` has not been run in full; with nine releases it runs in
+  a session of its own.
+- As for releases 1.4 to 1.7, `loop_lock_time` and `loop_acquisition` stand
   in `signoff/pending`, and the four mutants that survive in every release
   survive here too.
+
+## Release 1.7
+
+Release 1.7 is release 1.6 with drivers of their own for the SRAM clock pins,
+each within 150 ps of slew at tt (143.6 ps worst against 194.0 ps), signed
+off at 100 MHz with setup +0.322 ns and hold +0.054 ns (runs r26 and r27).
+Release 1.8 replaces it. Build it with `make sramclock-views`, and sign it
+off with `signoff/doppler_tracker_sramclock.toml` and `make sramclock-checks`.
+Its database rebuilds byte for byte against its full hash in
+`signoff/routed.sha256` (runs r27 and r28). Its targets table and open points
+are in its notes, [doc/releases/release_1v7.rst](doc/releases/release_1v7.rst).
 
 ## Release 1.6
 
 Release 1.6 is release 1.5's block in the chip's 4.0 mm2 slot, a 2:1 die of
 2,828 um x 1,414 um, signed off at 100 MHz with setup +0.322 ns and hold
-+0.054 ns (runs r23 and r24). Release 1.7 replaces it. Build it with `make
++0.054 ns (runs r23 and r24). Release 1.8 replaces it. Build it with `make
 compact-views`, and sign it off with `signoff/doppler_tracker_compact.toml`
 and `make compact-checks`. Its database rebuilds byte for byte against its
 full hash in `signoff/routed.sha256` (runs r24 and r25). Its targets table
@@ -156,6 +173,7 @@ same in every folder.
 
 | Release | Folder |
 |---|---|
+| 1.8 | `build/stationreset/pnr/views/` |
 | 1.7 | `build/sramclock/pnr/views/` |
 | 1.6 | `build/compact/pnr/views/` |
 | 1.5 | `build/grade/pnr/views/` |
@@ -168,17 +186,17 @@ same in every folder.
 | File | Content |
 |---|---|
 | `doppler_tracker.gds` | Routed layout merged with the cells and SRAM macros |
-| `doppler_tracker.lef` | Abstract: outline, pins, met1 to met4 obstructed, met5 supply straps as pins; pins and obstructions equal in releases 1.0 to 1.5; release 1.6 has its own outline and pin positions, with each pin on release 1.5's edge and in its order, and release 1.7's equals release 1.6's |
+| `doppler_tracker.lef` | Abstract: outline, pins, met1 to met4 obstructed, met5 supply straps as pins; pins and obstructions equal in releases 1.0 to 1.5; release 1.6 has its own outline and pin positions, with each pin on release 1.5's edge and in its order, and those of releases 1.7 and 1.8 equal release 1.6's |
 | `doppler_tracker.v`, `doppler_tracker.power.v` | Routed netlist without and with supply ports |
 | `doppler_tracker.{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.lib` | Liberty timing models |
 | `doppler_tracker.{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.spef` | Parasitics, extracted as the sign-off command extracts |
 | `doppler_tracker.func.sdc`, `doppler_tracker.shift.sdc` | Constraints of each mode as the block was timed |
-| `doppler_tracker.spares.csv` | Releases 1.2 to 1.7: each spare's name, type, group and place, and in 1.3 the output nets of each used spare |
+| `doppler_tracker.spares.csv` | Releases 1.2 to 1.8: each spare's name, type, group and place, and in 1.3 and 1.8 the output nets of each used spare |
 | `flow/approved_cells.py` | The script that builds the restricted cell views (`make cells`) |
 
 The integration notes ([doc/integration.rst](doc/integration.rst)) tell you
 what changed in each release, where the spares are, which masks releases
-1.3 and 1.7 change and how to ask for a metal-only fix. They also tell you how to place,
+1.3, 1.7 and 1.8 change and how to ask for a metal-only fix. They also tell you how to place,
 feed, clock, reset, test and program the block, with the SRAM timing budget
 and the measured clock insertion at each corner.
 
@@ -194,9 +212,9 @@ technology).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (539 s from a clean clone of commit 4444846 with an empty HOME and an emptied environment, run r27). Bench, coverage and mutants through the sign-off command, the bench of releases 1.1 to 1.7, synthesis, placement, the floorplan and placed-design checks, the early sign-off, equivalence of the placed netlist, release 1.6's placement with its floorplan, constraint and early sign-off checks, release 1.7's lock, design and bench checks, and the bad-input demonstrations of the project's own checks. `.ci/run` calls it with `THREADS=8`. |
-| `make signoff` | Rebuilds every release from a clean checkout on 8 threads a build: release 1.0 to 1.3 in one chain beside the whole flows of 1.4 and 1.5, then 1.6 and its ECO 1.7 once those two have ended. It holds the routed databases of 1.0 to 1.6 to their full hashes (`signoff/routed.sha256`, with a run that shows a changed hash failing). Then it signs off releases 1.5 and 1.7 at the release bars side by side, and runs their own checks (floorplan with the spare set, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, timing models against the block, abstract against the earlier release, parasitics against sign-off's, port arrival, SRAM budget, and for 1.7 the SRAM clock pins, the model arcs and the masks against 1.6) and the proof of their routed netlists against the RTL. A full run from a clean clone of commit 7dae1b6 took 49 minutes (run r27: builds 17, sign-offs 23, own checks 9). `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
-| `make signoff-all` | As `make signoff`, but signs off all eight releases at the release bars, two at a time, with every release's own checks and the analyses on release 1.0's layout. It has never run in full. Its first full run, about three hours, is planned for a session of its own with the machine to itself. |
+| `make ci` | The test command (run r30 gives its time). Bench, coverage and mutants through the sign-off command, the bench of releases 1.1 to 1.8, synthesis, placement, the floorplan and placed-design checks, the early sign-off, equivalence of the placed netlist, release 1.6's placement with its floorplan, constraint and early sign-off checks, the lock, design and bench checks of releases 1.7 and 1.8, and the bad-input demonstrations of the project's own checks. `.ci/run` calls it with `THREADS=8`. |
+| `make signoff` | Rebuilds every release from a clean checkout on 8 threads a build: release 1.0 to 1.3 in one chain beside the whole flows of 1.4 and 1.5, then 1.6 and its ECOs 1.7 and 1.8 once those two have ended. It holds the routed databases of 1.0 to 1.7 to their full hashes (`signoff/routed.sha256`, with a run that shows a changed hash failing). Then it signs off releases 1.5 and 1.8 at the release bars side by side, and runs their own checks (floorplan with the spare set, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, timing models against the block, abstract against the earlier release, parasitics against sign-off's, port arrival, SRAM budget, and for 1.8 the SRAM clock pins, the model arcs, the core reset window and the masks against 1.7) and the proof of their routed netlists against the RTL. Run r30 gives its time and verdicts. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
+| `make signoff-all` | As `make signoff`, but signs off all nine releases at the release bars, two at a time, with every release's own checks and the analyses on release 1.0's layout. It has never run in full. Its first full run, more than three hours, is left for a session of its own with the machine to itself. |
 | `make bench` | The testbench alone, through the sign-off command |
 
 The notes of each release list its build and check commands, and those of
@@ -208,12 +226,12 @@ releases 1.0, 1.1 and 1.3 the loop-figure commands.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, one module per file; `doppler_tracker.sv` is the top |
-| `eco/` | Patches of the later releases, which `make` applies in order to a copy: release 1.1's RTL, model and test patches, on which release 1.2 builds, release 1.3's (`metal_*.patch`) and release 1.4's (`power_rtl.patch`), each with the design description of its patched copy, and release 1.5's design description (`grade_design.json`), whose RTL is release 1.4's and which release 1.6 shares |
-| `tb/`, `model/`, `tests/` | Testbench, bit-exact reference model with its loop-figure script, the cases that the model generates, and the scripts of the releases' own cases (`bypass_cases.py`, `power_cases.py`, `grade_cases.py`) |
-| `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | Make-driven Tcl stages, Python for floorplan, pins, approved cells, supply feed points, the spare plan (`spares.toml`, `spare_plan.py`), the metal-only fix (`metal_fix.toml`, `metal_fix.py`, `metal_eco.tcl`) and the SRAM clock ECO (`sram_clock_eco.tcl`, `sramclock.mk`) |
+| `eco/` | Patches of the later releases, which `make` applies in order to a copy: release 1.1's RTL, model and test patches, on which release 1.2 builds, release 1.3's (`metal_*.patch`), release 1.4's (`power_rtl.patch`) and release 1.8's (`stationreset_rtl.patch`), each with the design description of its patched copy, and release 1.5's design description (`grade_design.json`), whose RTL is release 1.4's and which releases 1.6 and 1.7 share |
+| `tb/`, `model/`, `tests/` | Testbench, bit-exact reference model with its loop-figure script, the cases that the model generates, and the scripts of the releases' own cases (`bypass_cases.py`, `power_cases.py`, `grade_cases.py`, `station_reset_cases.py`) |
+| `constraints/` | `func.sdc` and `shift.sdc`, and release 1.8's `station_reset.sdc`, which its sign-off and views read after them |
+| `flow/` | Make-driven Tcl stages, Python for floorplan, pins, approved cells, supply feed points, the spare plan (`spares.toml`, `spare_plan.py`), the metal-only fix (`metal_fix.toml`, `metal_fix.py`, `metal_eco.tcl`) the SRAM clock ECO (`sram_clock_eco.tcl`, `sramclock.mk`) and release 1.8's mapping (`station_reset_fix.toml`, `stationreset.mk`) |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configurations of the releases and the power modes, the locked limits (the block's and the compact outline's), the supply feed points of releases 1.0 to 1.5 and of releases 1.6 and 1.7, the frozen tables of releases 1.1 and 1.3, the routed databases' hashes, and `pending` |
+| `signoff/` | Sign-off configurations of the releases and the power modes, the locked limits (the block's and the compact outline's), the supply feed points of releases 1.0 to 1.5 and of releases 1.6 to 1.8, the frozen tables of releases 1.1 and 1.3, the routed databases' hashes, and `pending` |
 | `doc/` | Specification (`plan.rst`), interface, design review, integration notes, carrier loop figures, and the notes of each release (`releases/`) |
 | `runs/` | Table and records of the runs that decided something |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
