@@ -216,6 +216,29 @@ stationreset-window-fault:
 	@grep -q '^STATION RESET WINDOW FAIL' $(STATIONRESET_CHECKS_DIR)/window_fault_slow.log
 	@echo "stationreset-window-fault: the windows over 5 ns were found"
 
+# Order of the clear at each station's answer and word registers, at ss and ff
+# An OK answer must never leave without its word when the clear meets the
+# byte-3 edge, so the clear must reach the answer first by a margin that
+# covers a 5% derate on both paths after the synchronizer.
+STATION_RESET_DERATE := 0.05
+station_reset_order = STATION_RESET_CORNER=$(1) STATION_RESET_DERATE=$(2) STATION_RESET_DB=$(STATIONRESET_PNR_DIR)/7_final.odb \
+	STATION_RESET_SPEF=$(STATIONRESET_SIGNOFF_DIR)/parasitics/$($(shell echo $(1) | tr a-z A-Z)_PVT).spef \
+	STATION_RESET_DIR=$(STATIONRESET_CHECKS_DIR) $(PNR) scripts/station_reset_order.tcl 2>&1 | tee $(3)_$(1).log \
+	| grep -e '^station_reset_order' -e '^STATION RESET'
+.PHONY: stationreset-order stationreset-order-fault
+stationreset-order:
+	@mkdir -p $(STATIONRESET_CHECKS_DIR)
+	$(call station_reset_order,slow,$(STATION_RESET_DERATE),$(STATIONRESET_CHECKS_DIR)/order)
+	$(call station_reset_order,fast,$(STATION_RESET_DERATE),$(STATIONRESET_CHECKS_DIR)/order)
+
+# Show that the check fails when the margin must cover a 50% derate
+stationreset-order-fault:
+	@mkdir -p $(STATIONRESET_CHECKS_DIR)
+	@if $(call station_reset_order,slow,0.5,$(STATIONRESET_CHECKS_DIR)/order_fault); then \
+		echo "stationreset-order-fault: the 50% derate passed, but it must fail"; exit 1; fi
+	@grep -q '^STATION RESET ORDER FAIL' $(STATIONRESET_CHECKS_DIR)/order_fault_slow.log
+	@echo "stationreset-order-fault: the margins under a 50% derate were found"
+
 # Masks changed between release 1.7's GDS and release 1.8's
 .PHONY: stationreset-masks
 stationreset-masks: stationreset-finish
@@ -232,7 +255,8 @@ STATIONRESET_OWN_CHECKS := stationreset-check-floorplan stationreset-check-floor
 	check-reset-netlist check-clock check-hold views-check views-check-fault
 STATIONRESET_RELEASE_CHECKS := stationreset-lef-check-fault stationreset-pin-check stationreset-port-arrival \
 	stationreset-port-arrival-fault stationreset-model-arcs stationreset-model-arcs-fault stationreset-sram-budget \
-	stationreset-slew stationreset-window stationreset-window-fault stationreset-masks
+	stationreset-slew stationreset-window stationreset-window-fault stationreset-order stationreset-order-fault \
+	stationreset-masks
 .PHONY: stationreset-checks
 stationreset-checks: stationreset-views
 	@status=0; \
