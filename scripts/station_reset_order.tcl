@@ -1,36 +1,7 @@
 # Order of the core reset at a station's answer and word registers
 
-set corner $::env(STATION_RESET_CORNER)
-set pvt $::env([string toupper $corner]_PVT)
 set derate $::env(STATION_RESET_DERATE)
-
-# Read the corner's views, the layout and its parasitics
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
-}
-read_db $::env(STATION_RESET_DB)
-if {![file exists $::env(STATION_RESET_SPEF)]} {
-  puts "station_reset_order: no parasitics $::env(STATION_RESET_SPEF)"
-  puts "STATION RESET ORDER FAIL"
-  error "station_reset_order: no parasitics"
-}
-read_spef $::env(STATION_RESET_SPEF)
-puts "station_reset_order: $::env(STATION_RESET_DB) at $pvt with $::env(STATION_RESET_SPEF)"
-
-# Time the fall of rst_n as data launched at a ring_clk edge
-# As in the window check, but without derates or uncertainty. The paths to the
-# answer and word registers share the clear's whole route up to the station,
-# and one event has one delay there, so a derate on the shared part would
-# only move the two figures apart.
-set ring_period 50.0
-create_clock -name clk -period 10.0 [get_ports clk]
-create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
-set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports rst_n]
-set_input_delay 0.0 -clock ring_clk [get_ports rst_n]
-set sta_preset_clear_arcs_enabled 1
+source [file join [file dirname [info script]] station_reset_timing.tcl]
 
 # Read one path's slack, end arrival and arrival at the synchronizer (ns)
 proc path_figures {kind synchronizer endpoint} {
@@ -55,6 +26,10 @@ proc path_figures {kind synchronizer endpoint} {
 }
 
 # Compare each station's answer with its word registers
+# The timing has no derates or uncertainty, because the paths to the answer
+# and word registers share the clear's whole route up to the station, and one
+# event has one delay there, so a derate on the shared part would only move
+# the two figures apart.
 # The answer surely takes the reset when rst_n falls at least its window ahead
 # of the edge. A word register can take the reset when the fall leads by more
 # than its hold slack at that edge. An OK answer without its word needs the
