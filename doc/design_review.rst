@@ -1118,9 +1118,13 @@ passes.
        ``word_answer`` at ss. Plain timing with derates on the shared path
        shows the two overlapping.
      - medium
-     - Listed. A later RTL release can take the word bytes from one
-       registered decision. No check holds the order.
-     - Open: review measurement of run r29 only
+     - A new own check holds the order at ss and ff with a margin for a 5%
+       derate after the synchronizer: 0.388 ns against 0.137 ns at ss, and
+       0.138 ns against 0.044 ns at ff. The design still rests on path order.
+       A later RTL release can take the word bytes from one registered
+       decision.
+     - ``stationreset-order`` with its fault run (run r29). Open: the RTL
+       keeps the hazard
    * - R18-6
      - The window check set no clock uncertainty and no driver on
        ``rst_n``, so it read 12.818 ns at ss where the functional mode's
@@ -1143,8 +1147,11 @@ passes.
        equivalence, which holds ``test_mode`` at 0.
      - low
      - The project's own proof of the routed netlist holds only ``scan_en``
-       at 0 and compares ``test_mode`` free, so it would find such a tap.
-     - ``stationreset-equivalence-final`` (run r29)
+       at 0 and leaves ``test_mode`` free. On a copy with that tap it gave no
+       proof (exit 2, inconclusive after 2,403 s, where the right netlist is
+       proved in 146 s), so the check fails on it, but it showed no
+       difference either.
+     - ``stationreset-equivalence-final`` and a one-off run (run r29)
 
 A testbench run is selected by its ``+test`` name. Ring with gaps is the
 ``ring`` run with ``+ring_ns=47.3 +ring_gaps=1``, a ring clock off the

@@ -2910,9 +2910,13 @@ are set right at the next edge, where the station sees the reset. ``answer``,
 ``word_answer`` and the byte-3 data load only at byte 3 and are not set right.
 An OK answer whose word bytes were not substituted would come from ``answer``
 taking the old view while ``word_answer`` or ``out_data`` takes the new one.
-In the layout the clear reaches ``answer`` first, about 0.75 ns ahead at ss
-from the point where the paths part, and no check holds that order (design
-review R18-5).
+The layout avoids it by path order alone: the clear reaches ``answer`` first.
+The project's own check (``scripts/station_reset_order.tcl``, ``make
+stationreset-order``) holds that order at ss and ff. It times both paths
+without derates, because they share the clear's route up to the station, and
+requires the earliest change at a word register to come after the latest at
+``answer`` by a margin that covers a 5% derate on both paths after the
+synchronizer (design review R18-5).
 
 The new case ``reset_station`` (``tests/station_reset_cases.py``) sends writes
 and reads of a held word to every station, with byte 3 at each ``ring_clk``
@@ -2956,7 +2960,10 @@ uncertainty and derates, is:
 
 The last register in each station is a bit of ``out_data``, whose byte-3
 data depends on the decision. The answer register itself takes the reset
-within 10.761 ns at ss. The case ``reset_station`` fails on release 1.7's RTL and
+within 10.761 ns at ss. The order check finds the clear at ``answer`` ahead
+of every word register by 0.388 ns at ss, against 0.137 ns needed, and by
+0.138 ns at ff, against 0.044 ns. The margins are thin, and they rest on the
+placement of three gates in each station. The case ``reset_station`` fails on release 1.7's RTL and
 passes on release 1.8's RTL and routed netlist.
 
 Open points

@@ -42,3 +42,4 @@ Records:
 - `r27: make signoff of releases 1.5 and 1.7, clean clone <r27_make_signoff.rst>`_
 - `r28: release 1.7 rebuilt, and the station reset case on its RTL <r28_station_reset_case.rst>`_
 - `r29: release 1.8, the stations' core reset fix <r29_station_reset_eco.rst>`_
+- `r30: make signoff of releases 1.5 and 1.8, clean clone, and CI <r30_make_signoff.rst>`_

@@ -116,17 +116,36 @@ failed), views' parasitics +0.00% at each corner, and the routed netlist's
    STATION RESET WINDOW PASS
    equivalence_report: verdict EQUIVALENT, exit 0, 716 of 716 compare points proved (86 outputs, 570 macro pins), 0 differences, 146 s
 
-A second review of the final form found R18-5 to R18-8. R18-5 stays open:
-when the clear meets the byte-3 edge of a held read, the answer register and
-the word registers could take different views, and only the layout's path
-order, about 0.75 ns at ss by the review's timing, keeps an OK answer from
-going out without its word. The window check first left out the functional
+A second review of the final form found R18-5 to R18-8. In R18-5, when the
+clear meets the byte-3 edge of a held read, the answer register and the word
+registers could take different views, and only the layout's path order keeps
+an OK answer from going out without its word. A new own check
+(``scripts/station_reset_order.tcl``, written after the review) times both
+paths without derates from their shared route and holds the order with a
+margin for a 5% derate after the synchronizer. Its fault run at a 50%
+derate fails as it must. The window check first left out the functional
 mode's driver and uncertainty (12.818 ns, R18-6).
+
+.. code-block:: text
+
+   station_reset_order: station lane1  margin 0.388 ns, 0.119 ns needed for 5% of 0.980 and 1.400 ns after the synchronizer
+   STATION RESET ORDER PASS at ss_100C_1v60
+   station_reset_order: station lane0  margin 0.138 ns, 0.044 ns needed for 5% of 0.374 and 0.497 ns after the synchronizer
+   STATION RESET ORDER PASS at ff_n40C_1v95
+
+The order check does not derate the parted branches of the ring clock to
+the two registers.
 
 A one-off run moved the ``A2`` input of station 0's ``o21ai_2`` from
 ``test_mode`` to ``scan_en`` in a copy of the routed netlist, to see whether
-the own proof, which holds only ``scan_en`` at 0, finds a wrong ``test_mode``
-tap (R18-8). Its outcome is given in run r30.
+the own proof, which holds only ``scan_en`` at 0, catches a wrong
+``test_mode`` tap (R18-8). It ended without a proof and without a
+counterexample, so the check fails on that netlist but does not show the
+difference. The checker gave up after 2,403 s with exit 2, as inconclusive:
+
+.. code-block:: text
+
+   equivalence: build/stationreset/tapfault/7_final.v: exit 2
 
 Not run for release 1.8: the full-load power and drop of the power modes,
 and a timed simulation of the clear. The case ``reset_station`` holds at

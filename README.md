@@ -36,7 +36,9 @@ database: an `o21ai_2` and an `inv_2` of the spare set beside each station
 drive the synchronizer's resets (`flow/station_reset_fix.toml`).
 
 The figures come from sign-off with `--record` and the project's own checks
-on the project's layout (run r29). Power, drop and every SRAM figure are
+on the project's layout (run r29). `make signoff` from a clean clone of
+commit 2a6c880 rebuilt the same database, held releases 1.0 to 1.7 to their
+full hashes and gave SIGNOFF PASS for releases 1.5 and 1.8 (run r30). Power, drop and every SRAM figure are
 estimates, because the SRAMs have a typical view only.
 
 | Target | Limit | Measured |
@@ -44,6 +46,7 @@ estimates, because the SRAMs have a typical view only.
 | Station answers in a core reset (bench case `reset_station`, all three stations, byte 3 at each ring edge from 3 before to 3 after the fall) | OK before the fall, ERROR at every edge 15 ns or more after it, registers at reset values after the sweep | passes on the RTL and the routed netlist; release 1.7's RTL fails it (sign-off's fault run) |
 | Core reset window at the stations, own check (`make stationreset-window`) | <= 15 ns at ss | 13.284 ns at ss, 7.102 ns at tt, 4.612 ns at ff |
 | Core reset into the stations in `func` | recovery within one core period | +2.205 ns at ss |
+| Order of the clear at each station's answer and word registers, own check (`make stationreset-order`) | answer first, by 5% of both paths after the synchronizer | 0.388 ns (0.137 needed) at ss, 0.138 ns (0.044 needed) at ff |
 | Die, held by the frozen outline and the floorplan check | release 1.7's | 2,828 um x 1,414 um, 3,998,792 um2 |
 | Core clock | period <= 10.0 ns | 10.0 ns |
 | Setup at ss 1.60 V 100 C, 0.4 ns uncertainty | slack >= 0 in `func` and `shift` | +0.322 ns worst |
@@ -72,10 +75,11 @@ What is open in release 1.8:
   Only release 1.8 has the fix.
 - When the clear meets the byte-3 edge of a read of the held word, the
   station could answer OK without the word if its answer register took the
-  old view and its word registers the new one. The layout orders the clear's
-  arrival against it by about 0.75 ns at ss, and no check holds that order
-  (design review R18-5). The clear's effect on each station's registers is a
-  reset-domain crossing, which sign-off does not judge (R18-4).
+  old view and its word registers the new one. Only the layout's path order
+  prevents it, by 0.388 ns at ss and 0.138 ns at ff, which a new own check
+  holds (`make stationreset-order`, design review R18-5). The clear's effect
+  on each station's registers is a reset-domain crossing, which sign-off does
+  not judge (R18-4).
 - The case `reset_station` holds at 10 ns without ring gaps only, and the
   bench runs without delays, so the 15 ns window rests on the own timing check
   alone.
@@ -212,8 +216,8 @@ technology).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run r30 gives its time). Bench, coverage and mutants through the sign-off command, the bench of releases 1.1 to 1.8, synthesis, placement, the floorplan and placed-design checks, the early sign-off, equivalence of the placed netlist, release 1.6's placement with its floorplan, constraint and early sign-off checks, the lock, design and bench checks of releases 1.7 and 1.8, and the bad-input demonstrations of the project's own checks. `.ci/run` calls it with `THREADS=8`. |
-| `make signoff` | Rebuilds every release from a clean checkout on 8 threads a build: release 1.0 to 1.3 in one chain beside the whole flows of 1.4 and 1.5, then 1.6 and its ECOs 1.7 and 1.8 once those two have ended. It holds the routed databases of 1.0 to 1.7 to their full hashes (`signoff/routed.sha256`, with a run that shows a changed hash failing). Then it signs off releases 1.5 and 1.8 at the release bars side by side, and runs their own checks (floorplan with the spare set, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, timing models against the block, abstract against the earlier release, parasitics against sign-off's, port arrival, SRAM budget, and for 1.8 the SRAM clock pins, the model arcs, the core reset window and the masks against 1.7) and the proof of their routed netlists against the RTL. Run r30 gives its time and verdicts. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
+| `make ci` | The test command 964 s from a clean clone of commit 2a6c880 with an empty HOME and an emptied environment, run r30. Bench, coverage and mutants through the sign-off command, the bench of releases 1.1 to 1.8, synthesis, placement, the floorplan and placed-design checks, the early sign-off, equivalence of the placed netlist, release 1.6's placement with its floorplan, constraint and early sign-off checks, the lock, design and bench checks of releases 1.7 and 1.8, and the bad-input demonstrations of the project's own checks. `.ci/run` calls it with `THREADS=8`. |
+| `make signoff` | Rebuilds every release from a clean checkout on 8 threads a build: release 1.0 to 1.3 in one chain beside the whole flows of 1.4 and 1.5, then 1.6 and its ECOs 1.7 and 1.8 once those two have ended. It holds the routed databases of 1.0 to 1.7 to their full hashes (`signoff/routed.sha256`, with a run that shows a changed hash failing). Then it signs off releases 1.5 and 1.8 at the release bars side by side, and runs their own checks (floorplan with the spare set, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, timing models against the block, abstract against the earlier release, parasitics against sign-off's, port arrival, SRAM budget, and for 1.8 the SRAM clock pins, the model arcs, the core reset window and the masks against 1.7) and the proof of their routed netlists against the RTL. A full run from a clean clone of commit 2a6c880 gave SIGNOFF PASS for releases 1.5 and 1.8 and held 1.0 to 1.7 to their hashes (run r30: builds 34 minutes, sign-offs 48, own checks 38, 120 minutes in all). `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
 | `make signoff-all` | As `make signoff`, but signs off all nine releases at the release bars, two at a time, with every release's own checks and the analyses on release 1.0's layout. It has never run in full. Its first full run, more than three hours, is left for a session of its own with the machine to itself. |
 | `make bench` | The testbench alone, through the sign-off command |
 
