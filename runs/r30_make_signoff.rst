@@ -15,6 +15,10 @@ shared the machine during it, on about three cores.
    ci: every target of make ci passed
    real    16m4.843s
 
+After the records of this run and the order check had landed, CI passed again
+from a clean clone of commit e4179d4 in 1,084 s, with the machine otherwise
+idle. The two runs ran the same targets.
+
 make signoff
 ============
 

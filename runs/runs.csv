@@ -51,3 +51,4 @@ r29_station_reset_eco,not committed (on 772406f),release 1.8 first form (3 multi
 r29_station_reset_eco,00299aa,"release 1.8 (six spares, test_mode term; --record)",+0.322 (sign-off),0.000,+0.053 (sign-off),none,0,"47,113","618,872 (sign-off, no taps)","SIGNOFF PASS; core reset window 13.284 ns at ss against 15 ns; LEF equal to 1.7; port arrival +0.3 ps; model arcs within 3.8 ps; 25 nets rerouted, 9 mask layers; equivalence 716 of 716"
 r30_make_signoff,2a6c880,make signoff from a clean clone,+0.398 (1.5) / +0.322 (1.8),0.000,+0.079 / +0.053,none,0,"46,133 / 47,113","608,391 / 618,872 (sign-off, no taps)","SIGNOFF PASS for 1.5 and 1.8 at the release bars; 1.0 to 1.7 databases equal to their record; 1.8 equal to run r29; every own check and fault run as required; 120 minutes (builds 34, sign-offs 48, checks 38)"
 r30_make_signoff,2a6c880,CI from a clean clone,,,,,,,,"make ci passed in 964 s with an empty HOME, release 1.8's lock, design and bench checks included"
+r30_make_signoff,e4179d4,CI from a clean clone,,,,,,,,"make ci passed in 1,084 s with an empty HOME, the machine otherwise idle"
