@@ -196,22 +196,22 @@ stationreset-slew:
 # window after rst_n falls. The window is also measured at tt and ff, within
 # the ring period.
 STATION_RESET_LIMIT_NS := 15
-station_reset_window = STATION_RESET_CORNER=$(1) STATION_RESET_LIMIT_NS=$(2) STATION_RESET_DB=$(3) \
-	STATION_RESET_SPEF=$(STATIONRESET_SIGNOFF_DIR)/parasitics/$($(shell echo $(1) | tr a-z A-Z)_PVT).spef \
-	STATION_RESET_REPORT=$(4)_$(1).csv $(PNR) scripts/station_reset_window.tcl 2>&1 | tee $(4)_$(1).log \
-	| grep -e '^station_reset_window' -e '^STATION RESET'
+station_reset_inputs = STATION_RESET_CORNER=$(1) STATION_RESET_DB=$(STATIONRESET_PNR_DIR)/7_final.odb \
+	STATION_RESET_SPEF=$(STATIONRESET_SIGNOFF_DIR)/parasitics/$($(shell echo $(1) | tr a-z A-Z)_PVT).spef
+station_reset_window = $(call station_reset_inputs,$(1)) STATION_RESET_LIMIT_NS=$(2) STATION_RESET_REPORT=$(3)_$(1).csv \
+	$(PNR) scripts/station_reset_window.tcl 2>&1 | tee $(3)_$(1).log | grep -e '^station_reset_window' -e '^STATION RESET'
 .PHONY: stationreset-window stationreset-window-fault
 stationreset-window:
 	@mkdir -p $(STATIONRESET_CHECKS_DIR)
-	$(call station_reset_window,slow,$(STATION_RESET_LIMIT_NS),$(STATIONRESET_PNR_DIR)/7_final.odb,$(STATIONRESET_CHECKS_DIR)/window)
-	$(call station_reset_window,typical,50,$(STATIONRESET_PNR_DIR)/7_final.odb,$(STATIONRESET_CHECKS_DIR)/window)
-	$(call station_reset_window,fast,50,$(STATIONRESET_PNR_DIR)/7_final.odb,$(STATIONRESET_CHECKS_DIR)/window)
+	$(call station_reset_window,slow,$(STATION_RESET_LIMIT_NS),$(STATIONRESET_CHECKS_DIR)/window)
+	$(call station_reset_window,typical,50,$(STATIONRESET_CHECKS_DIR)/window)
+	$(call station_reset_window,fast,50,$(STATIONRESET_CHECKS_DIR)/window)
 
 # Show that the check fails on a window over its limit
 # The limit is cut to 5 ns, below every station's window at ss.
 stationreset-window-fault:
 	@mkdir -p $(STATIONRESET_CHECKS_DIR)
-	@if $(call station_reset_window,slow,5,$(STATIONRESET_PNR_DIR)/7_final.odb,$(STATIONRESET_CHECKS_DIR)/window_fault); then \
+	@if $(call station_reset_window,slow,5,$(STATIONRESET_CHECKS_DIR)/window_fault); then \
 		echo "stationreset-window-fault: the 5 ns limit passed, but it must fail"; exit 1; fi
 	@grep -q '^STATION RESET WINDOW FAIL' $(STATIONRESET_CHECKS_DIR)/window_fault_slow.log
 	@echo "stationreset-window-fault: the windows over 5 ns were found"
@@ -221,10 +221,8 @@ stationreset-window-fault:
 # byte-3 edge, so the clear must reach the answer first by a margin that
 # covers a 5% derate on both paths after the synchronizer.
 STATION_RESET_DERATE := 0.05
-station_reset_order = STATION_RESET_CORNER=$(1) STATION_RESET_DERATE=$(2) STATION_RESET_DB=$(STATIONRESET_PNR_DIR)/7_final.odb \
-	STATION_RESET_SPEF=$(STATIONRESET_SIGNOFF_DIR)/parasitics/$($(shell echo $(1) | tr a-z A-Z)_PVT).spef \
-	STATION_RESET_DIR=$(STATIONRESET_CHECKS_DIR) $(PNR) scripts/station_reset_order.tcl 2>&1 | tee $(3)_$(1).log \
-	| grep -e '^station_reset_order' -e '^STATION RESET'
+station_reset_order = $(call station_reset_inputs,$(1)) STATION_RESET_DERATE=$(2) STATION_RESET_DIR=$(STATIONRESET_CHECKS_DIR) \
+	$(PNR) scripts/station_reset_order.tcl 2>&1 | tee $(3)_$(1).log | grep -e '^station_reset_order' -e '^STATION RESET'
 .PHONY: stationreset-order stationreset-order-fault
 stationreset-order:
 	@mkdir -p $(STATIONRESET_CHECKS_DIR)
