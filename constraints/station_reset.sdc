@@ -2,7 +2,8 @@
 
 # Core reset into the stations' running synchronizers
 # The core reset clears each station's core_running synchronizer at once, so
-# that the station answers ERROR from its next ring_clk edge. The clear is
+# that the station answers ERROR from the first ring_clk edge that the clear
+# reaches in time. The clear is
 # released while core_running and the synchronizer's first flop are 0, and
 # core_running's rise then passes both flops. One core period bounds the wire,
 # as for the other crossings between the clocks. test_mode holds the core
