@@ -89,7 +89,8 @@ endef
 
 .PHONY: equivalence-routed-netlist equivalence-final eco-equivalence-final spare-equivalence-final \
 	metal-equivalence-final power-equivalence-final grade-equivalence-final compact-equivalence-final sramclock-equivalence-final \
-	stationreset-equivalence-final equivalence-routed equivalence-final-fault
+	stationreset-equivalence-final powerreset-equivalence-final gradereset-equivalence-final equivalence-routed \
+	equivalence-final-fault
 equivalence-routed-netlist: $(SYNTH_DIR)/reference/ref.v
 	$(call equivalence,$(ROUTED_NETLIST),$(ROUTED_CHECK_DIR),$(ROUTED_IGNORED),tools/equivalence_routed.yaml)
 	python3 tools/equivalence_report.py $(ROUTED_CHECK_DIR)/report.json
@@ -112,13 +113,17 @@ sramclock-equivalence-final:
 	$(call routed_equivalence,$(SRAMCLOCK_PNR_DIR)/7_final.v,compact-synth,$(COMPACT_SYNTH_DIR),$(GRADE_RTL_FILES),1.7)
 stationreset-equivalence-final:
 	$(call routed_equivalence,$(STATIONRESET_PNR_DIR)/7_final.v,stationreset-synth,$(STATIONRESET_SYNTH_DIR),$(STATIONRESET_RTL_FILES),1.8)
+powerreset-equivalence-final:
+	$(call routed_equivalence,$(POWERRESET_PNR_DIR)/7_final.v,powerreset-synth,$(POWERRESET_SYNTH_DIR),$(POWERRESET_RTL_FILES),1.9)
+gradereset-equivalence-final:
+	$(call routed_equivalence,$(GRADERESET_PNR_DIR)/7_final.v,gradereset-synth,$(GRADERESET_SYNTH_DIR),$(GRADERESET_RTL_FILES),1.10)
 
 # All releases, one after another
 # Releases 1.1 and 1.2 share a reference, which two runs side by side would
 # both write.
 ROUTED_CHECKS := equivalence-final eco-equivalence-final spare-equivalence-final metal-equivalence-final \
 	power-equivalence-final grade-equivalence-final compact-equivalence-final sramclock-equivalence-final \
-	stationreset-equivalence-final
+	stationreset-equivalence-final powerreset-equivalence-final gradereset-equivalence-final
 equivalence-routed:
 	@status=0; \
 	for check in $(ROUTED_CHECKS); do \
