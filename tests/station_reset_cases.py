@@ -2,30 +2,40 @@
 # Station answers around a core reset
 
 import argparse
+import collections
 import importlib
 import os
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# Ring edges of a trial at 10 ns, as seen in simulation. The ring wait ahead
-# of each segment starts it at the first rising clk edge after a ring_clk
-# rising edge, which is ring edge 0 of the trial. A packet op at segment cycle
-# PACKET_CYCLE then brings byte 3 into station s at ring edge BYTE3_EDGE + s,
-# and a reset op at segment cycle 5 * e - RESET_AHEAD drops rst_n 6.2 ns
-# ahead of ring edge e, 10 ns more for each cycle earlier. Run the case at
-# 10 ns without ring gaps only, because another clk period or gaps in the
-# ring bytes move these edges and the expected answers with them.
+# Ring edges of a trial, as seen in simulation
+# The ring wait ahead of each segment starts it at the first rising clk edge
+# after ring edge 0 of the trial, 8.8 ns later at 10 ns and 5.05 ns later at
+# 12.5 ns. A packet op at segment cycle PACKET_CYCLE then brings byte 3 into
+# station s at ring edge byte3_edge + s. A reset op at segment cycle
+# ring_cycles * e - reset_ahead drops rst_n 1 ps after a falling clk edge, the
+# first of the leads ahead of ring edge e, and each cycle earlier adds one clk
+# period to the lead. Another period or gaps in the ring bytes move these
+# edges and the expected answers with them, so run each case at its own
+# period without ring gaps.
 PACKET_CYCLE = 101
-BYTE3_EDGE = 24
-RESET_AHEAD = 2
-FALL_LEADS_NS = (6.2, 16.2, 26.2, 36.2, 46.2)
+Timing = collections.namedtuple(
+    "Timing", "name seed period_ns ring_cycles byte3_edge reset_ahead fall_leads_ns")
 
-# The reset op asserts 1 ps after a falling clk edge, so at 10 ns rst_n falls
-# at least 3.8 ns away from every ring edge. A station must answer ERROR at a
-# ring edge that comes at least WINDOW_NS after the fall, and may give either
-# answer at an edge within it, because the clear takes up to that long to
-# reach the station's registers in the layout.
+# Cases by clk period
+# At 10 ns rst_n falls at least 3.8 ns away from every ring edge. At 12.5 ns
+# the leads are 1.2, 13.7, 26.2 and 38.7 ns, so rst_n falls at least 1.2 ns
+# away from every ring edge, and two of the leads lie within the window.
+TIMINGS = (
+    Timing("reset_station", 44, 10.0, 5, 24, 2, (6.2, 16.2, 26.2, 36.2, 46.2)),
+    Timing("reset_station_80mhz", 45, 12.5, 4, 29, 1, (1.2, 13.7, 26.2, 38.7)),
+)
+
+# A station must answer ERROR at a ring edge that comes at least WINDOW_NS
+# after the fall, and may give either answer at an edge within it, because
+# the clear takes up to that long to reach the station's registers in the
+# layout.
 WINDOW_NS = 15.0
 
 # Byte 3 at ring edges -3 to +3 of the fall, where edge 0 is the first ring
@@ -62,8 +72,9 @@ def write_packet(station, address, value):
 
 
 # writes and held reads whose byte 3 meets a core reset
-def case_reset_station(cases):
-    case = cases.Case("reset_station", 44)
+def case_reset_station(cases, timing):
+    case = cases.Case(timing.name, timing.seed)
+    leads = timing.fall_leads_ns
     cases.power_up(case)
     tones = [[cases.random_tone(case.rng) for _ in carriers] for carriers in TRAFFIC_CARRIERS]
     cfg_word = cases.make_cfg(2, 2, 4, 6, 0x40, 6)
@@ -72,8 +83,8 @@ def case_reset_station(cases):
     for station in range(3):
         for kind in ("write", "held"):
             for offset in EDGE_OFFSETS:
-                # Rotate the lead, so that each offset is tried with all five
-                lead_index = len(trials) % len(FALL_LEADS_NS)
+                # Rotate the lead, so that each offset is tried with every lead
+                lead_index = len(trials) % len(leads)
                 trials.append((station, kind, offset, lead_index))
 
     for number, (station, kind, offset, lead_index) in enumerate(trials):
@@ -106,7 +117,7 @@ def case_reset_station(cases):
         # Expect OK before the fall and ERROR once the window has passed
         if offset < 0:
             allowed = (cases.OK,)
-        elif offset == 0 and FALL_LEADS_NS[lead_index] < WINDOW_NS:
+        elif offset == 0 and leads[lead_index] < WINDOW_NS:
             allowed = (cases.OK, cases.ERROR)
         else:
             allowed = (cases.ERROR,)
@@ -124,8 +135,8 @@ def case_reset_station(cases):
         # Reset the core in traffic, with byte 3 at the chosen ring edge
         # The reset op must come ahead of the packet op in the script, because
         # the packet op holds the script until its answer has returned.
-        fall_edge = BYTE3_EDGE + station - offset
-        reset_cycle = 5 * fall_edge - RESET_AHEAD - lead_index
+        fall_edge = timing.byte3_edge + station - offset
+        reset_cycle = timing.ring_cycles * fall_edge - timing.reset_ahead - lead_index
         actions = {reset_cycle: [lambda edge, packet=packet, allowed=allowed:
                                  case.packet(packet, allowed, at=PACKET_CYCLE)]}
         case.op(cases.RING_WAIT, data=1)
@@ -143,8 +154,8 @@ def case_reset_station(cases):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Write the reset_station case (script, traffic, mon and alt hex files) "
-                    "into tests/cases, where the generated files are committed.")
+        description="Write the reset_station cases at 10 ns and 12.5 ns (script, traffic, mon and alt "
+                    "hex files) into tests/cases, where the generated files are committed.")
     parser.add_argument("--model", default=os.path.join(ROOT, "build", "grade", "src", "model"),
                         help="folder of the grade's patched model (default: build/grade/src/model)")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
@@ -153,13 +164,15 @@ def main():
     cases = load_cases(arguments.model)
     cases.HEADER = "// generated by tests/station_reset_cases.py with the grade's model, do not edit"
     os.makedirs(arguments.out, exist_ok=True)
-    case, trials = case_reset_station(cases)
-    stations = sorted({station for station, _, _, _ in trials})
-    print(f"{case.name}: {len(trials)} trials, byte 3 at ring edges {EDGE_OFFSETS[0]:+d} to "
-          f"{EDGE_OFFSETS[-1]:+d} of the fall, stations {', '.join(map(str, stations))}")
-    case.save(arguments.out)
-    print(f"{case.name}: {len(case.script)} ops, {len(case.traffic)} cycles, "
-          f"written to {arguments.out} as {case.name}.*.hex")
+    for timing in TIMINGS:
+        case, trials = case_reset_station(cases, timing)
+        stations = sorted({station for station, _, _, _ in trials})
+        print(f"{case.name}: clk {timing.period_ns} ns, {len(trials)} trials, byte 3 at ring edges "
+              f"{EDGE_OFFSETS[0]:+d} to {EDGE_OFFSETS[-1]:+d} of the fall, stations "
+              f"{', '.join(map(str, stations))}, leads {', '.join(map(str, timing.fall_leads_ns))} ns")
+        case.save(arguments.out)
+        print(f"{case.name}: {len(case.script)} ops, {len(case.traffic)} cycles, "
+              f"written to {arguments.out} as {case.name}.*.hex")
 
 
 if __name__ == "__main__":
