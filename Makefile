@@ -173,7 +173,8 @@ power-sources: $(PNR_DIR)/7_final.odb
 	$(PYTHON) flow/power_sources.py $(PNR_DIR)/7_final.def --out signoff/$(DESIGN).sources.toml
 
 # Continuous integration
-CI_TARGETS := verify eco-verify spare-verify metal-verify power-verify grade-verify compact-verify sramclock-verify stationreset-verify cells synth \
+CI_TARGETS := verify eco-verify spare-verify metal-verify power-verify grade-verify compact-verify sramclock-verify stationreset-verify \
+	powerreset-verify gradereset-verify cells synth \
 	place check-floorplan place-checks early equivalence-placed check-cells-fault place-checks-fault check-floorplan-fault \
 	compact-check-placed compact-check-placed-fault compact-place-checks compact-early
 ci: $(CI_TARGETS)

@@ -1,11 +1,12 @@
 # Sign-off of the releases
 
-# Routed databases of releases 1.0 to 1.7 against their record
+# Routed databases of releases 1.0 to 1.8 against their record
 # A database that differs from the record has not been signed off, and
 # make signoff-all signs off every release in full.
 ROUTED_RECORD ?= signoff/routed.sha256
 ROUTED_DATABASES := $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(SPARE_PNR_DIR)/7_final.odb $(METAL_PNR_DIR)/7_final.odb \
-	$(POWER_PNR_DIR)/7_final.odb $(GRADE_PNR_DIR)/7_final.odb $(COMPACT_PNR_DIR)/7_final.odb $(SRAMCLOCK_PNR_DIR)/7_final.odb
+	$(POWER_PNR_DIR)/7_final.odb $(GRADE_PNR_DIR)/7_final.odb $(COMPACT_PNR_DIR)/7_final.odb $(SRAMCLOCK_PNR_DIR)/7_final.odb \
+	$(STATIONRESET_PNR_DIR)/7_final.odb
 ROUTED_FAULT_RECORD := $(PNR_DIR)/routed_fault.sha256
 ROUTED_FAULT_LOG := $(PNR_DIR)/routed_fault.log
 
@@ -44,8 +45,11 @@ routed-hashes-fault:
 # whole flows from their own netlists and run beside it, and release 1.6
 # starts once both have ended, so that no more than three builds share the
 # cores. Releases 1.7 and 1.8 are ECOs on the routed database of the release
-# before and follow release 1.6 in the same build, with release 1.8's
-# reference netlist for the equivalence check. The approved cell views, which
+# before and follow release 1.6 in the same build. Release 1.10 is an ECO on
+# release 1.5 and follows it. Release 1.9 is an ECO on release 1.4, but its
+# sources are copied from release 1.5's, so it follows release 1.8, when no
+# other build can write them. Each ECO release also builds its reference
+# netlist for the equivalence check. The approved cell views, which
 # every build reads, are made first with release 1.0's netlist, so that no two
 # builds write the same file.
 # Each build runs on the flow's 8 threads, not on a share of the cores. The
@@ -57,8 +61,8 @@ SIGNOFF_LATE_BUILDS := build-1.6
 .PHONY: signoff-builds $(SIGNOFF_BUILDS) $(SIGNOFF_LATE_BUILDS)
 build-1.0-to-1.3: finish views eco-finish eco-views spare-finish spare-views metal-synth metal-finish metal-views
 build-1.4: power-views
-build-1.5: grade-views
-build-1.6: compact-views sramclock-views stationreset-views stationreset-synth
+build-1.5: grade-views gradereset-views gradereset-synth
+build-1.6: compact-views sramclock-views stationreset-views stationreset-synth powerreset-views powerreset-synth
 
 # Start build $$build in the background, adding its process to $$pids
 define start_build
@@ -91,9 +95,9 @@ signoff-builds:
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= $(shell echo $$(( $$(nproc) / 2 )))
-SIGNOFF_CURRENT := $(DESIGN)_grade $(DESIGN)_stationreset
+SIGNOFF_CURRENT := $(DESIGN)_powerreset $(DESIGN)_gradereset $(DESIGN)_stationreset
 SIGNOFF_RELEASES := $(DESIGN) $(DESIGN)_eco $(DESIGN)_spare $(DESIGN)_metal $(DESIGN)_power $(DESIGN)_grade \
-	$(DESIGN)_compact $(DESIGN)_sramclock $(DESIGN)_stationreset
+	$(DESIGN)_compact $(DESIGN)_sramclock $(DESIGN)_stationreset $(DESIGN)_powerreset $(DESIGN)_gradereset
 SIGNOFF_CONFIGS ?= $(SIGNOFF_CURRENT)
 .PHONY: signoff-runs
 signoff-runs:
@@ -114,10 +118,10 @@ signoff-runs:
 	exit $$status
 
 # Current releases
-# Every release is rebuilt, releases 1.0 to 1.7 are held to their record, and
-# releases 1.5 and 1.8 are signed off with their own checks.
-CURRENT_CHECKS := grade-checks grade-spef-check stationreset-checks stationreset-spef-check grade-equivalence-final \
-	stationreset-equivalence-final
+# Every release is rebuilt, releases 1.0 to 1.8 are held to their record, and
+# releases 1.9, 1.10 and 1.8 are signed off with their own checks.
+CURRENT_CHECKS := powerreset-checks powerreset-spef-check gradereset-checks gradereset-spef-check stationreset-checks \
+	stationreset-spef-check powerreset-equivalence-final gradereset-equivalence-final stationreset-equivalence-final
 .PHONY: signoff signoff-all
 signoff:
 	$(MAKE) --no-print-directory signoff-builds
@@ -134,7 +138,8 @@ signoff:
 OWN_CHECKS := check-floorplan check-scan check-reset check-reset-netlist check-clock check-hold check-cells-final \
 	views-check views-check-fault analysis equivalence-routed
 RELEASE_CHECKS := eco-checks spare-checks metal-checks power-checks power-spef-check grade-checks grade-spef-check \
-	compact-checks compact-spef-check sramclock-checks sramclock-spef-check stationreset-checks stationreset-spef-check
+	compact-checks compact-spef-check sramclock-checks sramclock-spef-check stationreset-checks stationreset-spef-check \
+	powerreset-checks powerreset-spef-check gradereset-checks gradereset-spef-check
 signoff-all:
 	$(MAKE) --no-print-directory signoff-builds
 	@status=0; \
