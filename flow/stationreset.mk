@@ -278,7 +278,7 @@ POWERRESET_PERIOD :=
 POWERRESET_FIX ?= flow/station_reset_fix_1v9.toml
 POWERRESET_FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --def $(POWERRESET_PNR_DIR)/7_final.def \
 	--plan $(PNR_DIR)/floorplan.json $(SPARE_LEFS) --spare-plan $(SPARE_PLAN)
-POWERRESET_MORE_CHECKS :=
+POWERRESET_MORE_CHECKS := powerreset-sram-budget
 $(eval $(call station_reset_release,POWERRESET,powerreset,POWER,power,1.4,1.9))
 
 # Release 1.10, the 100 MHz grade, on release 1.5
@@ -310,8 +310,11 @@ stationreset-slew:
 	@mkdir -p $(STATIONRESET_CHECKS_DIR)
 	$(call sram_clock_slew,$(STATIONRESET_PNR_DIR)/7_final.odb,$(STATIONRESET_SIGNOFF_DIR)/parasitics/,typical,$(SRAM_CLOCK_LIMIT_PS),$(STATIONRESET_CHECKS_DIR)/release_1v8)
 
-# SRAM timing budget of release 1.10 at the grade's period, as release 1.5's
-.PHONY: gradereset-sram-budget
+# SRAM timing budgets of releases 1.9 and 1.10 at their grades' periods
+.PHONY: powerreset-sram-budget gradereset-sram-budget
+powerreset-sram-budget: powerreset-finish
+	$(MAKE) --no-print-directory sram-budget ANALYSIS_DB=$(POWERRESET_PNR_DIR)/7_final.odb ANALYSIS_DIR=$(POWERRESET_DIR)/analysis \
+		CORE_PERIOD=$(POWERRESET_PERIOD)
 gradereset-sram-budget: gradereset-finish
 	$(MAKE) --no-print-directory sram-budget ANALYSIS_DB=$(GRADERESET_PNR_DIR)/7_final.odb ANALYSIS_DIR=$(GRADERESET_DIR)/analysis \
-		CORE_PERIOD=$(GRADE_PERIOD)
+		CORE_PERIOD=$(GRADERESET_PERIOD)
