@@ -76,7 +76,7 @@ def expand(fix_path, map_path, masters):
             cells.append({"name": name, "master": master, "lane": lane, "group": row["group"],
                           "pins": {pin: net_of(net) for pin, net in cell["pins"].items()},
                           "directions": {pin: pins[pin][0] for pin in cell["pins"]}})
-        for move in fix["move"]:
+        for move in fix["move"] + settings.get("move", []):
             instance, pin = settings.get(move["pin"], move["pin"]).rsplit("/", 1)
             moves.append({"instance": instance, "pin": pin, "net": net_of(move["net"]), "lane": lane})
     twice = [name for name, count in used.items() if count > 1]
