@@ -21,15 +21,15 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # period without ring gaps.
 PACKET_CYCLE = 101
 Timing = collections.namedtuple(
-    "Timing", "name seed period_ns ring_cycles byte3_edge reset_ahead fall_leads_ns")
+    "Timing", "name seed period_ns ring_cycles byte3_edge reset_ahead fall_leads_ns station_shifts")
 
 # Cases by clk period
 # At 10 ns rst_n falls at least 3.8 ns away from every ring edge. At 12.5 ns
 # the leads are 1.2, 13.7, 26.2 and 38.7 ns, so rst_n falls at least 1.2 ns
 # away from every ring edge, and two of the leads lie within the window.
 TIMINGS = (
-    Timing("reset_station", 44, 10.0, 5, 24, 2, (6.2, 16.2, 26.2, 36.2, 46.2)),
-    Timing("reset_station_80mhz", 45, 12.5, 4, 29, 1, (1.2, 13.7, 26.2, 38.7)),
+    Timing("reset_station", 44, 10.0, 5, 24, 2, (6.2, 16.2, 26.2, 36.2, 46.2), (0, 0, 0)),
+    Timing("reset_station_80mhz", 45, 12.5, 4, 29, 1, (1.2, 13.7, 26.2, 38.7), (0, 1, 1)),
 )
 
 # A station must answer ERROR at a ring edge that comes at least WINDOW_NS
@@ -84,7 +84,9 @@ def case_reset_station(cases, timing):
         for kind in ("write", "held"):
             for offset in EDGE_OFFSETS:
                 # Rotate the lead, so that each offset is tried with every lead
-                lead_index = len(trials) % len(leads)
+                # The shifts give every station a lead of at least the window at
+                # edge 0, where the first edge after the fall must answer ERROR.
+                lead_index = (len(trials) + timing.station_shifts[station]) % len(leads)
                 trials.append((station, kind, offset, lead_index))
 
     for number, (station, kind, offset, lead_index) in enumerate(trials):
