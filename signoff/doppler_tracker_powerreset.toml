@@ -8,15 +8,16 @@ def = "build/powerreset/pnr/7_final.def"
 gds = "build/powerreset/pnr/7_final.gds"
 
 # Core reset at the ring stations, on release 1.4's routed layout
-# Six free cells of the spare set, an OR-AND-invert gate and an inverter
-# beside each station, are connected in the metal and via layers below met5
-# and drive the resets of the station's core_running synchronizer. No cell is
-# added, removed or moved, and the clock tree keeps its cells and sinks.
+# Eight free cells of the spare set are connected in the metal and via layers
+# below met5. An OR-AND-invert gate and an inverter beside each station drive
+# the resets of the station's core_running synchronizer, and a buffer in each
+# lane station delays word_answer's input. No cell is added, removed or moved,
+# and the clock tree keeps its cells and sinks.
 [frozen]
 start = "build/power/pnr/7_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["met5", "via4"]
-reason = "six free spare cells of the start layout are connected in the metal and via layers below met5 and no cell moves, so only the netlist and the lower metal layers change"
+reason = "eight free spare cells of the start layout are connected in the metal and via layers below met5 and no cell moves, so only the netlist and the lower metal layers change"
 
 # Size of the change
 # A metal-only fix adds, removes, resizes and moves no cell. The nets are the
