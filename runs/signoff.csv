@@ -59,6 +59,21 @@ doppler_tracker_grade,setup_slack_ns,0.397799
 doppler_tracker_grade,synth_cells,36191
 doppler_tracker_grade,timed_endpoints,45846
 doppler_tracker_grade,wire_length_um,2.46255e+06
+doppler_tracker_gradereset,bench_loop_cycles,17
+doppler_tracker_gradereset,bench_msps,200
+doppler_tracker_gradereset,cell_area_um2,608391
+doppler_tracker_gradereset,core_area_um2,5.34426e+06
+doppler_tracker_gradereset,die_area_um2,5.4384e+06
+doppler_tracker_gradereset,excepted_endpoints,876
+doppler_tracker_gradereset,exceptions,16
+doppler_tracker_gradereset,hold_slack_ns,0.078805
+doppler_tracker_gradereset,max_delays_ns,22.5
+doppler_tracker_gradereset,period_ns,10
+doppler_tracker_gradereset,power_mw,140.036
+doppler_tracker_gradereset,setup_slack_ns,0.397258
+doppler_tracker_gradereset,synth_cells,36217
+doppler_tracker_gradereset,timed_endpoints,45846
+doppler_tracker_gradereset,wire_length_um,2.46347e+06
 doppler_tracker_metal,bench_loop_cycles,17
 doppler_tracker_metal,bench_msps,160
 doppler_tracker_metal,cell_area_um2,595043
@@ -89,6 +104,21 @@ doppler_tracker_power,setup_slack_ns,0.619201
 doppler_tracker_power,synth_cells,33533
 doppler_tracker_power,timed_endpoints,45872
 doppler_tracker_power,wire_length_um,2.427e+06
+doppler_tracker_powerreset,bench_loop_cycles,17
+doppler_tracker_powerreset,bench_msps,160
+doppler_tracker_powerreset,cell_area_um2,595920
+doppler_tracker_powerreset,core_area_um2,5.34426e+06
+doppler_tracker_powerreset,die_area_um2,5.4384e+06
+doppler_tracker_powerreset,excepted_endpoints,876
+doppler_tracker_powerreset,exceptions,16
+doppler_tracker_powerreset,hold_slack_ns,0.040863
+doppler_tracker_powerreset,max_delays_ns,12.5
+doppler_tracker_powerreset,period_ns,12.5
+doppler_tracker_powerreset,power_mw,109.996
+doppler_tracker_powerreset,setup_slack_ns,0.619199
+doppler_tracker_powerreset,synth_cells,33404
+doppler_tracker_powerreset,timed_endpoints,45872
+doppler_tracker_powerreset,wire_length_um,2.4285e+06
 doppler_tracker_spare,bench_loop_cycles,17
 doppler_tracker_spare,bench_msps,160
 doppler_tracker_spare,cell_area_um2,595043
