@@ -58,7 +58,11 @@ plan's Release 1.8 section, the interface, the patch, the mapping, the
 constraint file, the sign-off configuration, the new case and the routed fix
 with the first sign-off run of run r29. R18-5 to R18-8 come from a second
 review of the final fix, with the same documents and the final layout and
-sign-off of run r29.
+sign-off of run r29. R19-1 to R19-7 come from the review of releases 1.9 and
+1.10, which had the requirements, the specification with the plan's section
+on those releases, the interface, the mappings, the constraint file, the
+sign-off configurations, the cases and the routed databases of both grades
+before and after the fix, while the final layouts' sign-off of run r31 ran.
 
 The last column names what covers each finding: a testbench run by its
 ``+test`` name, with the step of the run where it matters, or a flow run whose
@@ -1152,6 +1156,73 @@ passes.
        proved in 146 s), so the check fails on it, but it showed no
        difference either.
      - ``stationreset-equivalence-final`` and a one-off run (run r29)
+   * - R19-1
+     - When ``rst_n`` falls between a station's answer window and the hold
+       slack of its word registers ahead of the byte-3 edge of a read of the
+       held word, ``answer`` takes the reset and the word registers keep the
+       old view. The packet leaves as ERROR with the word fetched before the
+       reset in bytes 3 to 6, against the interface's rule that only an OK
+       read carries a word. In release 1.9's global station at ss the band is
+       0.49 ns wide, 6.19 to 6.68 ns ahead of the edge. It is the other side
+       of R18-5's order and lies in every release with the fix.
+     - high
+     - The interface (Core reset alone, No transfer in reset) says that an
+       ERROR answer to a read of the held word within the 15 ns window can
+       carry all or part of the word. No RTL change is made in these
+       releases, which keep release 1.8's RTL.
+     - Not covered by a test: the bench has no delays. ``make
+       powerreset-order`` and ``make gradereset-order`` give the band
+   * - R19-2
+     - The plan said that the proof of each routed netlist against the RTL
+       shows that every ``test_mode`` tap carries ``test_mode``. The proof
+       holds ``scan_en`` and ``test_mode`` at 0, so a tap on ``test_mode |
+       scan_en`` would prove equal too.
+     - medium
+     - The plan cites the review's trace of each tap instead. Every ``A2``
+       input of the six gates reaches the ``test_mode`` port through buffers
+       and exactly two inverters, and no gate on the way takes ``scan_en``.
+     - This review, on the routed netlists of run r31
+   * - R19-3
+     - The order and window figures that the plan quoted came from the
+       first layouts of both releases, and release 1.9's order at ff was
+       never run, because the check stopped at its failure at ss.
+     - medium
+     - Both checks ran again at ss, tt and ff on the final layouts, and the
+       plan quotes those figures with the binding register of each station.
+     - ``make powerreset-window powerreset-order gradereset-window
+       gradereset-order`` (run r31)
+   * - R19-4
+     - The plan cited run r31 before its record existed.
+     - medium
+     - ``runs/r31_station_reset_grades.rst`` records the failing lines of
+       the first layouts and the figures of the final ones.
+     - Run r31
+   * - R19-5
+     - In ``reset_station_80mhz`` station 1's trials at the first ring edge
+       after the fall had only the leads of 13.7 and 1.2 ns, where either
+       answer is allowed, so a station 1 that answered OK at that edge with a
+       lead of 15 ns or more would pass.
+     - low
+     - The lead rotation is shifted for stations 1 and 2, so that every
+       station meets a lead of 26.2 or 38.7 ns at that edge.
+     - ``+test=reset_station_80mhz``, trials at offset 0
+   * - R19-6
+     - Release 1.9's mapping said that each station takes the nearest test
+       enable, but its taps lie 151 to 208 um from the gates against 50 to
+       68 um for the nearest. The plan called the path to the test enables
+       an inverter pair after the port, but in release 1.5 nine buffers come
+       first.
+     - low
+     - Both now say what the layouts hold.
+     - None needed
+   * - R19-7
+     - Release 1.9's sign-off configuration spoke of six spare cells, where
+       it uses eight. The buffer's new net is named under the crossing's
+       prefix, though it belongs to the station.
+     - low
+     - The configuration names eight. The net keeps its name, because a new
+       name means routing the fix again, and the netlist is flat.
+     - Sign-off's frozen and size checks (run r31)
 
 A testbench run is selected by its ``+test`` name. Ring with gaps is the
 ``ring`` run with ``+ring_ns=47.3 +ring_gaps=1``, a ring clock off the
@@ -1195,3 +1266,17 @@ carried out after it, and the held word and a pending fetch are dropped at the
 first edge that sees the reset. A ring reset alone and both resets together
 keep their behaviour, with the least removal slack of the ring reset +0.14 ns
 at ff. The fix adds, removes, resizes and moves no cell and reroutes 25 nets.
+
+In the fix of releases 1.9 and 1.10 these cases held. The six gates of each
+release make ``ring_reset & (core_reset | test_mode)`` as in release 1.8:
+each ``A1`` shares the net of ``core_running``'s reset pin, which traces to
+the core reset's bypass multiplexer, each ``B1`` traces to the ring reset,
+and each inverter drives only the two reset pins of its synchronizer. Each
+netlist differs from its base release's only in the mapping's pins, with no
+instance added or removed. The buffer of release 1.9 sits on the functional
+data input of a scan flop, so scan shift passes through ``SCD`` as before,
+and it lengthens only that register's hold path. At 12.5 ns the constraint
+reads the ``clk`` period, and ``core_running`` rises at least one period
+after the clear's release. The leads of ``reset_station_80mhz`` are
+1.2 + 12.5 k ns, as its script states, and a clear that meets a ring edge
+cannot leave the synchronizer metastable, because it forces both flops to 0.

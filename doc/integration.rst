@@ -8,15 +8,85 @@ its east edge, and has its register ring, clocks, resets and test ports on its
 south edge. The outline is 3,298 um by 1,649 um (5.438 mm2), exactly twice as
 wide as tall, round the core of 3,269.22 um by 1,634.72 um that the plan
 (Floorplan) derives from the synthesized area at RTL freeze. The outline, pin
-placement and grid are fixed for releases 1.0 to 1.5. Release 1.6 is the same
-block in a smaller outline of 2,828 um by 1,414 um (3.999 mm2) for a chip
-whose slot for it is at most 4.0 mm2, release 1.7 is release 1.6 with
-drivers of their own for the SRAM clock pins, and release 1.8 is release 1.7
-with ring stations that see a core reset at once.
+placement and grid are fixed for releases 1.0 to 1.5, 1.9 and 1.10. Release
+1.6 is the same block in a smaller outline of 2,828 um by 1,414 um
+(3.999 mm2) for a chip whose slot for it is at most 4.0 mm2, release 1.7 is
+release 1.6 with drivers of their own for the SRAM clock pins, and release
+1.8 is release 1.7 with ring stations that see a core reset within 15 ns.
+Releases 1.9 and 1.10 bring that fix to the 80 MHz grade (release 1.4) and
+the 100 MHz grade (release 1.5). Take release 1.9 for an 80 MHz chip and
+release 1.10 for a 100 MHz chip in the larger outline, and release 1.8 for a
+100 MHz chip in the smaller one.
 
 Every figure below names the run that made it, and the runs are recorded in
 ``runs/``. Figures that rest on the SRAM's timing are estimates, because
 the kit gives the SRAM a typical view only.
+
+Releases 1.9 and 1.10
+=====================
+
+Releases 1.9 and 1.10 are the 80 MHz grade (release 1.4) and the 100 MHz
+grade (release 1.5) with ring stations that see a core reset within 15 ns, as
+drop-ins for their base releases. In releases 1.4 and 1.5 a station saw a
+core reset only through its ``core_running`` synchronizer, so for two to
+three ``ring_clk`` edges after ``rst_n`` fell it could answer a write OK and
+drop it, or serve a held word fetched before the reset. Take release 1.9's
+views instead of release 1.4's for an 80 MHz chip, and release 1.10's instead
+of release 1.5's for a 100 MHz chip. Nothing that you built round the base
+release changes (plan, Releases 1.9 and 1.10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.9 against release 1.4
+     - Release 1.10 against release 1.5
+   * - Stays the same
+     - Every port, the abstract (the LEF equals release 1.4's byte for byte),
+       the port budgets, programming, ``clk`` at 80 MHz, placement, the clock
+       tree, the scan chains and their order, the met4 and met5 grid and the
+       feed points
+     - The same items against release 1.5, with ``clk`` at 100 MHz
+   * - Ring stations in core reset
+     - As in release 1.8 (Release 1.8 below). The window is 9.269 ns at ss
+       (``make powerreset-window``, run r31).
+     - As in release 1.8. The window is 10.409 ns at ss (``make
+       gradereset-window``, run r31).
+   * - Port timing
+     - The mean clock arrival at the port registers moves by -0.1 ps at ss
+       and 0.0 ps at ff (``make powerreset-port-arrival``). Every delay and
+       constraint of the timing models stays within 21.2 ps of release 1.4's
+       at ss, tt and ff (``make powerreset-model-arcs``), the largest the
+       setup of ``ring_in_data[5]``.
+     - -0.3 ps at ss and -0.1 ps at ff (``make gradereset-port-arrival``).
+       The models stay within 10.5 ps of release 1.5's (``ring_clk``
+       minimum period, ``make gradereset-model-arcs``).
+   * - Cells
+     - Eight spare cells: an ``o21ai_2`` and an ``inv_2`` beside each station
+       drive the resets of its synchronizer, and a ``buf_2`` in each lane
+       station drives ``word_answer``'s data input.
+     - Six spare cells, an ``o21ai_2`` and an ``inv_2`` beside each station.
+   * - Masks
+     - Nine layers change (``make powerreset-masks``): ``li1``, ``mcon``,
+       met1 to met4 and ``via`` to ``via3``, where 32 nets are routed
+       again. The base layers, met5 and ``via4`` are unchanged.
+     - The same nine layers (``make gradereset-masks``), where 28 nets
+       are routed again.
+   * - Views
+     - ``build/powerreset/pnr/views/``. The functional SDC carries the core
+       reset's path into the stations with its bound.
+     - ``build/gradereset/pnr/views/``, with the same SDC addition.
+   * - Timing and power
+     - Setup +0.619 ns and hold +0.041 ns at sign-off at 12.5 ns, the SRAM
+       timing budget of release 1.4 (worst SRAM setup slack 0.480 ns at ss,
+       hold 0.093 ns at ff, as release 1.4), 110.0 mW on the workload at tt
+       and a static drop of 0.39% on the workload (run r31)
+     - Setup +0.397 ns and hold +0.079 ns at 10.0 ns, release 1.5's SRAM
+       budget (0.235 ns setup at ss, 0.091 ns hold at ff, release 1.5
+       0.090 ns), 140.0 mW on the workload and a static drop of 0.51% (run r31)
+
+The full-load power and drop of releases 1.4 and 1.5 were not measured again.
 
 Release 1.8
 ===========
@@ -330,8 +400,8 @@ Release 1.5 is the 100 MHz grade of the block. Its function is release 1.4's
 cycle for cycle, so your demodulators and their verification need no change:
 every port carries the same values on the same edges counted in ``clk``
 cycles. It is release 1.4's RTL laid out anew for a 10.0 ns ``clk`` (plan,
-Release 1.5, the 100 MHz grade). Release 1.4 stays the 80 MHz grade. Use
-release 1.5's views for a 100 MHz chip, and release 1.4's for an 80 MHz one.
+Release 1.5, the 100 MHz grade). Release 1.4 stays the 80 MHz grade.
+Releases 1.10 and 1.9 replace them.
 
 .. list-table::
    :header-rows: 1
@@ -1002,7 +1072,7 @@ any order, alone or together. Each must stay low for at least 200 ns (four
 ``ring_clk`` periods) with both clocks running, which is the length at which
 the block is verified. The block needs less, because a ring station sees even a
 short core reset at its first ``ring_clk`` edge 15 ns or more after ``rst_n``
-falls. After ``rst_n`` is released, the block clears its state memory for 256
+falls, in each of releases 1.8, 1.9 and 1.10. After ``rst_n`` is released, the block clears its state memory for 256
 ``clk`` cycles (3.2 us) and only then accepts samples and register accesses.
 The interface document (Resets) gives what each reset does alone, and why the
 minimum length covers both.
@@ -1140,16 +1210,20 @@ run r08).
 Hand-off views
 ==============
 
-``make grade-views`` builds every view of release 1.5 from a clean checkout
-into ``build/grade/pnr/views/``, ``make power-views`` those of release 1.4
-into ``build/power/pnr/views/``, ``make metal-views``, ``spare-views`` and
-``eco-views`` those of releases 1.3, 1.2 and 1.1 into ``build/metal``,
-``build/spare`` and ``build/eco``, and ``make views`` those of release 1.0
-into ``build/pnr/views/``. ``make signoff`` builds them all. Each corner's
-SPEF, model and clock figures come from a session that loads that corner
-alone. The file names are the same in every folder, and the folders of
-releases 1.2 to 1.5 also hold the spare map, ``doppler_tracker.spares.csv``.
-Release 1.5's timing models and SDC are written at 10.0 ns.
+``make powerreset-views`` builds every view of release 1.9 from a clean
+checkout into ``build/powerreset/pnr/views/``, ``make gradereset-views``
+those of release 1.10 into ``build/gradereset/pnr/views/``, and ``make
+stationreset-views`` those of release 1.8 into
+``build/stationreset/pnr/views/``. The earlier releases build into
+``build/sramclock``, ``build/compact``, ``build/grade``, ``build/power``,
+``build/metal``, ``build/spare``, ``build/eco`` and ``build/pnr`` (``make
+sramclock-views``, ``compact-views``, ``grade-views``, ``power-views``,
+``metal-views``, ``spare-views``, ``eco-views`` and ``views``). ``make
+signoff`` builds them all. Each corner's SPEF, model and clock figures come
+from a session that loads that corner alone. The file names are the same in
+every folder, and the folders of releases 1.2 to 1.10 also hold the spare
+map, ``doppler_tracker.spares.csv``. The timing models and SDC of the
+100 MHz releases are written at 10.0 ns.
 
 .. list-table::
    :header-rows: 1

@@ -23,7 +23,7 @@ lane 1 is ``ch1`` in and ``dm1`` out. Sample data is two's complement.
      - 1
      -
      - south
-     - Core clock, 80 MHz (release 1.4) or 100 MHz (releases 1.5 to 1.8)
+     - Core clock, 80 MHz (releases 1.4 and 1.9) or 100 MHz (releases 1.5 to 1.8 and 1.10)
    * - ``rst_n``
      - in
      - 1
@@ -146,7 +146,7 @@ block's registers, so the block's share shrinks in the faster grade.
    * - Ports
      - Outside the block
      - Block's share at 80 MHz (12.5 ns)
-     - Block's share at 100 MHz (10.0 ns, releases 1.5 to 1.8)
+     - Block's share at 100 MHz (10.0 ns, releases 1.5 to 1.8 and 1.10)
    * - ``ch*`` inputs
      - 5.6 ns
      - 6.9 ns
@@ -736,11 +736,15 @@ registered up to edge 258 are ignored, and samples registered from edge 259 on
 are handled as in Sample stream. ``dm*_valid`` stays 0 through the reset and
 the sweep.
 
-The ring keeps running. Each station sees the core reset at every
-``ring_clk`` edge that comes 15 ns or more after ``rst_n`` falls, because the
-clear takes up to that long to reach its registers. An edge less than 15 ns
+The ring keeps running. In every offered release (1.8, 1.9 and 1.10) each
+station sees the core reset at every ``ring_clk`` edge that comes 15 ns or
+more after ``rst_n`` falls, because the clear takes up to that long to reach
+its registers. An edge less than 15 ns
 after the fall can still see the core running, so an access whose byte 3
-comes at that edge gets OK or ERROR, and either is correct. From the first
+comes at that edge gets OK or ERROR, and either is correct. An ERROR answer
+to a read of the held word at such an edge can still carry all or part of
+the word in bytes 3 to 6, because the station's word registers can take the
+clear later than its answer register. From the first
 edge that sees the reset the station answers ERROR to any access. At that
 edge it also drops its held word and any pending fetch and lowers ``req``. It sees the core in reset until two ``ring_clk`` edges
 after ``core_running`` rises again, and then answers RETRY until it sees the
@@ -780,8 +784,9 @@ No port accepts a transfer while the logic behind it is in reset. The ``ch``
 ports are ignored in core reset and in the sweep, ``ring_in`` is ignored in
 ring reset, and a ring access to a core in reset gets ERROR. The one
 allowance is the 15 ns that the core reset takes to reach a station's
-registers. An access whose byte 3 comes within them meets the reset and can
-still get OK (Core reset alone).
+registers in releases 1.8 to 1.10. An access whose byte 3 comes within them meets the reset and can
+still get OK, or ERROR with the held word in its data bytes (Core reset
+alone).
 
 Minimum lengths
 ---------------
@@ -789,9 +794,10 @@ Minimum lengths
 Each reset must stay asserted for at least four ``ring_clk`` periods (200 ns),
 alone or together.
 
-``rst_n`` clears the ``clk`` domain at once and every station's
-``core_running`` synchronizer within 15 ns, and the synchronizer shows the core
-running again only two ``ring_clk`` edges after ``core_running`` rises. A
+``rst_n`` clears the ``clk`` domain at once and, in releases 1.8 to 1.10,
+every station's ``core_running`` synchronizer within 15 ns, and the
+synchronizer shows the core running again only two ``ring_clk`` edges after
+``core_running`` rises. A
 station therefore sees even a short core reset at its first ``ring_clk`` edge
 15 ns or more after the assertion, and lowers ``req`` and drops its held word
 there, before it can see the core running again. A request that is still high when

@@ -2966,11 +2966,166 @@ of every word register by 0.388 ns at ss, against 0.137 ns needed, and by
 placement of three gates in each station. The case ``reset_station`` fails on release 1.7's RTL and
 passes on release 1.8's RTL and routed netlist.
 
+Releases 1.9 and 1.10, core reset at the stations of both grades
+================================================================
+
+Releases 1.9 and 1.10 are the 80 MHz grade (release 1.4) and the 100 MHz
+grade (release 1.5) with the station fix of release 1.8. Each is a
+metal-only change on its grade's routed database, in ``build/powerreset``
+(``make powerreset-views``) and ``build/gradereset`` (``make
+gradereset-views``). Releases 1.4 and 1.5 share one RTL, so both take
+release 1.8's RTL, with ``eco/stationreset_rtl.patch``, its constraint
+(``constraints/station_reset.sdc``) and its crossing entry. The cause and
+the fix are those of Release 1.8 above. Each release keeps its grade's
+function in every other respect, and its abstract, pins, placement, clock
+tree, port budgets and SRAM timing.
+
+Mapping
+-------
+
+Each station again takes an ``o21ai_2`` and an ``inv_2`` of the spare group
+nearest to its synchronizer (``flow/station_reset_fix_1v9.toml`` and
+``flow/station_reset_fix_1v10.toml``). Both grades place release 1.2's spare
+plan round their own logic, so the groups and distances differ from release
+1.8's. In release 1.10, lane 0's station takes the cells of grid group
+``grid_2_1``, which lies nearer than ``ring_lane0``.
+
+In both grades an inverter pair, after one buffer chain in release 1.5,
+drives a buffer tree from the port to the test enables of the lane clock
+gates, and each station takes ``test_mode`` from the test enable of a lane
+clock gate near it. Taps on the branch of the reset bypass multiplexers,
+which release 1.8 uses, slow that ``clkbuf_2`` net's edges in release 1.10
+to 0.929 ns at ss, past the 0.75 ns slew limit (run r31). Each ``A2`` input of
+the six gates reaches the ``test_mode`` port through buffers and exactly two
+inverters, with no gate on the way that takes ``scan_en`` (design review
+R19-2).
+
+.. list-table:: Spare cells of the fix (Manhattan distances, um)
+   :header-rows: 1
+   :widths: 10 14 16 20 20 20
+
+   * - Release
+     - Station
+     - Spare group
+     - Inverter to the flops
+     - Core reset tap to the gate
+     - ``test_mode`` tap to the gate
+   * - 1.9
+     - 0 (global)
+     - ``ring_global``
+     - 109 and 92
+     - 125
+     - 204
+   * - 1.9
+     - 1 (lane 0)
+     - ``ring_lane0``
+     - 72 and 79
+     - 86
+     - 151
+   * - 1.9
+     - 2 (lane 1)
+     - ``ring_lane1``
+     - 129 and 130
+     - 141
+     - 208
+   * - 1.10
+     - 0 (global)
+     - ``ring_global``
+     - 141 and 96
+     - 154
+     - 68
+   * - 1.10
+     - 1 (lane 0)
+     - ``grid_2_1``
+     - 89 and 83
+     - 103
+     - 29
+   * - 1.10
+     - 2 (lane 1)
+     - ``ring_lane1``
+     - 156 and 138
+     - 152
+     - 46
+
+The order of the clear at the answer and word registers depends on the
+station logic's own placement, which each grade's layout sets anew. In
+release 1.4's layout the clear reaches ``word_answer`` of the lane stations
+only 63 and 43 ps after ``answer`` at ss, below the order check's margins of
+0.100 and 0.126 ns (run r31). Release 1.9 therefore gives each lane station
+a third spare cell, the ``buf_2`` of its group, which is placed 55 and 72 um
+from ``word_answer`` and now drives its data input. The buffer delays only
+that register's data input, whose setup slack in ``ring_clk`` is tens of ns,
+and lengthens its hold path. The global station's word registers come 0.493 ns
+after its answer and need no buffer. Release 1.10's order holds without one.
+
+The case ``reset_station`` is made for a 10 ns clock, so release 1.9's bench
+runs a second case, ``reset_station_80mhz``, written by the same script. It
+has the same 42 trials at 12.5 ns, where a ring period holds four ``clk``
+cycles and ``rst_n`` falls 1.2, 13.7, 26.2 or 38.7 ns ahead of the first
+ring edge after the fall. Either answer is allowed at that edge for the two
+leads under 15 ns. Release 1.10's bench runs ``reset_station`` at 10 ns, as
+release 1.8's does. Each sign-off configuration has a fault run that requires
+its bench to fail on the grade's own RTL.
+
+Result
+------
+
+Both releases pass sign-off at their grade's period, release 1.9 at
+12.5 ns with setup +0.619 ns and hold +0.041 ns and release 1.10 at 10.0 ns
+with setup +0.397 ns and hold +0.079 ns, as their base releases, with no
+cell added, removed, resized or moved (run r31). Release 1.9 uses eight
+spares and reroutes 32 nets, release 1.10 six spares and 28 nets.
+Each abstract equals its base release's byte for byte. The window from the
+fall of ``rst_n`` to the last register of a station that takes the reset,
+timed as for release 1.8, is:
+
+.. list-table:: Core reset window at the stations (run r31, ns)
+   :header-rows: 1
+
+   * - Station
+     - 1.9 ss
+     - 1.9 tt
+     - 1.9 ff
+     - 1.10 ss
+     - 1.10 tt
+     - 1.10 ff
+   * - 0 (global)
+     - 9.159
+     - 4.819
+     - 3.161
+     - 10.409
+     - 5.554
+     - 3.638
+   * - 1 (lane 0)
+     - 9.269
+     - 4.882
+     - 3.184
+     - 8.519
+     - 4.459
+     - 2.914
+   * - 2 (lane 1)
+     - 8.607
+     - 4.527
+     - 2.969
+     - 7.641
+     - 4.054
+     - 2.631
+
+Every station of the three releases therefore sees the reset within the
+interface's 15 ns at ss. The order check finds the clear at ``answer`` ahead
+of every word register by at least 0.410 ns at ss and 0.146 ns at ff in
+release 1.9, against at most 0.145 and 0.046 ns needed, and by at least
+0.392 ns at ss and 0.139 ns at ff in release 1.10, against at most 0.135 and
+0.044 ns. ``word_answer`` binds in the lane stations and ``out_data`` in
+the global station. The case ``reset_station_80mhz`` fails on release 1.4's
+RTL and passes on release 1.9's, and ``reset_station`` fails on release
+1.5's RTL and passes on release 1.10's.
+
 Open points
 ===========
 
-Releases 1.0 to 1.5 keep the outline fixed at RTL freeze, with the pins and
-the grid, and releases 1.6 to 1.8 the chip's slot. The SRAM read timing, the
+Releases 1.0 to 1.5, 1.9 and 1.10 keep the outline fixed at RTL freeze, with
+the pins and the grid, and releases 1.6 to 1.8 the chip's slot. The SRAM read timing, the
 SRAM hold figures at ff and the SRAM clock pin loads rest on the macro's typical-only
 view and stay estimates through sign-off. The SRAMs' power is their
 typical view's plus the specification's 4 mW each (Power).
