@@ -43,3 +43,4 @@ Records:
 - `r28: release 1.7 rebuilt, and the station reset case on its RTL <r28_station_reset_case.rst>`_
 - `r29: release 1.8, the stations' core reset fix <r29_station_reset_eco.rst>`_
 - `r30: make signoff of releases 1.5 and 1.8, clean clone, and CI <r30_make_signoff.rst>`_
+- `r31: releases 1.9 and 1.10, the station fix on both grades <r31_station_reset_grades.rst>`_

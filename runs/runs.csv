@@ -52,3 +52,6 @@ r29_station_reset_eco,00299aa,"release 1.8 (six spares, test_mode term; --record
 r30_make_signoff,2a6c880,make signoff from a clean clone,+0.398 (1.5) / +0.322 (1.8),0.000,+0.079 / +0.053,none,0,"46,133 / 47,113","608,391 / 618,872 (sign-off, no taps)","SIGNOFF PASS for 1.5 and 1.8 at the release bars; 1.0 to 1.7 databases equal to their record; 1.8 equal to run r29; every own check and fault run as required; 120 minutes (builds 34, sign-offs 48, checks 38)"
 r30_make_signoff,2a6c880,CI from a clean clone,,,,,,,,"make ci passed in 964 s with an empty HOME, release 1.8's lock, design and bench checks included"
 r30_make_signoff,e4179d4,CI from a clean clone,,,,,,,,"make ci passed in 1,084 s with an empty HOME, the machine otherwise idle"
+r31_station_reset_grades,4b63586,"release 1.9 first form (6 spares; --record, stopped)",,,,none,0,,"595,920 (sign-off, no taps)",order check FAIL in lane stations 1 and 2 at ss: 0.063 and 0.043 ns against 0.100 and 0.126 ns needed
+r31_station_reset_grades,09d85e5,"release 1.10 first form (6 spares, bypass-branch taps; --record)",+0.398 (sign-off),0.000,+0.079 (sign-off),none,0,,"608,391 (sign-off, no taps)","SIGNOFF FAIL on slew: 4 pins over, 0.929 ns against 0.75 ns on the clkbuf_2 test_mode branch"
+r31_station_reset_grades,734585d,"releases 1.9 (8 spares) and 1.10 (6 spares), --record",+0.619 / +0.397 (sign-off),0.000,+0.041 / +0.079 (sign-off),none,0,,"595,920 / 608,391 (sign-off, no taps)","SIGNOFF PASS for both; windows 9.269 and 10.409 ns at ss; order margins 0.410 and 0.392 ns at ss; LEF equal to 1.4 and 1.5; 32 and 28 nets rerouted, 9 mask layers; equivalence 716 of 716 each"
