@@ -44,3 +44,4 @@ Records:
 - `r29: release 1.8, the stations' core reset fix <r29_station_reset_eco.rst>`_
 - `r30: make signoff of releases 1.5 and 1.8, clean clone, and CI <r30_make_signoff.rst>`_
 - `r31: releases 1.9 and 1.10, the station fix on both grades <r31_station_reset_grades.rst>`_
+- `r32: releases 1.9 and 1.10 at the release bars, and CI <r32_release_signoff_grades.rst>`_

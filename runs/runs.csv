@@ -55,3 +55,5 @@ r30_make_signoff,e4179d4,CI from a clean clone,,,,,,,,"make ci passed in 1,084 s
 r31_station_reset_grades,4b63586,"release 1.9 first form (6 spares; --record, stopped)",,,,none,0,,"595,920 (sign-off, no taps)",order check FAIL in lane stations 1 and 2 at ss: 0.063 and 0.043 ns against 0.100 and 0.126 ns needed
 r31_station_reset_grades,09d85e5,"release 1.10 first form (6 spares, bypass-branch taps; --record)",+0.398 (sign-off),0.000,+0.079 (sign-off),none,0,,"608,391 (sign-off, no taps)","SIGNOFF FAIL on slew: 4 pins over, 0.929 ns against 0.75 ns on the clkbuf_2 test_mode branch"
 r31_station_reset_grades,734585d,"releases 1.9 (8 spares) and 1.10 (6 spares), --record",+0.619 / +0.397 (sign-off),0.000,+0.041 / +0.079 (sign-off),none,0,,"595,920 / 608,391 (sign-off, no taps)","SIGNOFF PASS for both; windows 9.269 and 10.409 ns at ss; order margins 0.410 and 0.392 ns at ss; LEF equal to 1.4 and 1.5; 32 and 28 nets rerouted, 9 mask layers; equivalence 716 of 716 each"
+r32_release_signoff_grades,045a053,"releases 1.9 and 1.10 at the release bars (--release)",+0.619 / +0.397 (sign-off),0.000,+0.041 / +0.079 (sign-off),none,0,,"595,920 / 608,391 (sign-off, no taps)","SIGNOFF PASS for both; fault runs on releases 1.4 and 1.5 RTL failed the bench as required; 50 and 51 minutes"
+r32_release_signoff_grades,ca1218d,CI from a clean clone,,,,,,,,"make ci passed in 1,087 s with an empty HOME, releases 1.9 and 1.10 lock, design and bench checks included"

@@ -229,7 +229,7 @@ technology).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (1,084 s from a clean clone of commit e4179d4 with an empty HOME and an emptied environment, and 964 s from 2a6c880, run r30). Bench, coverage and mutants through the sign-off command, the bench of releases 1.1 to 1.10, synthesis, placement, the floorplan and placed-design checks, the early sign-off, equivalence of the placed netlist, release 1.6's placement with its floorplan, constraint and early sign-off checks, the lock, design and bench checks of releases 1.7 to 1.10, and the bad-input demonstrations of the project's own checks. `.ci/run` calls it with `THREADS=8`. |
+| `make ci` | The test command (1,087 s from a clean clone of commit ca1218d with an empty HOME and an emptied environment, run r32). Bench, coverage and mutants through the sign-off command, the bench of releases 1.1 to 1.10, synthesis, placement, the floorplan and placed-design checks, the early sign-off, equivalence of the placed netlist, release 1.6's placement with its floorplan, constraint and early sign-off checks, the lock, design and bench checks of releases 1.7 to 1.10, and the bad-input demonstrations of the project's own checks. `.ci/run` calls it with `THREADS=8`. |
 | `make signoff` | Rebuilds every release from a clean checkout on 8 threads a build: release 1.0 to 1.3 in one chain beside the whole flows of 1.4 and of 1.5 with 1.10 after it, then 1.6 with its ECOs 1.7 and 1.8, and 1.9, once those two have ended. It holds the routed databases of 1.0 to 1.8 to their full hashes (`signoff/routed.sha256`, with a run that shows a changed hash failing). Then it signs off releases 1.9, 1.10 and 1.8 at the release bars, two at a time, and runs their own checks (floorplan with the spare set, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, timing models against the block, abstract, port arrival, model arcs and masks against the base release, parasitics against sign-off's, SRAM budget, the core reset window and order, and for 1.8 the SRAM clock pins) and the proof of their routed netlists against the RTL. Its earlier form, with releases 1.5 and 1.8, passed from a clean clone of commit 2a6c880 in 120 minutes (run r30); the present form has not been run from a clean clone. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
 | `make signoff-all` | As `make signoff`, but signs off all eleven releases at the release bars, two at a time, with every release's own checks and the analyses on release 1.0's layout. It has never run in full. Its first full run, more than three hours, is left for a session of its own with the machine to itself. |
 | `make bench` | The testbench alone, through the sign-off command |
