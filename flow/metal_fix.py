@@ -38,9 +38,22 @@ def resolve(text, lane, values):
     return ("new", text)
 
 
+def read_fix(path):
+    """The mapping, after the nets, cells and moves of a file that it includes."""
+    fix = tomllib.loads(Path(path).read_text())
+    if "include" not in fix:
+        return fix
+    shared = tomllib.loads(Path(fix.pop("include")).read_text())
+    fix.setdefault("new_net_prefix", shared.get("new_net_prefix"))
+    fix["net"] = {**shared.get("net", {}), **fix.get("net", {})}
+    for key in ("cell", "move"):
+        fix[key] = shared.get(key, []) + fix.get(key, [])
+    return fix
+
+
 def expand(fix_path, map_path, masters):
     """Every lane's cells, pins and moves, checked against the spare map and the cells' pins."""
-    fix = tomllib.loads(Path(fix_path).read_text())
+    fix = read_fix(fix_path)
     spares = read_map(map_path)
     cells = []
     moves = []

@@ -6,6 +6,7 @@
 STATIONRESET_RTL_PATCH ?= eco/stationreset_rtl.patch
 STATION_RESET_CASES := $(wildcard tests/cases/reset_station*.hex)
 STATION_RESET_SDC := constraints/station_reset.sdc
+STATION_RESET_GATES := flow/station_reset_gates.toml
 
 # Core reset window at the stations, at most 15 ns at ss on sign-off's parasitics
 # A station answers ERROR at every ring_clk edge that comes at least the
@@ -76,7 +77,7 @@ endif
 # Connections of the fix, checked against the spare map of release $(5)
 $(1)_FIX_ARGS = --fix $$($(1)_FIX) --map $$($(3)_MAP) $$(SPARE_LEFS)
 $(2)-cells: $$($(1)_PNR_DIR)/fix.tcl
-$$($(1)_PNR_DIR)/fix.tcl: $$($(1)_FIX) $$($(3)_MAP) flow/metal_fix.py flow/spare_plan.py
+$$($(1)_PNR_DIR)/fix.tcl: $$($(1)_FIX) $$(STATION_RESET_GATES) $$($(3)_MAP) flow/metal_fix.py flow/spare_plan.py
 	@mkdir -p $$(@D)
 	$$(PYTHON) flow/metal_fix.py tcl $$($(1)_FIX_ARGS) --out $$@
 
@@ -115,7 +116,7 @@ $(2)-views: $(2)-finish
 	$$(MAKE) --no-print-directory $(2)-map
 
 $(2)-map: $$($(1)_MAP)
-$$($(1)_MAP): $$($(1)_PNR_DIR)/7_final.odb $$($(1)_FIX) $$($(3)_MAP) flow/metal_fix.py
+$$($(1)_MAP): $$($(1)_PNR_DIR)/7_final.odb $$($(1)_FIX) $$(STATION_RESET_GATES) $$($(3)_MAP) flow/metal_fix.py
 	@mkdir -p $$(@D)
 	$$(PYTHON) flow/metal_fix.py map $$($(1)_FIX_ARGS) --out $$@
 

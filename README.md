@@ -246,7 +246,7 @@ releases 1.0, 1.1 and 1.3 the loop-figure commands.
 | `eco/` | Patches of the later releases, which `make` applies in order to a copy: release 1.1's RTL, model and test patches, on which release 1.2 builds, release 1.3's (`metal_*.patch`), release 1.4's (`power_rtl.patch`) and release 1.8's (`stationreset_rtl.patch`, which releases 1.9 and 1.10 share), each with the design description of its patched copy, and release 1.5's design description (`grade_design.json`), whose RTL is release 1.4's and which releases 1.6 and 1.7 share |
 | `tb/`, `model/`, `tests/` | Testbench, bit-exact reference model with its loop-figure script, the cases that the model generates, and the scripts of the releases' own cases (`bypass_cases.py`, `power_cases.py`, `grade_cases.py`, `station_reset_cases.py`) |
 | `constraints/` | `func.sdc` and `shift.sdc`, and `station_reset.sdc` of releases 1.8 to 1.10, which their sign-off and views read after them |
-| `flow/` | Make-driven Tcl stages, Python for floorplan, pins, approved cells, supply feed points, the spare plan (`spares.toml`, `spare_plan.py`), the metal-only fix (`metal_fix.toml`, `metal_fix.py`, `metal_eco.tcl`) the SRAM clock ECO (`sram_clock_eco.tcl`, `sramclock.mk`) and the station fix of releases 1.8, 1.9 and 1.10 (`station_reset_fix.toml`, `station_reset_fix_1v9.toml`, `station_reset_fix_1v10.toml`, `stationreset.mk`) |
+| `flow/` | Make-driven Tcl stages, Python for floorplan, pins, approved cells, supply feed points, the spare plan (`spares.toml`, `spare_plan.py`), the metal-only fix (`metal_fix.toml`, `metal_fix.py`, `metal_eco.tcl`) the SRAM clock ECO (`sram_clock_eco.tcl`, `sramclock.mk`) and the station fix of releases 1.8, 1.9 and 1.10 (`station_reset_gates.toml`, `station_reset_fix.toml`, `station_reset_fix_1v9.toml`, `station_reset_fix_1v10.toml`, `stationreset.mk`) |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations of the releases and the power modes, the locked limits (the block's and the compact outline's), the supply feed points of releases 1.0 to 1.5, 1.9 and 1.10 and of releases 1.6 to 1.8, the frozen tables of releases 1.1 and 1.3, the routed databases' hashes, and `pending` |
 | `doc/` | Specification (`plan.rst`), interface, design review, integration notes, carrier loop figures, and the notes of each release (`releases/`) |
