@@ -150,3 +150,11 @@ reason = "a lane station passes on only 0x0000 to 0x0106, so the local registers
 top = "doppler_tracker_tb"
 files = ["build/powerreset/src/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v", "build/powerreset/src/tb/doppler_tracker_tb.sv"]
 plusargs = ["+test=bypass_lane0"]
+
+# Ring outputs in ring reset
+# The main bench reads ring_out_sop and ring_out_data only with ring_out_valid,
+# so this bench checks the value that ring reset gives all three.
+[[extra_bench]]
+top = "ring_reset_tb"
+files = ["build/powerreset/src/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v", "build/powerreset/src/tb/ring_reset_tb.sv"]
+plusargs = ["+ring_ns=50.0"]
