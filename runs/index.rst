@@ -45,3 +45,4 @@ Records:
 - `r30: make signoff of releases 1.5 and 1.8, clean clone, and CI <r30_make_signoff.rst>`_
 - `r31: releases 1.9 and 1.10, the station fix on both grades <r31_station_reset_grades.rst>`_
 - `r32: releases 1.9 and 1.10 at the release bars, and CI <r32_release_signoff_grades.rst>`_
+- `r33: the ring reset bench, and a ring station fault that CI missed <r33_ring_reset_bench.rst>`_

@@ -57,3 +57,5 @@ r31_station_reset_grades,09d85e5,"release 1.10 first form (6 spares, bypass-bran
 r31_station_reset_grades,734585d,"releases 1.9 (8 spares) and 1.10 (6 spares), --record",+0.619 / +0.397 (sign-off),0.000,+0.041 / +0.079 (sign-off),none,0,,"595,920 / 608,391 (sign-off, no taps)","SIGNOFF PASS for both; windows 9.269 and 10.409 ns at ss; order margins 0.410 and 0.392 ns at ss; LEF equal to 1.4 and 1.5; 32 and 28 nets rerouted, 9 mask layers; equivalence 716 of 716 each"
 r32_release_signoff_grades,045a053,"releases 1.9 and 1.10 at the release bars (--release)",+0.619 / +0.397 (sign-off),0.000,+0.041 / +0.079 (sign-off),none,0,,"595,920 / 608,391 (sign-off, no taps)","SIGNOFF PASS for both; fault runs on releases 1.4 and 1.5 RTL failed the bench as required; 50 and 51 minutes"
 r32_release_signoff_grades,ca1218d,CI from a clean clone,,,,,,,,"make ci passed in 1,087 s with an empty HOME, releases 1.9 and 1.10 lock, design and bench checks included"
+r33_ring_reset_bench,3009318,"sources only: lock, design, bench, coverage, mutants",,,,,,,,"ring reset bench added as an extra bench of releases 1.0, 1.8, 1.9 and 1.10, all pass; with the stations' out_data reset to 1 coverage fails in all four and mutants in 1.0"
+r33_ring_reset_bench,3009318,CI from a clean clone,,,,,,,,"make ci passed in 749 s with an empty HOME, the ring reset bench in the coverage and mutant runs of release 1.0"

@@ -122,5 +122,7 @@ What is open
   72% high phase, the relief registers 40 and 42 ps later at ss (R17-1).
 - ``make signoff-all`` has not been run in full.
 - As for releases 1.4 to 1.7, ``loop_lock_time`` and ``loop_acquisition`` stand
-  in ``signoff/pending``, and the four mutants that survive in every release
-  survive here too.
+  in ``signoff/pending``. Three mutants survive in this release's draw (the
+  lock detector's bit 12, ``lane_enable`` in ``gate_open`` and the held-tag
+  load), and sign-off sets the synchronizer flop without reset, release
+  1.0's fourth survivor, aside by rule (run r33).

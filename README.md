@@ -92,8 +92,17 @@ What is open:
   1.8, has not been run from a clean clone (run r30 ran it with releases 1.5
   and 1.8). `make signoff-all` has never been run in full.
 - As in every release since 1.4, `loop_lock_time` and `loop_acquisition`
-  stand in `signoff/pending`, and the four mutants that survive in every
-  release survive here too.
+  stand in `signoff/pending`. Three mutants survive in the draw of each of
+  the three releases (the lock detector's bit 12, `lane_enable` in
+  `gate_open` and the held-tag load), and sign-off sets release 1.0's fourth
+  survivor, the synchronizer flop without reset, aside by rule (run r33).
+- The ring reset bench (`tb/ring_reset_tb.sv`), which checks the ring
+  outputs in ring reset, came after the sign-off runs above and was not part
+  of them. It passes in the coverage and mutant runs of all three releases
+  (run r33). CI runs it on release 1.0's sources only, because the releases'
+  CI targets leave extra benches out. It does not count toward the coverage
+  and mutant figures at the release bars, and sign-off's gate-level check
+  leaves it out (it passed by hand on release 1.0's synthesized netlist).
 
 ## Release 1.8
 
@@ -229,7 +238,7 @@ technology).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (1,087 s from a clean clone of commit ca1218d with an empty HOME and an emptied environment, run r32). Bench, coverage and mutants through the sign-off command, the bench of releases 1.1 to 1.10, synthesis, placement, the floorplan and placed-design checks, the early sign-off, equivalence of the placed netlist, release 1.6's placement with its floorplan, constraint and early sign-off checks, the lock, design and bench checks of releases 1.7 to 1.10, and the bad-input demonstrations of the project's own checks. `.ci/run` calls it with `THREADS=8`. |
+| `make ci` | The test command (749 s from a clean clone of commit 3009318 with an empty HOME and an emptied environment, run r33). Bench, coverage and mutants through the sign-off command, the ring reset bench among them, the bench of releases 1.1 to 1.10, synthesis, placement, the floorplan and placed-design checks, the early sign-off, equivalence of the placed netlist, release 1.6's placement with its floorplan, constraint and early sign-off checks, the lock, design and bench checks of releases 1.7 to 1.10, and the bad-input demonstrations of the project's own checks. `.ci/run` calls it with `THREADS=8`. |
 | `make signoff` | Rebuilds every release from a clean checkout on 8 threads a build: release 1.0 to 1.3 in one chain beside the whole flows of 1.4 and of 1.5 with 1.10 after it, then 1.6 with its ECOs 1.7 and 1.8, and 1.9, once those two have ended. It holds the routed databases of 1.0 to 1.8 to their full hashes (`signoff/routed.sha256`, with a run that shows a changed hash failing). Then it signs off releases 1.9, 1.10 and 1.8 at the release bars, two at a time, and runs their own checks (floorplan with the spare set, scan shift, reset X, clock insertion and skew, hold-buffer share, approved cells, timing models against the block, abstract, port arrival, model arcs and masks against the base release, parasitics against sign-off's, SRAM budget, the core reset window and order, and for 1.8 the SRAM clock pins) and the proof of their routed netlists against the RTL. Its earlier form, with releases 1.5 and 1.8, passed from a clean clone of commit 2a6c880 in 120 minutes (run r30); the present form has not been run from a clean clone. `SIGNOFF_FLAGS=--record` records the figures of a changed layout in a run of its own. |
 | `make signoff-all` | As `make signoff`, but signs off all eleven releases at the release bars, two at a time, with every release's own checks and the analyses on release 1.0's layout. It has never run in full. Its first full run, more than three hours, is left for a session of its own with the machine to itself. |
 | `make bench` | The testbench alone, through the sign-off command |
@@ -244,7 +253,7 @@ releases 1.0, 1.1 and 1.3 the loop-figure commands.
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, one module per file; `doppler_tracker.sv` is the top |
 | `eco/` | Patches of the later releases, which `make` applies in order to a copy: release 1.1's RTL, model and test patches, on which release 1.2 builds, release 1.3's (`metal_*.patch`), release 1.4's (`power_rtl.patch`) and release 1.8's (`stationreset_rtl.patch`, which releases 1.9 and 1.10 share), each with the design description of its patched copy, and release 1.5's design description (`grade_design.json`), whose RTL is release 1.4's and which releases 1.6 and 1.7 share |
-| `tb/`, `model/`, `tests/` | Testbench, bit-exact reference model with its loop-figure script, the cases that the model generates, and the scripts of the releases' own cases (`bypass_cases.py`, `power_cases.py`, `grade_cases.py`, `station_reset_cases.py`) |
+| `tb/`, `model/`, `tests/` | Testbench (`doppler_tracker_tb.sv`) and the ring reset bench (`ring_reset_tb.sv`), bit-exact reference model with its loop-figure script, the cases that the model generates, and the scripts of the releases' own cases (`bypass_cases.py`, `power_cases.py`, `grade_cases.py`, `station_reset_cases.py`) |
 | `constraints/` | `func.sdc` and `shift.sdc`, and `station_reset.sdc` of releases 1.8 to 1.10, which their sign-off and views read after them |
 | `flow/` | Make-driven Tcl stages, Python for floorplan, pins, approved cells, supply feed points, the spare plan (`spares.toml`, `spare_plan.py`), the metal-only fix (`metal_fix.toml`, `metal_fix.py`, `metal_eco.tcl`) the SRAM clock ECO (`sram_clock_eco.tcl`, `sramclock.mk`) and the station fix of releases 1.8, 1.9 and 1.10 (`station_reset_gates.toml`, `station_reset_fix.toml`, `station_reset_fix_1v9.toml`, `station_reset_fix_1v10.toml`, `stationreset.mk`) |
 | `scripts/` | The project's own checks |
