@@ -161,7 +161,6 @@ module = "lane_registers"
 text = ["default: local_rdata <= 32'd0;"]
 reason = "a lane station passes on only 0x0000 to 0x0106, so the local registers see 0x0100 to 0x0106 alone, and every one has its own case item"
 
-
 # Ring outputs in ring reset
 # The main bench reads ring_out_sop and ring_out_data only with ring_out_valid,
 # so this bench checks the value that ring reset gives all three.
