@@ -32,9 +32,10 @@ in ring reset whose rising edge came in reset, and 1 ns after
 ``ring_rst_n`` falls. It runs three resets of 200 ns, the minimum length:
 
 - the power-up reset of both domains,
-- a ring reset alone with five bytes of a packet in the stations and one on
-  ``ring_out``,
-- both resets together with six bytes in flight.
+- a ring reset alone with a packet's bytes 1 to 3 in the three stations
+  (byte 1 on ``ring_out``) and byte 4 on ``ring_in``,
+- both resets together with bytes 2 to 4 in the stations and byte 5 on
+  ``ring_in``.
 
 After each release it sends a packet to station 3, which no station answers,
 and requires the same 8 bytes back with sop on byte 0 only. That part also
@@ -83,8 +84,8 @@ Sign-off with ``--only lock,design,bench,coverage,mutants`` at commit
            pass on the RTL as Yosys reads it: BENCH FAIL: ...
 
 The same bench also fails, in runs by hand with Verilator, on two more
-one-line faults in the same reset branch (``out_sop`` and ``out_valid`` reset to 1). On the
-sources as committed, the mutants and coverage figures equal those of the
+one-line faults in the same reset branch (``out_sop`` and ``out_valid``
+reset to 1). On the sources as committed, the mutants and coverage figures equal those of the
 main bench alone, since the draw of mutants does not change and the new
 bench reaches no line that the main bench leaves out. The survivors are as
 before: 8, 9, 94 and 108 in release 1.0's draw. In the draws of releases 1.8,
